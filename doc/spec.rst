@@ -1,0 +1,408 @@
+============================
+Swiftlet-STB specification
+============================
+
+Swiftlet-STB holds the retired stores of one core and the core's 64 KiB L1 data array. Stores wait in a queue and
+commit early into the array by read-modify-write. Two load ports read the array for the tag pipeline, which supplies
+way and set. The L2 snoops, fills and evicts lines over a credit-based channel. The block is flat, one level, on
+ASAP7 at 900 MHz (1.111 ns at SS, 0.63 V, 100 C), with about 48,000 cells and 18 macros.
+
+Every cycle the block accepts one store, serves two loads in different banks and starts one commit in a free bank,
+which holds that bank for two cycles. While older stores remain unordered, a snoop that hits a committed line is
+held and answered late, or NACKed at a programmable timeout, after which that line stops committing early. The
+timeout is what keeps two cores from waiting on each other's lines for long. What is seen at the ports, cycle by
+cycle, is fixed in *Swiftlet-STB interface*. This document describes the design behind it.
+
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Unit
+     - Function
+     - Planned cells
+   * - ``store_queue``
+     - Retire port, ``SQ_DEPTH`` entries of address, way, byte mask, epoch and state in flops, allocation, commit
+       pick, in-order release, snoop and load compares
+     - 16,000
+   * - ``store_data``
+     - Two ``fakeregfile_64x64`` wrappers side by side (128 bits), written at accept, read at commit
+     - macros
+   * - ``commit_ctrl``
+     - Two-cycle read-modify-write sequence, store-data read, merge control
+     - 1,500
+   * - ``bank_slice`` x16
+     - One ``fakeram_256x128`` wrapper, its bank arbiter and enables, input muxes, byte merge, read gating
+     - 13,500
+   * - ``read_select``
+     - The two 16-way 128-bit load selects and the eviction-data select
+     - 6,000
+   * - ``load_pipe`` x2
+     - Request register with a two-entry skid, bank request, store-hazard check, response register
+     - 2,500
+   * - ``snoop_ctrl``
+     - Four snoop slots, hit vectors, hold, timeout, NACK, no-early marks, responses, credits
+     - 2,500
+   * - ``acquire_table``
+     - 16 line entries with their release point, reservations, snoop compare, free notices, replays
+     - 1,800
+   * - ``fill_evict``
+     - Fill beat buffer (4 beats), eviction and snoop-data reads, credits
+     - 2,500
+   * - ``reg_port``
+     - Request and acknowledge front end on ``reg_clk``, crossing, control and status registers on ``clk``
+     - 1,200
+   * - ``fill_bus_pipe``
+     - The fetch team's 288-bit two-stage pipeline from north to south
+     - 700
+   * - wrappers
+     - ``sram_bank``, ``sram_store_data``, ``clock_gate`` (ICGx1), ``sync_2ff``, ``reset_sync``
+     - 
+
+The sum is about 48,000. ``SQ_DEPTH`` (32 to 64, planned 48) moves the size most. It is set at the first
+synthesis to come nearest 48,000 cells. If the count is still off with the parameter at an end of its range, the
+planned size is corrected here. Nothing is padded or cut to reach it.
+
+
+Memories
+========
+
+The data array is 16 banks of ``fakeram_256x128`` (16.72 x 84 um, single port, no write mask, pins on one long edge
+on M4, M1 to M4 blocked). Bank (w, k) holds bytes 16k to 16k+15 of the lines of way w, and its row is the set,
+address bits [13:6]. That gives 256 sets x 4 ways x 64 B = 64 KiB. With no write mask, every store commits by
+read-modify-write, so a commit holds its bank for a read cycle and a write cycle.
+
+Store data sits in two ``fakeregfile_64x64`` (8.36 x 28 um, one read and one write port) as the low and high 64
+bits of an entry. The write mask is tied to all ones, and rows at and above ``SQ_DEPTH`` are unused.
+
+The kit's simulation models of both macros are unusable (wrong ports, OR-ing writes), so we keep our own under
+``rtl/models`` with the macros' module and pin names. Read data holds its value when not reading. Macro clock pins
+are never gated. The chip enable saves a bank's power, and the power-grid basis below assumes a clock every cycle.
+
+The kit gives both macros a typical view only. Sign-off derates them by 10%. Their clock-to-output is 218 ps before
+that (240 ps after), and setup and hold at their inputs are 50 ps each. Every figure below that rests on these
+views is an estimate.
+
+
+Pipelines
+=========
+
+Edge 0 is the clock edge at which the block's input register captures a request. The edges below are those of the
+interface document with its n or s set to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 24 22
+
+   * - Path
+     - Edge 0
+     - Edge 1
+     - Edge 2
+     - Edge 3
+   * - Load
+     - Request register (west)
+     - Bank arbitration done, address at the macro
+     - Macro read, 16-way select, data register at the array's west end
+     - LSU samples ``ldP_rsp_*``
+   * - Commit
+     - Entry picked, store-data read
+     - Bank read
+     - Bytes merged beside the bank, bank write
+     - Entry marked committed
+   * - Snoop
+     - Snoop register (east)
+     - Compare against every queue, load and acquire entry, hit flags registered
+     - Hold or answer decided, ``l2_rsp_*`` launched
+     - L2 samples the response
+
+Load
+----
+
+The load latency is fixed at three edges after capture, so the LSU sees data four cycles after it launched the
+request, which is the limit. The read cycle (macro clock-to-output, select across the array, register) cannot be
+split. Each port has a request register and a two-entry skid, and ready means the skid is empty, so a load that
+waits never drops the transfer already under way. Only a port's oldest waiting load arbitrates, which keeps the
+responses of a port in order without a reorder buffer.
+
+Each bank arbiter takes both load ports. The same-word compare against older uncommitted stores runs beside the
+bank read, and a hit discards the read, because the request-to-macro cycle has the least slack of the block once
+the macros are clocked early. A discarded load keeps the entries it hit and retries only when they have committed,
+so it never loops on the bank. A younger load of the same port that read in the meantime is discarded one edge
+later from registered state.
+
+Commit
+------
+
+``commit_ctrl`` picks one entry per cycle and holds its bank for the read at edge 1 and the write at edge 2. A
+picked commit whose read loses its bank (to an eviction read or a fill beat) is cancelled and returns to the pick,
+and a write follows only a read that won. Revision A already has this path for fills and eviction reads, so revision
+B changes only the arbiter priority and adds the per-way counters.
+
+Snoop
+-----
+
+The snoop address fans out from the east register along the macro rows to the queue's comparators in the west
+region. In the compare cycle each slot gets a hit vector over the queue entries, a load-set mask over the loads held
+by the two ports and the loads presented there, and the acquire table marks its matching entries for replay. Entries
+accepted later that match a busy slot's line are added to its vector at the retire port, which has four line
+comparators (one per slot) that also watch the presented store. The hold flag of a slot is the OR of its holders,
+computed from flops in one cycle and registered, and the answer is decided from that flag and the wait counter one
+cycle later.
+
+
+Ordering rules
+==============
+
+* Each store carries an epoch, and ``st_fence`` starts a new one. A store of the oldest epoch in the queue commits
+  whenever its bank is free. A store of a younger epoch commits early unless its line is marked no-early or early
+  commit is off, and then waits until its epoch is the oldest.
+* Commits within any epoch may go out of order, except that stores to one word commit in program order. Entries
+  are released in order once committed.
+* A committed store is unordered while a store of an older epoch is still uncommitted.
+* The LSU retires a store only for a line that it holds with write permission. While a store to a line is queued,
+  the line cannot leave the core without passing the snoop hold.
+* A snoop of every type is held while its line has a holder: a queue entry uncommitted or committed and unordered,
+  the store presented at the retire port, or a load of its load set not yet answered. The load holders keep a
+  waiting load from returning the data of the next line filled into its way.
+* In the compare cycle the LSU is told of the snoop (``st_inv_*``) and retires no new store to that line from the
+  next cycle on.
+* A held snoop whose wait reaches the timeout is NACKed and its line is marked no-early, so that the retried snoop
+  does not wait behind new early commits. The L2 retries every NACKed snoop.
+* A load-acquire served while the queue holds stores takes an acquire entry released with the queue's youngest
+  store at its service. A snoop that removes a line held in the table raises a replay, and so does an entry written
+  while a snoop that removes its line is busy. That covers an acquire served in a snoop's compare cycle, the one
+  after, and during a hold.
+* An acquire reserves its entry when it wins its bank, so back-to-back acquires on both ports cannot overflow the
+  table.
+* A fill to a (set, way) is written before any later commit or load to it, and after its eviction reads. The L2
+  evicts a line before it fills its way.
+
+Because the LSU retires a store only with write permission, every queued store can commit without the L2, and two
+cores cannot deadlock on each other's lines. The timeout still bounds how long the L2 waits on a long hold.
+
+Protocol models
+---------------
+
+The snoop, commit and acquire rules were model-checked before the RTL of ``store_queue``, ``commit_ctrl``,
+``snoop_ctrl`` and ``acquire_table`` was written. The models, their sizes, what they leave out and what they found
+are described in *Swiftlet-STB protocol models*.
+
+
+Clocks, resets and test
+=======================
+
+``clk`` drives everything except the register-port front end. Clock gates (``clock_gate``, ICGx1, test enable on
+``scan_en``) sit on each queue entry, each acquire entry, the fill-bus stages and the fill buffer. ``reg_clk`` drives
+the ``rp_`` front end only. Request and acknowledge cross by ``sync_2ff``, and address and data cross as held data
+qualified by them. The control and status registers live on ``clk``.
+
+Each domain has a ``reset_sync`` of two plain flops on its own clock, and assertion and release are both synchronous,
+because an asynchronous assertion can cut an SRAM write in half. The logic uses the synchronized reset as a
+synchronous reset, since ASAP7 scan flops have no reset pin. Ready, valid and credit outputs and ``l2_link_up`` are
+gated with both synchronizer stages, so no port accepts a transfer while the logic behind it is in reset. The front
+end has a third ``reset_sync``, on ``reg_clk`` from ``rst_n``, so that the register port answers no access during a
+core reset. What each reset does at the ports is given under Resets in *Swiftlet-STB interface*.
+
+Scan replaces every flop but the synchronizers and reset synchronizers. Chains 0 to 15 are on ``clk`` and chain 16
+on ``reg_clk``. No chain mixes clocks or ends on a synchronizer's first stage. The flops are swapped after the
+floorplan and stitched by location after the first placement, so the RTL ties ``scan_out`` low. Shift runs at
+100 MHz on every clock (mode ``shift``).
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The macros take
+
+* banks: 16 x 16.72 x 84 = 22,471.7 um\ :sup:`2`
+* store data: 2 x 8.36 x 28 = 468.2 um\ :sup:`2`
+* total: 22,939.8 um\ :sup:`2`
+
+With about 7,000 um\ :sup:`2` of cells after the clock tree and repairs (an estimate until synthesis), 52%
+utilization gives a core of (22,940 + 7,000) / 0.52 = 57,577 um\ :sup:`2`. At 1.5:1 that is
+sqrt(1.5 x 57,577) = 293.9 um wide by 195.9 um high. The outline is fixed from the measured cell area at RTL freeze.
+
+Macro rows and channels
+-----------------------
+
+Two rows of eight banks sit flush with the north and south core edges. The north row is in R0 or MY, the south row
+in MX or R180, so that the read-data pins (the lowest 37 um of the pin edge, 128 pins at 0.288 um) face a central
+horizontal channel. That channel is the core height less two bank heights, 195.9 - 168 = 27.9 um at 7,000 um\
+:sup:`2` of cells. Every 1,000 um\ :sup:`2` of cells less shrinks the core by 1,923 um\ :sup:`2` and the channel
+by about 3.3 um.
+
+Banks sit in facing pairs across a pin channel of 20 um. With the platform's 2 um halo on each side, the rows in the
+channel are 16 um wide, above the 14 um below which rows beside a macro get no taps. Each pair is 2 x 16.72 + 20 =
+53.4 um wide. A row is 40 (west region) + 4 x 53.4 + 30 (east region) = 283.8 um of the 293.9 um, which leaves
+about 10 um for gaps between the pairs.
+
+Way w owns one strip of four banks, a pair in each row, with words 0 and 1 north and words 2 and 3 south. A way's
+bank slices, its arbiter and its revision B counter sit in its strip.
+
+Regions
+-------
+
+* West region (about 40 um): ``store_queue``, the two store-data macros facing it, ``load_pipe`` and the load data
+  registers. LSU pins on the west edge.
+* East region (about 30 um): ``snoop_ctrl``, ``acquire_table``, ``fill_evict`` and ``reg_port``. L2, register and
+  scan pins on the east edge.
+* Central channel: the select logic, the snoop address toward the queue, the arbitration wires and both fill-bus
+  stages.
+
+Tracks
+------
+
+Track pitches of the platform are 36 nm on M3, 48 nm on M4 and M5 and 64 nm on M6 and M7.
+
+A pin channel's mouth (20 um wide) has 20 / 0.036 = 555 vertical tracks on M3 and 20 / 0.048 = 416 on M5, 971 in
+all, about 910 after the M5 straps. Each bank has 267 pins (128 read data, 128 write data, 8 address, chip enable,
+write enable, clock), 534 a pair, 4,272 in all. The mouth carries the pair's pins and the nets that cross it, about
+716 wires, so it is near 80% full and the placement and global-route results decide the final width.
+
+The central channel (27.9 um) has 27.9 / 0.048 = 581 horizontal tracks on M4 and 27.9 / 0.064 = 436 on M6, 1,017 in
+all. The buses that could run along it are the two load data paths (256), the eviction data (128), the store and
+fill write data (256), the snoop address (34) and about 100 address and control wires, 774 in all or 76% before
+local nets. So the buses run on M6 over the bank rows at the height of the pins that they serve: the read selects
+over the lowest 37 um of each row, the store and fill write data over the band of the write-data pins. An 84 um row
+has 84 / 0.064 = 1,312 M6 tracks, and the channel keeps its tracks for local nets.
+
+The fill bus (289 wires each way) runs on M5 and M7 straight over the bank rows, which block only M1 to M4, with its
+pins on the north and south edges above and below the banks rather than above the pin channels. Its two stages sit
+in the central channel, about 100 um from either edge. Wider spacing for these long wires, which cuts coupling
+capacitance at a cost in tracks (Sakai et al., *Reduction of Coupling Effects by Optimizing the 3-D Configuration of
+the Routing Grid*, IEEE Transactions on VLSI Systems 11 (5), 2003, section II), is an option after the first routed
+run.
+
+ECO reserve
+-----------
+
+Each way keeps about 150 free sites (0.054 x 0.27 um each), split between the way's north and south pin channels
+beside its bank arbiters and near a leaf of the register tree. One scan flop takes 25 sites, and revision B needs
+about 135 sites a way (two counter flops and their logic). A placement blockage holds the reserve until the ECO
+script removes it. The ECO adds or moves at most 250 cells, and its flops join existing clock leaves and chains.
+
+Power grid
+----------
+
+M1 and M2 carry the cell rails. M5 and M6 straps cover the whole block including the macros, and M7 straps are the
+block's supply pins. Signals stay on M1 to M7.
+
+The limit is 3% of 0.7 V, 21 mV static drop per rail (VDD and VSS each). The block is flat, so the whole 21 mV is
+its own. We share it as 7 mV from the M7 pins to the M5 and M6 straps, 7 mV along the straps and their vias, and
+7 mV in the M1 and M2 rails between straps.
+
+Sign-off adds the limits' macro power to each macro's own Liberty power. A bank's Liberty gives 2.55 mW at 900 MHz
+(1.345 pJ on each clock edge and 0.13 mW leakage), so the limits add 0.95 mW to reach 3.5 mW. A store-data macro's
+Liberty already gives about 5 mW on its two clock pins, above the 1.5 mW that the requirements assume, and nothing
+is added. The grid is sized for
+
+* banks: 16 x 3.5 = 56 mW
+* store data: 2 x 5 = 10 mW (estimate, typical view)
+* logic: about 40 mW (estimate before the first power run)
+
+about 106 mW or 151 mA at 0.7 V. A bank draws 3.5 / 0.7 = 5 mA through the straps above it, so the straps over each
+bank pair carry 10 mA. These figures rest on the macros' typical views and are estimates until the first sign-off
+run measures the drop.
+
+
+Clocking
+========
+
+The macros' clock pins are balanced to arrive about 50 ps before the register leaves at SS. That gives the read
+cycle 50 ps and covers the 50 ps hold at the macro inputs. The tree is built from the floorplan with the macros on
+the register tree, not on a separate one. The early macro clock shrinks to 25 or 30 ps at FF, so the macro inputs
+may still need hold buffers. Skew among register leaves is bounded at 40 ps in the tree builder, so that the
+builder does not spend skew on timing.
+
+Budgets
+-------
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. The 5% OCV is taken below by dividing the time left for
+the data path by 1.05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Path
+     - Budget
+     - Estimate at SS
+   * - Read cycle (macro to load data register)
+     - (1,111 + 50 early macro clock - 30 - 240 macro output - 35 setup) / 1.05 = 815 ps
+     - 4 to 5 gate levels and up to 250 um of wire, about 400 ps
+   * - Load request to macro
+     - (1,111 - 50 early macro clock - 30 - 50 macro setup) / 1.05 = 934 ps
+     - about 780 ps, the least slack
+   * - Snoop compare (east register to hit flags)
+     - (1,111 - 30 - 35) / 1.05 = 996 ps
+     - about 300 um and 7 gate levels, about 650 ps
+   * - LSU inputs (``st_*``, ``ldP_req_*``) to first flop
+     - 1,111 - 445 - 30 = 636 ps
+     - under 100 um in the west region
+   * - Load data out
+     - 1,111 - 555 - 30 = 526 ps
+     - under 50 um from the register
+   * - L2 channel in and out
+     - 1,111 - 500 - 30 = 581 ps
+     - within the east region
+   * - Fill bus in and out
+     - 1,111 - 610 - 30 = 471 ps
+     - about 100 um either side of the central channel
+   * - Register port
+     - 10,000 x 0.6 - 30 = 5,970 ps
+     - one flop from the pins
+
+The figures that include the macro output or setup are estimates, since they rest on typical-only views.
+
+
+Verification
+============
+
+The testbench is written from *Swiftlet-STB interface*, independently of the RTL, and checks every port against
+its own reference model. Its runs are fixed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - Covers
+   * - ``test=workload``
+     - Stores every cycle to ways 0 and 1, loads on both ports every cycle to ways 2 and 3 in different banks, over
+       at least 1,000 cycles after warm-up. Prints the throughput figures and gives the activity for power.
+   * - ``test=latency``
+     - Load response at edge n+3 and snoop response at edge s+3 without contention, fill-bus latency.
+   * - ``test=snoop_hold``
+     - Snoops held by queued and presented stores and by loads, ACK at the end of the hold, NACK at the timeout,
+       the tie, no-early marks.
+   * - ``test=acquire``
+     - Load-acquire and INV or EVICT snoop at every offset of the offset table and during a hold, free notices,
+       reservations with acquires on both ports every cycle.
+   * - ``test=fill_evict``
+     - Eviction reads and fill beats colliding with commits and loads in one bank, a fill waiting for the eviction
+       of its (set, way), credits.
+   * - ``test=bank_conflict``
+     - Both ports streaming to one bank, loads stalled by commits while the LSU issues every cycle, same-word
+       discards.
+   * - ``test=full_queue``
+     - A store presented at a full queue and a snoop to its line, the epoch limit.
+   * - ``test=core_reset``
+     - Core reset in mid-traffic with snoops held, a fill half delivered and eviction beats outstanding, accesses in
+       the first cycle after it.
+   * - ``test=reg_reset``
+     - Register-port reset alone at several phases of an access, the core running on, an access right after.
+   * - ``test=regs``
+     - Register map, reset values, read-only fields and counters.
+   * - ``test=random +seed=1``
+     - Random traffic on every port against the reference model.
+   * - ``test=random +seed=2``
+     - The same with another seed.
+
+The throughput figures are ``FIGURE stores_per_kcycle`` and ``FIGURE loads_per_kcycle`` from ``test=workload``.
+The locked goals are at least 990 and 1,980. The design review table names which runs cover which failure.

@@ -70,8 +70,9 @@ We check these properties:
 - No lost commit. The snoop data check above, and the drain check below with
   an empty queue at the end.
 - Replay. The line never leaves by INV or EVICT while an acquire entry on it
-  is live. The model reaches every cycle offset of an acquire against a
-  snoop, from the cycle before capture to the end of a hold.
+  is live. Covers show an acquire served in the snoop's capture cycle, its
+  compare cycle, its decision cycle and during a hold, and an entry already
+  live at the capture. A cover that is never hit fails the run.
 - Deadlock. At any state the inputs may stop (the L2 still delivers the
   beats of a fill under way and returns eviction-data credits). The block
   must then go quiet within 16 cycles.
@@ -92,17 +93,18 @@ Sizes and runs
        one, 2 requests per core, 1 L2 eviction
      - 669,134
      - 3,887,449
-     - 19 s
+     - 23 s
    * - pipeline
      - 2 queue entries, 2 stores, 2 words (banks), 2 load ports with one
        waiting load each, 2 acquire entries, 1 snoop slot
      - 2,581,426
      - 18,586,848
-     - 171 s
+     - 186 s
 
 With three requests per core the message model reached 5,707,506 states in
 184 s, and it is kept at two to stay well inside five minutes on a loaded
-machine. Both results are from our runs on the project machine.
+machine. Both results are from our runs on the shared project machine, where
+run times varied by about 10% with its load.
 
 What the models leave out
 -------------------------
@@ -116,6 +118,8 @@ What the models leave out
 - The pipeline model has one waiting load per port instead of the request
   register and two-entry skid, and only port 0 issues load-acquires. With a
   two-entry skid, or with three stores, the run exceeded five minutes.
+- A store or load is presented only in a cycle in which it is accepted, so
+  a request waiting at a port with ready low is not modelled.
 - The pipeline model picks the oldest eligible commit. Another pick order is
   not explored.
 - Early commit disabled in CTRL, the register port, resets and the link-down

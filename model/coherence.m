@@ -1,5 +1,3 @@
--- Message model of two cores' store queues and the L2 over two lines.
-
 const
   CORES: 2;
   LINES: 2;

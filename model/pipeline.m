@@ -1,5 +1,3 @@
--- Cycle model of one block: queue, commit, banks, loads, snoop slot, acquire table, fill and eviction.
-
 const
   DEPTH: 2;                             -- store queue entries
   WORDS: 2;                             -- words of the line, one bank each

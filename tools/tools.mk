@@ -1,0 +1,66 @@
+# TOOLS
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+PYTHON ?= python3
+
+# COMMAND LINES
+# A layout step is a Tcl script of OpenROAD commands: $(PNR_RUN) flow/step.tcl
+PNR_RUN = $(PNR) -threads 4 -exit
+# A simulation takes a file list and a top: $(SIM_RUN) -f FILES --top TOP
+SIM_RUN = $(SIM) sim --threads 4
+SIM_VERILATE = $(SIM) verilate
+# Gate netlists run from X on the kit's cell models, without their specify blocks. Scripts fill in the
+# file list and the top.
+SIM_GATES = $(SIM_RUN) -nospecify -f {files} --top {top}
+EQUIV_RUN = $(PYTHON) tools/eqcheck.py --synth "$(SYNTH)" --equiv "$(EQUIV)"
+
+# FOLDERS
+TOP ?= swiftlet_stb
+RTL_FILES ?= rtl/files.f
+SYNTH_DIR ?= build/flow/synth
+EQUIV_DIR ?= build/flow/eq
+# Absolute, so that the flow's own name for the netlist finds this rule.
+SYNTH_NETLIST = $(abspath $(SYNTH_DIR))/$(TOP).synth.v
+
+# SYNTHESIS
+$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard rtl/*.sv) constraints/$(TOP).func.sdc tools/synth.tcl
+	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(RTL_FILES) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1
+
+synth: $(SYNTH_NETLIST)
+
+# Unplaced timing of the synthesized netlist in both modes, wires by pin load alone.
+synth-timing: $(SYNTH_NETLIST)
+	for mode in func shift; do \
+	  TIMING_NETLIST=$(SYNTH_NETLIST) TIMING_MODE=$$mode TIMING_OUTPUT=$(SYNTH_DIR)/$(TOP).$$mode \
+	  $(PNR_RUN) tools/synth_timing.tcl > $(SYNTH_DIR)/timing.$$mode.log 2>&1 || exit 1; \
+	done
+
+# EQUIVALENCE
+# Any netlist of the block against the RTL: make equiv EQUIV_NETLIST=path
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+equiv: $(EQUIV_NETLIST)
+	mkdir -p $(EQUIV_DIR)
+	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --files $(RTL_FILES) --stages $(SYNTH_DIR)/stages --work $(EQUIV_DIR)
+
+# SCAN SHIFT
+# A pattern through every chain of the stitched netlist, and once through a chain cut on purpose, which
+# must fail.
+SCAN_DIR ?= build/flow/scan
+SCAN_NETLIST ?= build/flow/place.v
+SCAN_CHAINS ?= build/flow/scan_chains.tsv
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+  --models $(wildcard rtl/models/*.sv) --sim "$(SIM_GATES)"
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(SCAN_SHIFT) --work $(SCAN_DIR)/shift
+	if $(SCAN_SHIFT) --work $(SCAN_DIR)/cut --cut tests/cases/scan_chain_cut.txt > $(SCAN_DIR)/cut.log 2>&1; then \
+	  echo "scan shift: the cut chain passed"; exit 1; \
+	else \
+	  echo "scan shift: the cut chain fails as it must"; \
+	fi
+
+.PHONY: synth synth-timing equiv scan-shift

@@ -1,0 +1,131 @@
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+ifeq ($(origin PNR_RUN),undefined)
+include $(FLOW_ROOT)/tools/tools.mk
+endif
+VIEWER ?= openroad -no_init -exit
+
+# DESIGN AND PLATFORM
+export DESIGN_NAME         = swiftlet_stb
+export PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
+export RESULTS_DIR        ?= $(FLOW_ROOT)/build/flow
+export SYNTH_NETLIST_FILES ?= $(or $(SYNTH_NETLIST),$(RESULTS_DIR)/synth/$(DESIGN_NAME).synth.v)
+export SDC_FILE           ?= $(FLOW_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+export NUM_CORES          ?= 8
+
+# FLOORPLAN
+# CORE_ASPECT_RATIO is height over width (a 1.5:1 landscape core).
+export CORE_UTILIZATION    = 52
+export CORE_ASPECT_RATIO   = 0.6667
+export CORE_MARGIN         = 2.16
+export CORE_CELL_AREA     ?=
+export CELL_AREA_GROWTH    = 1.10
+export MACRO_HALO          = 2
+export PIN_CHANNEL_WIDTH   = 20
+export PIN_CHANNEL_DENSITY = 60
+# Units named here are held in the east region. Held there, the snoop and
+# acquire logic pulled all its queue and load-pipe wiring through the mouth
+# of the central channel (over seven times its capacity), so the list is
+# empty and the placer keeps those units beside the queue.
+export EAST_REGION_UNITS  ?=
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# CLOCK TREE
+export HOLD_SLACK_MARGIN = 10
+
+# SCAN HOOKS
+# Flops are swapped for scan flops before global placement and stitched by
+# location after it. An empty name skips the hook.
+export SCAN_SWAP_TCL   ?= $(FLOW_ROOT)/flow/scan_swap.tcl
+export SCAN_STITCH_TCL ?= $(FLOW_ROOT)/flow/scan_stitch.tcl
+export SCAN_CHAINS     ?= $(RESULTS_DIR)/scan_chains.tsv
+
+COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NUM_CORES MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_CELL_AREA CELL_AREA_GROWTH \
+                     MACRO_HALO PIN_CHANNEL_WIDTH PIN_CHANNEL_DENSITY EAST_REGION_UNITS
+PLACE_SETTINGS     = PLACE_DENSITY SCAN_SWAP_TCL SCAN_STITCH_TCL
+CTS_SETTINGS       = HOLD_SLACK_MARGIN
+
+stamp = python3 $(FLOW_ROOT)/scripts/stamp.py $(foreach name,$(COMMON_SETTINGS) $(1),--value '$(name)=$($(name))')
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/setup.tcl
+
+# STAGES
+# Each stage restarts from the database of the one before. Its stamp holds
+# a hash of the inputs and settings and is rewritten only when they change,
+# so a stage reruns on new content, never on a new date alone.
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/floorplan.tcl
+PDN_INPUTS       = $(RESULTS_DIR)/floorplan.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/pdn.tcl
+PLACE_INPUTS     = $(RESULTS_DIR)/pdn.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/place.tcl \
+                   $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL)
+CTS_INPUTS       = $(RESULTS_DIR)/place.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/clock.tcl
+
+define stage
+$(RESULTS_DIR)/$(1).sha256: $(2) FORCE
+	@$$(call stamp,$(5)) $$@ $(2)
+
+$(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).sha256
+	@echo "flow: $(1)"
+	@cd $(FLOW_ROOT) && $(if $(3),FLOW_INPUT_DB=$(RESULTS_DIR)/$(3).odb) \
+	  $$(PNR_RUN) $(FLOW_ROOT)/flow/$(4).tcl > $(RESULTS_DIR)/$(1).log 2>&1 \
+	  || (tail -n 30 $(RESULTS_DIR)/$(1).log; rm -f $$@; exit 1)
+
+.PHONY: $(1)
+$(1): $(RESULTS_DIR)/$(1).odb
+endef
+
+$(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),,floorplan,$(FLOORPLAN_SETTINGS)))
+$(eval $(call stage,pdn,$(PDN_INPUTS),floorplan,pdn,))
+$(eval $(call stage,place,$(PLACE_INPUTS),pdn,place,$(PLACE_SETTINGS)))
+$(eval $(call stage,cts,$(CTS_INPUTS),place,clock,$(CTS_SETTINGS)))
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = python3 $(FLOW_ROOT)/scripts/check_floorplan.py \
+  --settings $(FLOW_ROOT)/flow/flow.mk --platform $(PLATFORM_DIR)
+
+.PHONY: check-floorplan check-floorplan-cases
+check-floorplan: $(RESULTS_DIR)/place.odb
+	$(CHECK_FLOORPLAN) $(RESULTS_DIR)/place.def
+
+# Every case is a small edit of the placed DEF or of the settings, and the
+# check must reject it with a failure that the unedited input does not show.
+check-floorplan-cases: $(RESULTS_DIR)/place.odb
+	@mkdir -p $(RESULTS_DIR)/cases
+	@$(CHECK_FLOORPLAN) $(RESULTS_DIR)/place.def > $(RESULTS_DIR)/cases/baseline.log 2>&1; \
+	grep '^FAIL' $(RESULTS_DIR)/cases/baseline.log | cut -d: -f1 > $(RESULTS_DIR)/cases/baseline.fail; \
+	status=0; \
+	for edit in $(FLOW_ROOT)/tests/cases/floorplan_*.sed; do \
+	  name=$$(basename $$edit .sed); \
+	  def=$(RESULTS_DIR)/place.def; settings=$(FLOW_ROOT)/flow/flow.mk; \
+	  case $$name in \
+	    *_settings) sed -E -f $$edit $$settings > $(RESULTS_DIR)/cases/$$name.mk; \
+	                settings=$(RESULTS_DIR)/cases/$$name.mk ;; \
+	    *) sed -E -f $$edit $$def > $(RESULTS_DIR)/cases/$$name.def; \
+	       def=$(RESULTS_DIR)/cases/$$name.def ;; \
+	  esac; \
+	  python3 $(FLOW_ROOT)/scripts/check_floorplan.py --settings $$settings \
+	    --platform $(PLATFORM_DIR) $$def > $(RESULTS_DIR)/cases/$$name.log 2>&1; \
+	  found=$$(grep '^FAIL' $(RESULTS_DIR)/cases/$$name.log | grep -vF -f $(RESULTS_DIR)/cases/baseline.fail | head -n 1); \
+	  if [ -n "$$found" ]; then echo "$$name: rejected, $$found"; \
+	  else echo "$$name: not rejected"; status=1; fi; \
+	done; exit $$status
+
+# PICTURE
+.PHONY: picture
+picture: $(RESULTS_DIR)/layout.png
+
+$(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/place.odb $(FLOW_ROOT)/flow/picture.tcl
+	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(RESULTS_DIR)/place.def \
+	  $(VIEWER) $(FLOW_ROOT)/flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1 \
+	  || (tail -n 20 $(RESULTS_DIR)/picture.log; exit 1)
+
+$(RESULTS_DIR):
+	mkdir -p $@
+
+.PHONY: FORCE
+FORCE:

@@ -1,0 +1,54 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# SCAN SWAP
+if {$::env(SCAN_SWAP_TCL) ne ""} {
+  source $::env(SCAN_SWAP_TCL)
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+
+# SCAN STITCH
+if {$::env(SCAN_STITCH_TCL) ne ""} {
+  source $::env(SCAN_STITCH_TCL)
+}
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_stage place
+
+# TIMING REPORTS
+estimate_parasitics -placement
+report_design_area
+report_tns -digits 1
+report_wns -digits 1
+report_worst_slack -max -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 \
+  > $results_dir/place_timing.rpt
+
+# NAMED PATHS
+# Load request from the load pipes to the bank address and enables, the
+# read cycle through the bank outputs, and the snoop compare from the snoop
+# slots to the queue and acquire entries.
+set banks [get_cells -hierarchical -filter "ref_name == fakeram_256x128" *]
+set bank_controls [get_pins -of_objects $banks -filter "name =~ addr_in* || name == ce_in || name == we_in"]
+set bank_outputs [get_pins -of_objects $banks -filter "direction == output"]
+set load_registers [get_cells -hierarchical -filter "is_sequential == true" *u_load_pipe_*]
+set snoop_registers [get_cells -hierarchical -filter "is_sequential == true" *u_snoop_ctrl*]
+set entry_registers [get_cells -hierarchical -filter "is_sequential == true" {*u_store_queue* *u_acquire_table*}]
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 -from $load_registers -to $bank_controls \
+  > $results_dir/place_path_load_request.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 -through $bank_outputs \
+  > $results_dir/place_path_read_cycle.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 -from $snoop_registers -to $entry_registers \
+  > $results_dir/place_path_snoop_compare.rpt
+
+# CONGESTION
+global_route -verbose -allow_congestion -congestion_report_file $results_dir/place_congestion.rpt

@@ -1,0 +1,85 @@
+# SETTINGS FROM THE MAKE INCLUDE
+set design_name    $::env(DESIGN_NAME)
+set platform_dir   $::env(PLATFORM_DIR)
+set results_dir    $::env(RESULTS_DIR)
+
+set_thread_count $::env(NUM_CORES)
+suppress_message STA 1212
+
+# LIBRARIES
+set vt_tags {R L SL}
+set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
+foreach vt $vt_tags {
+  lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+lappend lef_files $platform_dir/lef/fakeram_256x128.lef $platform_dir/lef/fakeregfile_64x64.lef
+
+proc cell_libraries {lib_dir corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE} {
+      lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_2*.lib.gz]
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# The macros ship a typical view only, so both corners read it and the
+# constraints derate it.
+set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib \
+                     $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
+
+define_corners ss ff
+foreach corner {ss ff} tag {SS FF} {
+  foreach lib [cell_libraries $platform_dir/lib/NLDM $tag] {
+    if {[string match *SIMPLE_RVT_FF_nldm_250407* $lib]} {
+      continue
+    }
+    read_liberty -corner $corner $lib
+  }
+  foreach lib $macro_libs {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# DESIGN
+if {[info exists ::env(FLOW_INPUT_DB)]} {
+  read_db $::env(FLOW_INPUT_DB)
+} else {
+  foreach lef $lef_files {
+    read_lef $lef
+  }
+  read_verilog $::env(SYNTH_NETLIST_FILES)
+  link_design $design_name
+}
+
+read_sdc $::env(SDC_FILE)
+
+# WIRE PARASITICS
+source $platform_dir/setRC.tcl
+
+# The platform's clock estimate is an M1-like 51 ohm/um, while the tree is
+# routed on M5 and above, so the clock takes the M5 values.
+set_wire_rc -clock -layer M5
+
+# ROUTING LAYERS
+# M1 carries only the cell pins and rails, so signal routes start on M2.
+# The netlist has no tracks yet, so the floorplan stage goes without.
+if {[info exists ::env(FLOW_INPUT_DB)]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+                     -clock  $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# CELLS KEPT OUT OF REPAIR
+# Plain flops without a scan twin and the ultra-low Vt cells stay out of
+# repair, so that every flop can be swapped and the SLVT share stays bounded.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# STAGE RESULTS
+proc write_stage {name} {
+  global results_dir
+  write_db      $results_dir/$name.odb
+  write_def     $results_dir/$name.def
+  write_verilog $results_dir/$name.v
+}

@@ -1,0 +1,1 @@
+/^    - clk \+ NET clk /,/PLACED/s/PLACED \( [0-9]+ /PLACED ( 9999999 /

@@ -1,0 +1,1 @@
+/^    - PLACEMENT RECT /d

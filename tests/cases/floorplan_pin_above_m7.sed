@@ -1,0 +1,1 @@
+0,/\+ LAYER M7 /s//+ LAYER M8 /

@@ -1,0 +1,1 @@
+s/^(export MAX_ROUTING_LAYER +=) M7$/\1 M8/

@@ -1,0 +1,1 @@
+/ TAPCELL_ASAP7_75t_R /d

@@ -1,0 +1,1 @@
+s/^(export CORE_UTILIZATION +=) 52$/\1 60/

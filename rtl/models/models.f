@@ -1,0 +1,2 @@
+rtl/models/fakeram_256x128.sv
+rtl/models/fakeregfile_64x64.sv

@@ -1,0 +1,158 @@
+// Register port front end on reg_clk and the control and status registers on clk.
+module reg_port #(
+  parameter int SQ_DEPTH = 48
+) (
+  // REGISTER CLOCK DOMAIN
+  input  logic        reg_clk,
+  input  logic        front_rst_n,
+  input  logic        front_active,
+  input  logic        rp_req,
+  output logic        rp_ack,
+  input  logic        rp_write,
+  input  logic [5:0]  rp_addr,
+  input  logic [31:0] rp_wdata,
+  output logic [31:0] rp_rdata,
+
+  // CORE CLOCK DOMAIN
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        early_commit,
+  output logic [15:0] timeout,
+
+  // STATUS
+  input  logic [6:0]  queue_count,
+  input  logic [4:0]  acquire_count,
+  input  logic [2:0]  snoop_count,
+
+  // EVENTS
+  input  logic        store_event,
+  input  logic [1:0]  load_events,
+  input  logic        snoop_event,
+  input  logic        nack_event,
+  input  logic        replay_event,
+  input  logic        commit_event,
+  input  logic [1:0]  error_events
+);
+
+  localparam logic [31:0] ID_VALUE = {16'h5354, 8'h01, 8'(SQ_DEPTH)};
+
+  logic        request_q;
+  logic        ack_sync;
+  logic        ack_q;
+  logic [31:0] rdata_q;
+  logic        request_sync;
+  logic        ack_core;
+  logic [31:0] read_data_core;
+  logic        access;
+  logic [31:0] read_value;
+  logic [31:0] stores;
+  logic [31:0] loads;
+  logic [31:0] snoops;
+  logic [31:0] nacks;
+  logic [31:0] replays;
+  logic [31:0] commits;
+  logic [31:0] errors;
+
+  // FRONT END
+  // A new access starts only after the acknowledge of the previous one has fallen inside the crossing.
+  always_ff @(posedge reg_clk) begin
+    if (!front_rst_n) begin
+      request_q <= 1'b0;
+      ack_q <= 1'b0;
+      rdata_q <= 32'd0;
+    end else begin
+      request_q <= rp_req && (request_q || (!ack_sync && front_active));
+      ack_q <= ack_sync && (request_q || ack_q);
+      if (!(ack_sync && (request_q || ack_q))) begin
+        rdata_q <= 32'd0;
+      end else if (!ack_q) begin
+        rdata_q <= read_data_core;
+      end
+    end
+  end
+
+  assign rp_ack = ack_q && front_active;
+  assign rp_rdata = rdata_q & {32{front_active}};
+
+  // CROSSINGS
+  sync_2ff u_request_sync (
+    .clk(clk),
+    .d  (request_q),
+    .q  (request_sync)
+  );
+
+  sync_2ff u_ack_sync (
+    .clk(reg_clk),
+    .d  (ack_core),
+    .q  (ack_sync)
+  );
+
+  // CORE ACCESS
+  // Address, write flag and data are held by the requester while the request is high.
+  assign access = request_sync && !ack_core;
+
+  always_comb begin
+    case (rp_addr)
+      6'd0: read_value = ID_VALUE;
+      6'd1: read_value = {31'd0, early_commit};
+      6'd2: read_value = {16'd0, timeout};
+      6'd3: read_value = {13'd0, snoop_count, 3'd0, acquire_count, 1'b0, queue_count};
+      6'd4: read_value = stores;
+      6'd5: read_value = loads;
+      6'd6: read_value = snoops;
+      6'd7: read_value = nacks;
+      6'd8: read_value = replays;
+      6'd9: read_value = commits;
+      6'd10: read_value = errors;
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ack_core <= 1'b0;
+      early_commit <= 1'b1;
+      timeout <= 16'h0400;
+    end else begin
+      if (access) begin
+        ack_core <= 1'b1;
+      end else if (!request_sync) begin
+        ack_core <= 1'b0;
+      end
+      if (access && rp_write && (rp_addr == 6'd1)) begin
+        early_commit <= rp_wdata[0];
+      end
+      if (access && rp_write && (rp_addr == 6'd2)) begin
+        timeout <= rp_wdata[15:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data_core <= rp_write ? 32'd0 : read_value;
+    end
+  end
+
+  // EVENT COUNTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stores <= 32'd0;
+      loads <= 32'd0;
+      snoops <= 32'd0;
+      nacks <= 32'd0;
+      replays <= 32'd0;
+      commits <= 32'd0;
+      errors <= 32'd0;
+    end else begin
+      stores <= stores + 32'(store_event);
+      loads <= loads + 32'(load_events[0]) + 32'(load_events[1]);
+      snoops <= snoops + 32'(snoop_event);
+      nacks <= nacks + 32'(nack_event);
+      replays <= replays + 32'(replay_event);
+      commits <= commits + 32'(commit_event);
+      errors <= errors + 32'(error_events[0]) + 32'(error_events[1]);
+    end
+  end
+
+endmodule

@@ -25,7 +25,12 @@ EQUIV_DIR ?= build/flow/eq
 SYNTH_NETLIST = $(abspath $(SYNTH_DIR))/$(TOP).synth.v
 
 # SYNTHESIS
-$(SYNTH_NETLIST): $(RTL_FILES) $(wildcard rtl/*.sv) constraints/$(TOP).func.sdc tools/synth.tcl
+# The stamp holds a hash of the inputs and changes only with their content.
+SYNTH_INPUTS = $(RTL_FILES) $(shell cat $(RTL_FILES)) constraints/$(TOP).func.sdc tools/synth.tcl
+$(SYNTH_DIR)/synth.sha256: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sha256
 	mkdir -p $(SYNTH_DIR)
 	rm -rf $(SYNTH_DIR)/stages
 	$(SYNTH) --run-record $(SYNTH_DIR)/synth.run.json tools/synth.tcl $(RTL_FILES) $(SYNTH_DIR) > $(SYNTH_DIR)/synth.log 2>&1
@@ -64,3 +69,14 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	fi
 
 .PHONY: synth synth-timing equiv scan-shift
+
+# PRESENCE
+# CI fails here, before any step, when a tool or the kit's platform is missing.
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV) signoff verilator openroad; do \
+	  command -v $$tool > /dev/null || { echo "tools: $$tool is not installed"; exit 1; }; \
+	done
+	@test -d "$(FLOW_HOME)/platforms/asap7" || { echo "tools: the ASAP7 platform is missing"; exit 1; }
+	@$(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(SIM) --version
+
+.PHONY: tools-present

@@ -21,12 +21,21 @@ help:
 
 # FUNCTION
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/function
 
 # EARLY TIMING AND TAPS ON THE PLACED DEF
 signoff-early: $(RESULTS_DIR)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(RESULTS_DIR)/place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --early $(RESULTS_DIR)/place.def --out build/signoff/early
 
 # CI
 ci:
 	$(PYTHON) scripts/ci.py
+
+# FLOW CHECKS ON THE PLACED DATABASE
+# Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, in both modes.
+check-flow: $(RESULTS_DIR)/place.odb
+	for mode in func shift; do \
+	  FLOW_INPUT_DB=$(RESULTS_DIR)/place.odb SDC_FILE=$(CURDIR)/constraints/swiftlet_stb.$$mode.sdc \
+	    $(PNR_RUN) flow/check_flow.tcl > $(RESULTS_DIR)/check_flow.$$mode.log 2>&1; \
+	  $(PYTHON) scripts/check_flow_log.py $(RESULTS_DIR)/check_flow.$$mode.log || exit 1; \
+	done

@@ -80,8 +80,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/swiftlet_stb.func.sdc",
-      "constraints/swiftlet_stb.shift.sdc"
+      "constraints/swiftlet_stb.func.sdc"
     ]
   },
   "goal": {

@@ -17,10 +17,19 @@ if {$::env(SCAN_STITCH_TCL) ne ""} {
 estimate_parasitics -placement
 repair_design
 
+# TIMING REPAIR
+# Setup only. Hold waits for the clock tree.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SUPPLIES
+# Scan flops, repair buffers and ties came after the grid, so their supply pins join it here.
+global_connect
 write_stage place
 
 # TIMING REPORTS

@@ -57,6 +57,8 @@ module acquire_table #(
 
   // DERIVED
   logic [15:0]                  entry_free;
+  logic [15:0]                  first_free;
+  logic [15:0]                  second_free;
   logic [1:0][15:0]             allocate;
   logic [15:0]                  compare_hit;
   logic [15:0]                  slot_hit;
@@ -67,6 +69,8 @@ module acquire_table #(
   logic [15:0]                  free_pick;
   logic                         batch_last;
   logic [4:0]                   used_next;
+  logic [4:0]                   used_left;
+  logic [2:0][2:0]              room_after;
 
   function automatic logic [15:0] lowest(input logic [15:0] vector);
     lowest = vector & (~vector + 16'd1);
@@ -82,11 +86,14 @@ module acquire_table #(
   endfunction
 
   // ALLOCATION
-  // Each serving port has reserved its entry, so two free entries always exist here.
+  // Each serving port has reserved its entry, so two free entries always exist here. Both free
+  // entries are found from flops, and the serve flags only select them.
   always_comb begin
     entry_free = ~(entry_live | entry_pending | entry_marked);
-    allocate[0] = serve[0] ? lowest(entry_free) : 16'd0;
-    allocate[1] = serve[1] ? lowest(entry_free & ~allocate[0]) : 16'd0;
+    first_free = lowest(entry_free);
+    second_free = lowest(entry_free & ~first_free);
+    allocate[0] = serve[0] ? first_free : 16'd0;
+    allocate[1] = serve[1] ? (serve[0] ? second_free : first_free) : 16'd0;
     entry_write = allocate[0] | allocate[1];
   end
 
@@ -194,13 +201,22 @@ module acquire_table #(
 
   always_ff @(posedge clk) begin
     for (int port = 0; port < 2; port++) begin
-      new_index[port] <= encode(allocate[port]);
+      new_index[port] <= (port == 1 && serve[0]) ? encode(second_free) : encode(first_free);
       new_line[port] <= serve_line[port];
     end
   end
 
   // COUNTS AND STAMPS
-  assign used_next = used + 5'(serve[0]) + 5'(serve[1]) - 5'(|replay_pick) - 5'(|free_pick);
+  // The serve flags depend on the retire port through the queue, so they only pick among prepared
+  // counts and room flags.
+  assign used_left = used - 5'(|replay_pick) - 5'(|free_pick);
+  assign used_next = used_left + 5'(serve[0]) + 5'(serve[1]);
+
+  always_comb begin
+    for (int served = 0; served < 3; served++) begin
+      room_after[served] = {used_left + 5'(served) <= 5'd12, used_left + 5'(served) <= 5'd13, used_left + 5'(served) <= 5'd14};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -212,7 +228,13 @@ module acquire_table #(
       free_q <= 1'b0;
     end else begin
       used <= used_next;
-      room <= {used_next <= 5'd12, used_next <= 5'd13, used_next <= 5'd14};
+      if (serve[0] && serve[1]) begin
+        room <= room_after[2];
+      end else if (serve[0] || serve[1]) begin
+        room <= room_after[1];
+      end else begin
+        room <= room_after[0];
+      end
       if (|release_hit) begin
         write_stamp <= write_stamp + 4'd1;
       end

@@ -82,6 +82,8 @@ module bank_slice #(
   assign macro_enable = rst_n && (commit_write_here || evict_grant || fill_grant || commit_read_grant || (|load_grant));
   assign macro_write = rst_n && (commit_write_here || fill_grant);
 
+  // The load address is chosen by the load order without the grant. A higher rank that takes the
+  // bank sets its own address, and without a grant the address is unused.
   always_comb begin
     macro_address = 8'd0;
     if (commit_write_here) begin
@@ -92,7 +94,7 @@ module bank_slice #(
       macro_address = fill_set;
     end else if (commit_read_here) begin
       macro_address = commit_read_set;
-    end else if (load_grant[1]) begin
+    end else if (load_here[1] && (!load_here[0] || load1_first)) begin
       macro_address = load_set[1];
     end else begin
       macro_address = load_set[0];

@@ -22,12 +22,14 @@ module commit_ctrl #(
   // STORE DATA READ
   output logic                  store_read_enable,
   output logic [INDEX_BITS-1:0] store_read_index,
+  input  logic [127:0]          store_read_data,
 
   // BANK WRITE
   output logic                  write_valid,
   output logic [3:0]            write_bank,
   output logic [7:0]            write_set,
   output logic [15:0]           write_mask,
+  output logic [127:0]          write_data,
 
   // QUEUE UPDATES
   output logic                  cancel_valid,
@@ -65,9 +67,11 @@ module commit_ctrl #(
     read_epoch <= pick_epoch;
   end
 
-  // The store data is read beside the bank read, and a cancelled commit's read is harmless.
-  assign store_read_enable = read_valid;
-  assign store_read_index = read_index;
+  // The store data is read at the pick and registered at the bank read, so that the write data
+  // leaves a flop instead of the macro for its long way to the banks. A cancelled commit's read is
+  // harmless.
+  assign store_read_enable = pick_valid;
+  assign store_read_index = pick_index;
 
   // A read that lost its bank cancels the commit, and the entry returns to the pick.
   assign cancel_valid = read_valid && !read_grant;
@@ -75,6 +79,7 @@ module commit_ctrl #(
 
   // WRITE STAGE
   always_ff @(posedge clk) begin
+    write_data <= store_read_data;
     write_index <= read_index;
     write_bank <= read_bank;
     write_set <= read_set;

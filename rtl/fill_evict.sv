@@ -62,6 +62,11 @@ module fill_evict (
   logic                fill_credit_q;
   logic [3:0]          slot_valid_next;
   logic [15:0]         pending_next;
+  logic [1:0]          fill_head_next;
+  logic                head_valid;
+  logic [7:0]          head_set;
+  logic [1:0]          head_way;
+  logic [1:0]          head_word;
 
   logic [3:0]          job_present;
   logic [3:0][1:0]     job_slot_id;
@@ -115,21 +120,46 @@ module fill_evict (
     assign slot_data[slot] = data_q;
   end
 
+  // HEAD BEAT
+  // The head beat's valid, set, way and word are registered from their next values, so that the
+  // bank requests start at flops. The data stays behind the head pointer.
+  assign fill_head_next = fill_pop ? fill_head + 2'd1 : fill_head;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= slot_valid_next[fill_head_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (slot_write[fill_head_next]) begin
+      head_set <= fill_in_set;
+      head_way <= fill_in_way;
+      head_word <= fill_in_word;
+    end else begin
+      head_set <= slot_set[fill_head_next];
+      head_way <= slot_way[fill_head_next];
+      head_word <= slot_word[fill_head_next];
+    end
+  end
+
   // EVICTION ORDER CHECK
   // A fill beat waits while its set and way still have eviction reads to issue.
   always_comb begin
     head_blocked = 1'b0;
     for (int job = 0; job < 4; job++) begin
-      if (job_present[job] && (job_slot_set[job] == slot_set[fill_head]) && (job_slot_way[job] == slot_way[fill_head])) begin
+      if (job_present[job] && (job_slot_set[job] == head_set) && (job_slot_way[job] == head_way)) begin
         head_blocked = 1'b1;
       end
     end
   end
 
   // FILL WRITE REQUEST
-  assign fill_valid = slot_valid[fill_head] && !head_blocked;
-  assign fill_bank = {slot_way[fill_head], slot_word[fill_head]};
-  assign fill_set = slot_set[fill_head];
+  assign fill_valid = head_valid && !head_blocked;
+  assign fill_bank = {head_way, head_word};
+  assign fill_set = head_set;
   assign fill_data = slot_data[fill_head];
   assign fill_pop = fill_valid && fill_grant;
 

@@ -76,35 +76,77 @@ module load_pipe #(
   logic                         head_acq;
   logic [5:0]                   head_id;
   logic [2:0]                   valid_next;
-  logic [1:0]                   waiting_next;
+  logic [2:0]                   kept;
+  logic [1:0]                   waiting_kept;
+  logic                         ready_if_idle;
+  logic                         ready_if_accept;
+  logic [2:0]                   candidate_next;
+  logic [2:0][39:4]             addr_next;
+  logic [2:0][1:0]              way_next;
+  logic [2:0]                   acq_next;
+  logic [2:0][POINTER_BITS-1:0] horizon_next;
+  logic [2:0]                   done_next;
 
   // CANDIDATE
-  // Only the oldest waiting load arbitrates, which is the head unless the head is being read.
+  // Only the oldest waiting load arbitrates, which is the head unless the head is being read. The
+  // candidate and its fields are registered from their next values, so that the bank request
+  // starts at flops.
   assign head_next_slot = {head[1:0], head[2]};
-  assign candidate = head_in_read ? head_next_slot : head;
   assign accept = req_valid && req_ready;
 
   always_comb begin
-    candidate_valid = 1'b0;
-    candidate_acq = 1'b0;
-    candidate_addr = '0;
-    candidate_way = 2'd0;
-    candidate_horizon = '0;
-    candidate_done = 1'b0;
     head_acq = 1'b0;
     head_id = 6'd0;
     for (int index = 0; index < 3; index++) begin
-      if (candidate[index]) begin
-        candidate_valid = candidate_valid | entry_valid[index];
-        candidate_acq = candidate_acq | entry_acq[index];
-        candidate_addr = candidate_addr | entry_addr[index];
-        candidate_way = candidate_way | entry_way[index];
-        candidate_horizon = candidate_horizon | entry_horizon[index];
-        candidate_done = candidate_done | entry_done[index];
-      end
       if (head[index]) begin
         head_acq = head_acq | entry_acq[index];
         head_id = head_id | entry_id[index];
+      end
+    end
+  end
+
+  always_comb begin
+    candidate_next = keep ? {candidate[1:0], candidate[2]} : candidate;
+    for (int index = 0; index < 3; index++) begin
+      if (accept && tail[index]) begin
+        addr_next[index] = req_addr;
+        way_next[index] = req_way;
+        acq_next[index] = req_acq;
+        horizon_next[index] = queue_tail_next;
+        done_next[index] = 1'b0;
+      end else begin
+        addr_next[index] = entry_addr[index];
+        way_next[index] = entry_way[index];
+        acq_next[index] = entry_acq[index];
+        horizon_next[index] = entry_horizon[index];
+        done_next[index] = entry_done[index] || (queue_head == entry_horizon[index]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate <= 3'b001;
+      candidate_valid <= 1'b0;
+    end else begin
+      candidate <= candidate_next;
+      candidate_valid <= |(candidate_next & valid_next);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_acq <= 1'b0;
+    candidate_addr <= '0;
+    candidate_way <= 2'd0;
+    candidate_horizon <= '0;
+    candidate_done <= 1'b0;
+    for (int index = 0; index < 3; index++) begin
+      if (candidate_next[index]) begin
+        candidate_acq <= acq_next[index];
+        candidate_addr <= addr_next[index];
+        candidate_way <= way_next[index];
+        candidate_horizon <= horizon_next[index];
+        candidate_done <= done_next[index];
       end
     end
   end
@@ -145,8 +187,13 @@ module load_pipe #(
     if (accept) begin
       valid_next = valid_next | tail;
     end
-    waiting_next = 2'(valid_next[0]) + 2'(valid_next[1]) + 2'(valid_next[2]) - 2'(keep);
+    kept = entry_valid & ~(head & {3{head_in_read}});
+    waiting_kept = 2'(kept[0]) + 2'(kept[1]) + 2'(kept[2]) - 2'(keep);
   end
+
+  // A new load adds one waiting load, so the port input only picks one of two prepared answers.
+  assign ready_if_idle = (waiting_kept <= 2'd1);
+  assign ready_if_accept = (waiting_kept == 2'd0);
 
   // CONTROL
   always_ff @(posedge clk) begin
@@ -170,7 +217,7 @@ module load_pipe #(
       end
       head_in_read <= keep;
       blocked <= blocked ? hazard_hit : (win && hazard_hit);
-      ready_q <= (waiting_next <= 2'd1);
+      ready_q <= accept ? ready_if_accept : ready_if_idle;
       rsp_valid_q <= head_in_read;
       rsp_acq <= acquire_serve;
       acquire_reserved <= win && candidate_acq;
@@ -182,16 +229,14 @@ module load_pipe #(
 
   // ENTRY PAYLOAD
   always_ff @(posedge clk) begin
+    entry_addr <= addr_next;
+    entry_way <= way_next;
+    entry_acq <= acq_next;
+    entry_horizon <= horizon_next;
+    entry_done <= done_next;
     for (int index = 0; index < 3; index++) begin
       if (accept && tail[index]) begin
-        entry_addr[index] <= req_addr;
-        entry_way[index] <= req_way;
-        entry_acq[index] <= req_acq;
         entry_id[index] <= req_id;
-        entry_horizon[index] <= queue_tail_next;
-        entry_done[index] <= 1'b0;
-      end else begin
-        entry_done[index] <= entry_done[index] || (queue_head == entry_horizon[index]);
       end
     end
   end

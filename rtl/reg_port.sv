@@ -45,6 +45,8 @@ module reg_port #(
   logic [31:0] read_data_core;
   logic        access;
   logic [31:0] read_value;
+  logic        store_seen;
+  logic [1:0]  errors_seen;
   logic [31:0] stores;
   logic [31:0] loads;
   logic [31:0] snoops;
@@ -135,6 +137,18 @@ module reg_port #(
   end
 
   // EVENT COUNTERS
+  // Events from the ports only enable or select an increment prepared from the counter flops, so
+  // that no input reaches a carry chain. Events decided at the port inputs are counted one edge late.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      store_seen <= 1'b0;
+      errors_seen <= 2'b00;
+    end else begin
+      store_seen <= store_event;
+      errors_seen <= error_events;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stores <= 32'd0;
@@ -145,13 +159,31 @@ module reg_port #(
       commits <= 32'd0;
       errors <= 32'd0;
     end else begin
-      stores <= stores + 32'(store_event);
-      loads <= loads + 32'(load_events[0]) + 32'(load_events[1]);
-      snoops <= snoops + 32'(snoop_event);
-      nacks <= nacks + 32'(nack_event);
-      replays <= replays + 32'(replay_event);
-      commits <= commits + 32'(commit_event);
-      errors <= errors + 32'(error_events[0]) + 32'(error_events[1]);
+      if (store_seen) begin
+        stores <= stores + 32'd1;
+      end
+      if (load_events[0] && load_events[1]) begin
+        loads <= loads + 32'd2;
+      end else if (load_events[0] || load_events[1]) begin
+        loads <= loads + 32'd1;
+      end
+      if (snoop_event) begin
+        snoops <= snoops + 32'd1;
+      end
+      if (nack_event) begin
+        nacks <= nacks + 32'd1;
+      end
+      if (replay_event) begin
+        replays <= replays + 32'd1;
+      end
+      if (commit_event) begin
+        commits <= commits + 32'd1;
+      end
+      if (errors_seen[0] && errors_seen[1]) begin
+        errors <= errors + 32'd2;
+      end else if (errors_seen[0] || errors_seen[1]) begin
+        errors <= errors + 32'd1;
+      end
     end
   end
 

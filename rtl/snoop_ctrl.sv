@@ -30,6 +30,7 @@ module snoop_ctrl #(
   input  logic [SQ_DEPTH-1:0]    queue_match,
   input  logic [SQ_DEPTH-1:0]    queue_blocking,
   output logic [SQ_DEPTH-1:0]    nack_mark,
+  output logic                   nack_new,
   input  logic                   st_valid,
   input  logic [39:6]            st_line,
   input  logic                   store_accept,
@@ -78,6 +79,10 @@ module snoop_ctrl #(
   logic [3:0][1:0]           slot_type;
   logic [3:0][1:0]           slot_way;
   logic [3:0]                slot_held;
+  logic [3:0]                port_held;
+  logic [3:0]                nack_sent;
+  logic                      new_valid;
+  logic [INDEX_BITS-1:0]     new_index;
   logic [3:0][15:0]          slot_wait;
   logic [3:0][SQ_DEPTH-1:0]  slot_hits;
   logic [3:0][1:0][2:0]      slot_loads;
@@ -87,6 +92,12 @@ module snoop_ctrl #(
   logic [1:0]                compare_id;
   logic [1:0]                compare_type;
   logic                      compare_reserved;
+  logic [1:0]                compare_way;
+  logic [3:0]                compare_slot;
+  logic [3:0]                slot_loading;
+  logic                      compare_port_match;
+  logic [3:0]                slot_take;
+  logic                      snoop_error;
   logic                      compare_snoop;
 
   // RESPONSE AND CREDITS
@@ -100,6 +111,7 @@ module snoop_ctrl #(
   logic [3:0]                port_match;
   logic [3:0][SQ_DEPTH-1:0]  hits_now;
   logic [3:0]                held_now;
+  logic [3:0]                held;
   logic [3:0][1:0][2:0]      loads_now;
   logic [1:0][2:0]           compare_loads;
   logic [3:0]                answer_ready;
@@ -111,23 +123,38 @@ module snoop_ctrl #(
   logic [2:0]                frees;
 
   // SNOOP CAPTURE
-  // A snoop naming a busy slot breaks the credit rule and is dropped.
-  assign snoop_take = snp_valid && live && !slot_busy[snp_id];
-  assign error_event = snp_valid && live && (slot_busy[snp_id] || (snp_type == TYPE_RESERVED));
+  // A snoop naming a busy slot breaks the credit rule and is dropped. The east register takes every
+  // snoop, and the slot copies it at the end of the compare cycle, so that the port inputs reach only
+  // a few flops.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      slot_take[slot] = snp_valid && live && (snp_id == 2'(slot)) && !slot_busy[slot];
+    end
+  end
+
+  assign snoop_take = |slot_take;
+  assign snoop_error = snp_valid && live && ((snp_id == 2'd0 && slot_busy[0])
+                                             || (snp_id == 2'd1 && slot_busy[1])
+                                             || (snp_id == 2'd2 && slot_busy[2])
+                                             || (snp_id == 2'd3 && slot_busy[3])
+                                             || (snp_type == TYPE_RESERVED));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_q <= 1'b0;
+      error_event <= 1'b0;
     end else begin
       compare_q <= snoop_take;
+      error_event <= snoop_error;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (snoop_take) begin
+    if (snp_valid) begin
       compare_line <= snp_addr;
       compare_id <= snp_id;
       compare_type <= snp_type;
+      compare_way <= snp_way;
     end
   end
 
@@ -140,10 +167,14 @@ module snoop_ctrl #(
   assign inv_addr = compare_line;
 
   // RETIRE PORT COMPARE
+  // A slot in its compare cycle has its line in the east register only.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
+      compare_slot[slot] = compare_snoop && (compare_id == 2'(slot));
+      slot_loading[slot] = compare_q && (compare_id == 2'(slot));
       port_match[slot] = st_valid && (st_line == slot_line[slot]);
     end
+    compare_port_match = st_valid && (st_line == compare_line);
   end
 
   // LOAD SET AT THE COMPARE
@@ -170,15 +201,17 @@ module snoop_ctrl #(
   end
 
   // HOLDERS
+  // The retire-port compare only feeds port_held. A store accepted at the last edge gets its hit bit
+  // from that register now, in place of the stale bit of the entry's previous store.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
       logic in_compare;
-      in_compare = compare_snoop && (compare_id == 2'(slot));
+      in_compare = compare_slot[slot];
       for (int index = 0; index < SQ_DEPTH; index++) begin
-        if (store_accept && (store_index == INDEX_BITS'(index))) begin
-          hits_now[slot][index] = port_match[slot];
-        end else if (in_compare) begin
+        if (in_compare) begin
           hits_now[slot][index] = queue_match[index];
+        end else if (new_valid && (new_index == INDEX_BITS'(index))) begin
+          hits_now[slot][index] = port_held[slot];
         end else begin
           hits_now[slot][index] = slot_hits[slot][index];
         end
@@ -186,19 +219,22 @@ module snoop_ctrl #(
       for (int port = 0; port < 2; port++) begin
         loads_now[slot][port] = in_compare ? compare_loads[port] : slot_loads[slot][port];
       end
-      held_now[slot] = (|((in_compare ? queue_match : slot_hits[slot]) & queue_blocking))
-                       || port_match[slot]
+      held_now[slot] = (|(hits_now[slot] & queue_blocking))
                        || (loads_now[slot][0] != 3'd0)
                        || (loads_now[slot][1] != 3'd0);
     end
   end
 
+  // The presented store is registered apart from the other holders, so that the line compare at
+  // the retire port ends at a flop.
+  assign held = slot_held | port_held;
+
   // ANSWER
   // The hold flag of a slot is one cycle old, and the wait counter counts the cycles it covers.
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
-      answer_ready[slot] = slot_due[slot] || (slot_waiting[slot] && (!slot_held[slot] || ((timeout != 16'd0) && (slot_wait[slot] >= timeout))));
-      answer_nack[slot] = slot_due[slot] ? slot_due_nack[slot] : slot_held[slot];
+      answer_ready[slot] = slot_due[slot] || (slot_waiting[slot] && (!held[slot] || ((timeout != 16'd0) && (slot_wait[slot] >= timeout))));
+      answer_nack[slot] = slot_due[slot] ? slot_due_nack[slot] : held[slot];
     end
     launch = 4'd0;
     launch_id = 2'd0;
@@ -219,7 +255,11 @@ module snoop_ctrl #(
   assign job_way = slot_way[launch_id];
 
   // NO-EARLY MARKS
+  // A launching slot is never in its compare cycle, so its hits are current except for a store
+  // accepted at the launch edge. That store is marked through nack_new in the next cycle, from the
+  // registered compare, before the pick can see it.
   assign nack_mark = ((|launch) && launch_nack && (slot_type[launch_id] != TYPE_RESERVED)) ? hits_now[launch_id] : '0;
+  assign nack_new = new_valid && (|(nack_sent & port_held));
 
   // SLOT RELEASE
   always_comb begin
@@ -236,15 +276,14 @@ module snoop_ctrl #(
         slot_busy[slot] <= 1'b0;
         slot_waiting[slot] <= 1'b0;
         slot_due[slot] <= 1'b0;
-      end else if (snoop_take && (snp_id == 2'(slot))) begin
-        slot_busy[slot] <= 1'b1;
-        slot_waiting[slot] <= 1'b0;
-        slot_due[slot] <= 1'b0;
       end else begin
-        if (slot_free[slot]) begin
+        // A free slot has no answer pending, so a new snoop only sets it busy.
+        if (slot_take[slot]) begin
+          slot_busy[slot] <= 1'b1;
+        end else if (slot_free[slot]) begin
           slot_busy[slot] <= 1'b0;
         end
-        if (compare_snoop && (compare_id == 2'(slot))) begin
+        if (compare_slot[slot]) begin
           slot_waiting[slot] <= 1'b1;
         end else if (launch[slot]) begin
           slot_waiting[slot] <= 1'b0;
@@ -258,20 +297,21 @@ module snoop_ctrl #(
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < 4; slot++) begin
-      if (snoop_take && (snp_id == 2'(slot))) begin
-        slot_line[slot] <= snp_addr;
-        slot_type[slot] <= snp_type;
-        slot_way[slot] <= snp_way;
+      if (compare_q && (compare_id == 2'(slot))) begin
+        slot_line[slot] <= compare_line;
+        slot_type[slot] <= compare_type;
+        slot_way[slot] <= compare_way;
         slot_due_nack[slot] <= 1'b1;
       end else if (answer_ready[slot] && !slot_due[slot]) begin
         slot_due_nack[slot] <= answer_nack[slot];
       end
-      if (compare_snoop && (compare_id == 2'(slot))) begin
+      if (compare_slot[slot]) begin
         slot_wait[slot] <= 16'd0;
       end else if (slot_wait[slot] != 16'hFFFF) begin
         slot_wait[slot] <= slot_wait[slot] + 16'd1;
       end
       slot_held[slot] <= held_now[slot];
+      port_held[slot] <= compare_slot[slot] ? compare_port_match : port_match[slot];
       slot_hits[slot] <= hits_now[slot];
       for (int port = 0; port < 2; port++) begin
         slot_loads[slot][port] <= loads_now[slot][port] - 3'((loads_now[slot][port] != 3'd0) && load_response[port]);
@@ -279,7 +319,8 @@ module snoop_ctrl #(
     end
   end
 
-  assign slot_removing = slot_busy & {(slot_type[3] == TYPE_INV) || (slot_type[3] == TYPE_EVICT),
+  // A slot gets its line and type at the end of its compare cycle, and the compare covers that cycle.
+  assign slot_removing = slot_busy & ~slot_loading & {(slot_type[3] == TYPE_INV) || (slot_type[3] == TYPE_EVICT),
                                       (slot_type[2] == TYPE_INV) || (slot_type[2] == TYPE_EVICT),
                                       (slot_type[1] == TYPE_INV) || (slot_type[1] == TYPE_EVICT),
                                       (slot_type[0] == TYPE_INV) || (slot_type[0] == TYPE_EVICT)};
@@ -288,9 +329,17 @@ module snoop_ctrl #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rsp_valid_q <= 1'b0;
+      nack_sent <= 4'd0;
+      new_valid <= 1'b0;
     end else begin
       rsp_valid_q <= |launch;
+      nack_sent <= (launch_nack && (slot_type[launch_id] != TYPE_RESERVED)) ? launch : 4'd0;
+      new_valid <= store_accept;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    new_index <= store_index;
   end
 
   always_ff @(posedge clk) begin

@@ -52,7 +52,8 @@ module store_queue #(
   input  logic [39:6]                  snoop_line,
   output logic [SQ_DEPTH-1:0]          snoop_match,
   output logic [SQ_DEPTH-1:0]          blocking,
-  input  logic [SQ_DEPTH-1:0]          nack_mark
+  input  logic [SQ_DEPTH-1:0]          nack_mark,
+  input  logic                         nack_new
 );
 
   localparam logic [INDEX_BITS-1:0] LAST_INDEX = INDEX_BITS'(SQ_DEPTH - 1);
@@ -74,39 +75,63 @@ module store_queue #(
   // QUEUE STATE
   logic [POINTER_BITS-1:0]             tail;
   logic                                ready_q;
+  logic                                release_q;
   logic [2:0]                          last_epoch;
   logic [2:0]                          head_epoch;
   logic [7:0][6:0]                     uncommitted;
+  logic [7:0]                          older_busy;
+  logic                                last_pick_valid;
+  logic [3:0]                          last_pick_bank;
+
+  // STORE ACCEPTED AT THE LAST EDGE
   logic                                new_valid;
   logic [INDEX_BITS-1:0]               new_index;
   logic [39:4]                         new_addr;
-  logic                                last_pick_valid;
-  logic [3:0]                          last_pick_bank;
+  logic [1:0]                          new_way;
+  logic [15:0]                         new_mask;
+  logic [2:0]                          new_epoch;
+  logic                                new_no_early;
 
   // DERIVED
   logic                                accept;
   logic [2:0]                          accept_epoch;
+  logic [2:0]                          fence_epoch;
   logic [INDEX_BITS-1:0]               head_index;
   logic [INDEX_BITS-1:0]               tail_index;
   logic [POINTER_BITS-1:0]             head_plus_one;
   logic [POINTER_BITS-1:0]             tail_plus_one;
+  logic [6:0]                          count_kept;
+  logic [6:0]                          count_grown;
   logic [6:0]                          count_next;
+  logic [2:0]                          kept_head_epoch;
   logic [2:0]                          head_epoch_next;
   logic [2:0]                          last_epoch_next;
+  logic                                epochs_full;
+  logic                                epochs_full_fenced;
+  logic                                ready_idle;
+  logic                                ready_plain;
+  logic                                ready_fenced;
   logic [SQ_DEPTH-1:0]                 head_onehot;
+  logic [SQ_DEPTH-1:0]                 head_next_onehot;
+  logic [SQ_DEPTH-1:0]                 new_onehot;
   logic [2:0]                          next_head_epoch;
   logic [SQ_DEPTH-1:0]                 completing;
   logic [SQ_DEPTH-1:0]                 uncommitted_next;
-  logic [7:0]                          epoch_busy;
-  logic [7:0]                          older_busy;
+  logic [SQ_DEPTH-1:0]                 committed_next;
+  logic [7:0][6:0]                     epoch_count_next;
+  logic [7:0]                          epoch_busy_next;
+  logic [7:0]                          older_busy_next;
   logic [SQ_DEPTH-1:0]                 older_epoch_busy;
   logic [SQ_DEPTH-1:0]                 at_or_after_head;
   logic [SQ_DEPTH-1:0]                 new_word_match;
   logic [SQ_DEPTH-1:0]                 chain_tail;
   logic                                new_blocked;
+  logic                                new_eligible;
   logic [INDEX_BITS-1:0]               chain_tail_index;
   logic [SQ_DEPTH-1:0]                 eligible;
   logic [SQ_DEPTH-1:0]                 eligible_from_head;
+  logic                                older_any;
+  logic [SQ_DEPTH-1:0]                 older_pick;
   logic [SQ_DEPTH-1:0]                 pick_onehot;
 
   // POINTER ARITHMETIC
@@ -127,6 +152,11 @@ module store_queue #(
     end
   endfunction
 
+  function automatic logic [SQ_DEPTH-1:0] lowest(input logic [SQ_DEPTH-1:0] vector);
+    lowest = vector & (~vector + 1'b1);
+  endfunction
+
+  assign new_no_early = nack_new;
   assign head_index = head[INDEX_BITS-1:0];
   assign tail_index = tail[INDEX_BITS-1:0];
   assign head_plus_one = advance(head);
@@ -135,17 +165,21 @@ module store_queue #(
   // ACCEPT AND RELEASE
   assign accept = st_valid && st_ready;
   assign accept_epoch = last_epoch + 3'(st_fence);
+  assign fence_epoch = last_epoch + 3'd1;
   assign last_epoch_next = accept ? accept_epoch : last_epoch;
   assign store_accept = accept;
   assign store_index = tail_index;
   assign st_ready = ready_q && live;
 
-  assign release_valid = |(entry_valid & entry_committed & head_onehot);
+  // The release of the head entry is decided one edge ahead and comes from a flop.
+  assign release_valid = release_q;
   assign release_index = head_index;
 
-  assign count_next = count + 7'(accept) - 7'(release_valid);
+  assign count_kept = count - 7'(release_valid);
+  assign count_grown = count_kept + 7'd1;
+  assign count_next = accept ? count_grown : count_kept;
   assign tail_next = accept ? tail_plus_one : tail;
-  assign not_empty_next = (count_next != 7'd0);
+  assign not_empty_next = (count_kept != 7'd0) || accept;
   assign youngest_next = accept ? tail_index : ((tail_index == '0) ? LAST_INDEX : tail_index - 1'b1);
 
   // HEAD EPOCH
@@ -153,19 +187,30 @@ module store_queue #(
     next_head_epoch = 3'd0;
     for (int index = 0; index < SQ_DEPTH; index++) begin
       head_onehot[index] = (head_index == INDEX_BITS'(index));
+      head_next_onehot[index] = release_valid ? (head_plus_one[INDEX_BITS-1:0] == INDEX_BITS'(index)) : head_onehot[index];
+      new_onehot[index] = new_valid && (new_index == INDEX_BITS'(index));
       if (head_plus_one[INDEX_BITS-1:0] == INDEX_BITS'(index)) begin
         next_head_epoch = next_head_epoch | entry_epoch[index];
       end
     end
   end
 
+  assign kept_head_epoch = release_valid ? next_head_epoch : head_epoch;
+  assign head_epoch_next = (count_kept == 7'd0) ? accept_epoch : kept_head_epoch;
+
+  // READY
+  // A ninth epoch in the queue would reuse an epoch number, so the port stops at eight. The three
+  // outcomes of the retire port are prepared from flops, and st_valid and st_fence pick one last.
+  assign epochs_full = (count_kept != 7'd0) && (last_epoch - kept_head_epoch == 3'd7);
+  assign epochs_full_fenced = (count_kept != 7'd0) && (fence_epoch - kept_head_epoch == 3'd7);
+  assign ready_idle = (count_kept != 7'(SQ_DEPTH)) && !epochs_full;
+  assign ready_plain = (count_grown != 7'(SQ_DEPTH)) && !epochs_full;
+  assign ready_fenced = (count_grown != 7'(SQ_DEPTH)) && !epochs_full_fenced;
+
+  // NEXT RELEASE
   always_comb begin
-    if (count == 7'(release_valid)) begin
-      head_epoch_next = accept_epoch;
-    end else if (release_valid) begin
-      head_epoch_next = next_head_epoch;
-    end else begin
-      head_epoch_next = head_epoch;
+    for (int index = 0; index < SQ_DEPTH; index++) begin
+      committed_next[index] = entry_valid[index] && (entry_committed[index] || completing[index]);
     end
   end
 
@@ -176,6 +221,7 @@ module store_queue #(
       tail <= '0;
       count <= 7'd0;
       ready_q <= 1'b1;
+      release_q <= 1'b0;
       last_epoch <= 3'd0;
       head_epoch <= 3'd0;
       new_valid <= 1'b0;
@@ -190,8 +236,14 @@ module store_queue #(
       last_epoch <= last_epoch_next;
       count <= count_next;
       head_epoch <= head_epoch_next;
-      // A ninth epoch in the queue would reuse an epoch number, so the port stops at eight.
-      ready_q <= (count_next != 7'(SQ_DEPTH)) && !((count_next != 7'd0) && (last_epoch_next - head_epoch_next == 3'd7));
+      if (!accept) begin
+        ready_q <= ready_idle;
+      end else if (st_fence) begin
+        ready_q <= ready_fenced;
+      end else begin
+        ready_q <= ready_plain;
+      end
+      release_q <= |(committed_next & head_next_onehot);
       new_valid <= accept;
       last_pick_valid <= pick_valid;
     end
@@ -200,33 +252,44 @@ module store_queue #(
   always_ff @(posedge clk) begin
     new_index <= tail_index;
     new_addr <= st_addr;
+    new_way <= st_way;
+    new_mask <= st_mask;
+    new_epoch <= accept_epoch;
     last_pick_bank <= pick_bank;
   end
 
   // UNCOMMITTED STORES PER EPOCH
-  always_ff @(posedge clk) begin
+  // A store is counted one edge after its accept. No younger epoch is queued by then, so the late
+  // count changes no decision, and the counters stay off the retire port inputs.
+  always_comb begin
     for (int epoch = 0; epoch < 8; epoch++) begin
-      if (!rst_n) begin
-        uncommitted[epoch] <= 7'd0;
-      end else begin
-        uncommitted[epoch] <= uncommitted[epoch] + 7'(accept && (accept_epoch == 3'(epoch))) - 7'(complete_valid && (complete_epoch == 3'(epoch)));
-      end
+      epoch_count_next[epoch] = uncommitted[epoch] + 7'(new_valid && (new_epoch == 3'(epoch))) - 7'(complete_valid && (complete_epoch == 3'(epoch)));
+      epoch_busy_next[epoch] = (epoch_count_next[epoch] != 7'd0);
     end
   end
 
   // OLDER EPOCHS STILL UNCOMMITTED
-  // older_busy[e] is set when an epoch between the head's and e has an uncommitted store.
+  // older_busy[e] is set when an epoch between the head's and e has an uncommitted store. It is
+  // registered from the head epoch before this edge's accept, which differs from the real one only
+  // when the queue empties, and every count is zero then.
   always_comb begin
     for (int epoch = 0; epoch < 8; epoch++) begin
-      epoch_busy[epoch] = (uncommitted[epoch] != 7'd0);
-    end
-    for (int epoch = 0; epoch < 8; epoch++) begin
-      older_busy[epoch] = 1'b0;
+      older_busy_next[epoch] = 1'b0;
       for (int step = 0; step < 8; step++) begin
-        if (3'(step) < 3'(3'(epoch) - head_epoch)) begin
-          older_busy[epoch] = older_busy[epoch] | epoch_busy[3'(head_epoch + 3'(step))];
+        if (3'(step) < 3'(3'(epoch) - kept_head_epoch)) begin
+          older_busy_next[epoch] = older_busy_next[epoch] | epoch_busy_next[3'(kept_head_epoch + 3'(step))];
         end
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uncommitted <= '0;
+      older_busy <= 8'd0;
+    end else begin
+      uncommitted <= epoch_count_next;
+      older_busy <= older_busy_next;
     end
   end
 
@@ -246,7 +309,7 @@ module store_queue #(
   // A new entry waits on the youngest older store to its word, found one cycle after its accept.
   always_comb begin
     for (int index = 0; index < SQ_DEPTH; index++) begin
-      new_word_match[index] = entry_valid[index] && !entry_committed[index] && (entry_addr[index] == new_addr) && !(new_valid && (new_index == INDEX_BITS'(index)));
+      new_word_match[index] = entry_valid[index] && !entry_committed[index] && (entry_addr[index] == new_addr) && !new_onehot[index];
       chain_tail[index] = new_word_match[index] && !entry_successor[index] && !completing[index];
     end
     new_blocked = new_valid && (|new_word_match);
@@ -254,40 +317,56 @@ module store_queue #(
   end
 
   // COMMIT PICK
+  // The store accepted at the last edge is the youngest, so it is picked only when no other entry is
+  // eligible. Its same-word compare then chooses between two finished picks instead of feeding the
+  // priority tree.
   always_comb begin
     for (int index = 0; index < SQ_DEPTH; index++) begin
       eligible[index] = entry_valid[index]
                         && !entry_committed[index]
                         && !entry_picked[index]
                         && !entry_depends[index]
-                        && !(new_blocked && (new_index == INDEX_BITS'(index)))
+                        && !new_onehot[index]
                         && !(last_pick_valid && ({entry_way[index], entry_addr[index][5:4]} == last_pick_bank))
                         && (!older_epoch_busy[index] || (early_commit && !entry_no_early[index]));
     end
+    new_eligible = new_valid
+                   && !new_blocked
+                   && !(last_pick_valid && ({new_way, new_addr[5:4]} == last_pick_bank))
+                   && (!older_busy[new_epoch] || (early_commit && !new_no_early));
     eligible_from_head = eligible & at_or_after_head;
-    pick_onehot = '0;
+    older_any = |eligible;
     if (|eligible_from_head) begin
-      pick_onehot = eligible_from_head & (~eligible_from_head + 1'b1);
+      older_pick = lowest(eligible_from_head);
     end else begin
-      pick_onehot = eligible & (~eligible + 1'b1);
+      older_pick = lowest(eligible);
     end
+    pick_onehot = older_any ? older_pick : (new_onehot & {SQ_DEPTH{new_eligible}});
   end
 
-  assign pick_valid = |eligible;
-  assign pick_index = encode(pick_onehot);
+  assign pick_valid = older_any || new_eligible;
 
   always_comb begin
     pick_bank = 4'd0;
     pick_set = 8'd0;
     pick_mask = 16'd0;
     pick_epoch = 3'd0;
+    pick_index = '0;
     for (int index = 0; index < SQ_DEPTH; index++) begin
-      if (pick_onehot[index]) begin
+      if (older_pick[index]) begin
         pick_bank = pick_bank | {entry_way[index], entry_addr[index][5:4]};
         pick_set = pick_set | entry_addr[index][13:6];
         pick_mask = pick_mask | entry_mask[index];
         pick_epoch = pick_epoch | entry_epoch[index];
+        pick_index = pick_index | INDEX_BITS'(index);
       end
+    end
+    if (!older_any) begin
+      pick_bank = {new_way, new_addr[5:4]};
+      pick_set = new_addr[13:6];
+      pick_mask = new_mask;
+      pick_epoch = new_epoch;
+      pick_index = new_index;
     end
   end
 
@@ -336,7 +415,7 @@ module store_queue #(
       if (accept && (tail_index == INDEX_BITS'(index))) begin
         entry_committed[index] <= 1'b0;
         entry_picked[index] <= 1'b0;
-        entry_no_early[index] <= nack_mark[index];
+        entry_no_early[index] <= 1'b0;
         entry_successor[index] <= 1'b0;
         entry_depends[index] <= 1'b0;
       end else begin
@@ -348,13 +427,13 @@ module store_queue #(
         end else if (cancel_valid && (cancel_index == INDEX_BITS'(index))) begin
           entry_picked[index] <= 1'b0;
         end
-        if (nack_mark[index]) begin
+        if (nack_mark[index] || (new_onehot[index] && new_no_early)) begin
           entry_no_early[index] <= 1'b1;
         end
         if (new_valid && chain_tail[index]) begin
           entry_successor[index] <= 1'b1;
         end
-        if (new_valid && (new_index == INDEX_BITS'(index))) begin
+        if (new_onehot[index]) begin
           entry_depends[index] <= |chain_tail;
           entry_predecessor[index] <= chain_tail_index;
         end else if (complete_valid && (entry_predecessor[index] == complete_index)) begin

@@ -1,6 +1,6 @@
 // Early-commit store buffer and 64 KiB four-way L1 data array.
 module swiftlet_stb #(
-  parameter int SQ_DEPTH = 48
+  parameter int SQ_DEPTH = 64
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
@@ -140,6 +140,7 @@ module swiftlet_stb #(
   logic [SQ_DEPTH-1:0]     queue_match;
   logic [SQ_DEPTH-1:0]     queue_blocking;
   logic [SQ_DEPTH-1:0]     nack_mark;
+  logic                    nack_new;
 
   // COMMIT
   logic                    commit_read_valid;
@@ -153,6 +154,7 @@ module swiftlet_stb #(
   logic                    store_read_enable;
   logic [INDEX_BITS-1:0]   store_read_index;
   logic [127:0]            store_read_data;
+  logic [127:0]            commit_write_data;
 
   // LOADS
   logic [1:0]                   load_bank_valid;
@@ -288,7 +290,8 @@ module swiftlet_stb #(
     .snoop_line          (compare_line),
     .snoop_match         (queue_match),
     .blocking            (queue_blocking),
-    .nack_mark           (nack_mark)
+    .nack_mark           (nack_mark),
+    .nack_new            (nack_new)
   );
 
   // STORE DATA
@@ -322,10 +325,12 @@ module swiftlet_stb #(
     .read_grant       (commit_read_grant),
     .store_read_enable(store_read_enable),
     .store_read_index (store_read_index),
+    .store_read_data  (store_read_data),
     .write_valid      (commit_write_valid),
     .write_bank       (commit_write_bank),
     .write_set        (commit_write_set),
     .write_mask       (commit_write_mask),
+    .write_data       (commit_write_data),
     .cancel_valid     (cancel_valid),
     .cancel_index     (cancel_index),
     .complete_valid   (complete_valid),
@@ -483,6 +488,7 @@ module swiftlet_stb #(
     .queue_match     (queue_match),
     .queue_blocking  (queue_blocking),
     .nack_mark       (nack_mark),
+    .nack_new        (nack_new),
     .st_valid        (st_valid),
     .st_line         (st_addr[39:6]),
     .store_accept    (store_accept),
@@ -559,7 +565,7 @@ module swiftlet_stb #(
       .commit_write_bank (commit_write_bank),
       .commit_write_set  (commit_write_set),
       .commit_write_mask (commit_write_mask),
-      .store_data        (store_read_data),
+      .store_data        (commit_write_data),
       .evict_valid       (evict_valid),
       .evict_bank        (evict_bank),
       .evict_set         (evict_set),

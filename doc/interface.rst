@@ -732,7 +732,9 @@ Register map
 
 All registers are 32 bits and live in the core domain. Writes to read-only registers and to unused bits are ignored
 and still acknowledged. Unused bits and addresses 11 to 63 read as zero. Counters count up by one per event, wrap at
-2\ :sup:`32` and return to zero only on a core reset.
+2\ :sup:`32` and return to zero only on a core reset. ``STORES`` and ``PROTOCOL_ERRORS`` count
+an event one ``clk`` edge after it, so a read performed at the edge right after such an event does not include it
+yet. This keeps the retire and L2 inputs off the 32-bit incrementers.
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,7 @@ MACRO_HALO_UM = 2.0
 PIN_CHANNEL_UM = 20.0
 CHANNEL_ROWS_UM = 16.0
 GEOMETRY_TOLERANCE_UM = 0.1
+CHANNEL_DENSITY_TOLERANCE_PCT = 10.0  # repair buffers added after global placement
 ECO_SITES_PER_WAY = 150
 ECO_SITES_TOLERANCE = 0.2
 SCAN_CHAINS = 17
@@ -266,10 +267,10 @@ def check_keepouts(report, design, sizes, macros):
                  box[2] + MACRO_HALO_UM - 0.01, box[3] + MACRO_HALO_UM - 0.01)
         intruding += sum(1 for row in design["rows"] if overlap_area(row, grown) > 0)
     report.result("keepout:rows", intruding == 0, f"{intruding} rows inside a macro halo")
+    # The pin-channel limits are partial blockages that global placement keeps to and the flow removes before
+    # legalization, so a placed DEF holds only the hard ones. The limit itself is held by channels:density.
     hard = [b for b in design["blockages"] if b["partial"] is None and not b["soft"]]
-    partial = [b for b in design["blockages"] if b["partial"] is not None]
-    report.result("keepout:blockages", bool(hard) and bool(partial),
-                  f"{len(hard)} hard and {len(partial)} partial placement blockages")
+    report.result("keepout:blockages", bool(hard), f"{len(hard)} hard placement blockages")
 
 
 def check_pins(report, design, die):
@@ -401,6 +402,33 @@ def check_channels(report, design, channels):
                   f"{len(channels)} channels with {CHANNEL_ROWS_UM:g} um tapped rows" if not problems else problems[0])
 
 
+def check_channel_density(report, design, sizes, channels, settings):
+    limit = float(settings.get("PIN_CHANNEL_DENSITY", "nan"))
+    if limit != limit:
+        report.result("channels:density", False, "PIN_CHANNEL_DENSITY is not set")
+        return
+    hard = [b["box"] for b in design["blockages"] if b["partial"] is None and not b["soft"]]
+    worst = (0.0, None)
+    for channel in channels:
+        box = channel["box"]
+        free = sum(overlap_area(row, box) for row in design["rows"])
+        free -= sum(overlap_area(blockage, box) for blockage in hard)
+        used = 0.0
+        for component in design["components"].values():
+            if component["x"] is None or component["master"] in (BANK, STORE_DATA) or component["master"] not in sizes:
+                continue
+            cell = box_of(component, sizes)
+            centre = ((cell[0] + cell[2]) / 2, (cell[1] + cell[3]) / 2)
+            if box[0] <= centre[0] < box[2] and box[1] <= centre[1] < box[3]:
+                used += (cell[2] - cell[0]) * (cell[3] - cell[1])
+        pct = 100.0 * used / free if free > 0 else 100.0
+        if pct >= worst[0]:
+            worst = (pct, f"{channel['row']} channel {channel['pair']}")
+    report.result("channels:density", worst[0] <= limit + CHANNEL_DENSITY_TOLERANCE_PCT,
+                  f"fullest pin channel {worst[1]} at {worst[0]:.1f}% "
+                  f"(limit {limit:g} + {CHANNEL_DENSITY_TOLERANCE_PCT:g} for repair)")
+
+
 def check_reserve(report, design, sizes, channels):
     site_area = SITE_WIDTH_UM * ROW_HEIGHT_UM
     hard = [b["box"] for b in design["blockages"] if b["partial"] is None and not b["soft"]]
@@ -527,6 +555,7 @@ def main():
     channels = check_banks(report, design, sizes, lef_pins, core)
     if channels:
         check_channels(report, design, channels)
+        check_channel_density(report, design, sizes, channels, settings)
         check_reserve(report, design, sizes, channels)
     else:
         report.result("channels", False, "no bank pairs to find the channels by")

@@ -1,0 +1,1 @@
+s/^(export PIN_CHANNEL_DENSITY *= *).*/\15/

@@ -1,6 +1,4 @@
 # TESTBENCH
-# Every run of tb/runs.txt, in Verilator (bench) or in the four-state simulator (bench-sim). A run passes
-# when its last bench line is BENCH PASS.
 BENCH_DIR ?= build/bench
 BENCH_TOP = swiftlet_stb_tb
 BENCH_FILES = tb/stb_ref_model.sv tb/swiftlet_stb_tb.sv
@@ -24,7 +22,7 @@ $(BENCH_BIN): $(BENCH_LIST) $(BENCH_SOURCES)
 	  -Mdir $(BENCH_DIR)/verilator -o $(BENCH_TOP) -f $(BENCH_LIST) > $(BENCH_DIR)/verilator.log 2>&1 \
 	  || { tail -30 $(BENCH_DIR)/verilator.log; exit 1; }
 
-# run_bench(command, log folder)
+# run_bench(command, log folder): a run passes when its last bench line is BENCH PASS
 define run_bench
 	@mkdir -p $(2); failed=0; total_start=$$(date +%s.%N); \
 	while read -r args; do \
@@ -50,4 +48,4 @@ bench: $(BENCH_BIN)
 	$(call run_bench,$(BENCH_BIN),$(BENCH_DIR)/runs)
 
 bench-sim: $(BENCH_LIST)
-	$(call run_bench,$(SIM_RUN) --cache $(BENCH_DIR)/sim-cache -f $(BENCH_LIST) --top $(BENCH_TOP),$(BENCH_DIR)/sim-runs)
+	$(call run_bench,$(SIM_RUN) -f $(BENCH_LIST) --top $(BENCH_TOP),$(BENCH_DIR)/sim-runs)

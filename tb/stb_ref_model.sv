@@ -74,6 +74,7 @@ package stb_ref_pkg;
     int unsigned expect_edge;       // response sample edge, 0 for any
     int unsigned expect_beats_from; // first beat sample edge, 0 for any
     bit          retry;             // sent again after a NACK
+    int          slot_choice;       // slot the L2 picks, -1 for the lowest free one
   } snoop_t;
 
   // RECORDS
@@ -81,6 +82,7 @@ package stb_ref_pkg;
     load_t        request;
     logic [5:0]   id;
     int           port;
+    int unsigned  serial;
     int unsigned  accept_edge;
     logic [127:0] values [$];   // the word's successive values from acceptance on
     bit           known;
@@ -271,7 +273,6 @@ package stb_ref_pkg;
   // present and the older store of the word committed.
   class stb_chain_timing;
     int unsigned pick [$];
-    int unsigned clear [$];
     int unsigned release_edge [$];
 
     function void add(int unsigned accept_edge);
@@ -281,7 +282,6 @@ package stb_ref_pkg;
       if (pick.size() > 0 && pick[$] + SAME_WORD_STEP > p)
         p = pick[$] + SAME_WORD_STEP;
       pick.push_back(p);
-      clear.push_back(p + 3);
       r = p + 4;
       if (release_edge.size() > 0 && release_edge[$] + 1 > r)
         r = release_edge[$] + 1;

@@ -1246,12 +1246,9 @@ module swiftlet_stb_tb;
   function automatic void apply_st_inv();
     if (expect_inv_edge == now && inv_pending) begin
       inv_pending = 0;
-      if (inv_retry)
-        ;
-      else if (store_block.exists(inv_line))
-        store_block[inv_line]++;
-      else
-        store_block[inv_line] = 1;
+      // A retried snoop belongs to the transaction that already took the permission away.
+      if (!inv_retry)
+        store_block[inv_line] = store_block.exists(inv_line) ? store_block[inv_line] + 1 : 1;
       if (inv_removes)
         load_block[inv_line] = 1;
     end
@@ -1464,7 +1461,9 @@ module swiftlet_stb_tb;
     end
   endfunction
 
-  function automatic int free_slot();
+  function automatic int free_slot(int choice);
+    if (choice >= 0)
+      return slot[choice] == null ? choice : -1;
     for (int i = 0; i < 4; i++)
       if (slot[i] == null)
         return i;
@@ -1480,7 +1479,7 @@ module swiftlet_stb_tb;
     if (!link_up || snoop_credits - snoop_credit_fresh <= 0 || snoop_plan.size() == 0 ||
         now < snoop_plan[0].earliest)
       return;
-    id = free_slot();
+    id = free_slot(snoop_plan[0].slot_choice);
     if (id < 0)
       return;
     request = snoop_plan.pop_front();
@@ -1619,9 +1618,7 @@ module swiftlet_stb_tb;
       REG_IDLE: begin
         if (reg_judge && rp_ack === 1'b1)
           fail("rp_ack high with no access");
-        if (reg_reset_driven)
-          ;
-        else if (reg_plan.size() > 0 && reg_now >= reg_last_q + 2) begin
+        if (!reg_reset_driven && reg_plan.size() > 0 && reg_now >= reg_last_q + 2) begin
           reg_current = reg_plan.pop_front();
           rp_req = 1'b1;
           rp_write = reg_current.write;
@@ -1956,6 +1953,8 @@ module swiftlet_stb_tb;
     snoop.expect_set = expect_set;
     snoop.expect_nack = expect_nack;
     snoop.expect_beats_from = expect_beats_from;
+    snoop.retry = 0;
+    snoop.slot_choice = -1;
     snoop_plan.push_back(snoop);
   endfunction
 
@@ -2239,7 +2238,18 @@ module swiftlet_stb_tb;
     drain();
   endtask
 
+  function automatic int greatest_divisor(int a, int b);
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
   task automatic test_snoop_hold();
+    int unsigned chain;
     int unsigned sent;
     int unsigned answered;
     int unsigned hold_offset;
@@ -2279,6 +2289,39 @@ module swiftlet_stb_tb;
     store_at(2, 3, 2, 1, start);
     snoop_at(2, 3, SNOOP_READ, start + 22, start + 20 * SAME_WORD_STEP + 3, 1, 0);
     wait_idle();
+    drain();
+
+    // The same with the epoch numbers moving on by three each time, so that every number is the older one
+    for (int round = 0; round < 8; round++) begin
+      start = now + 4;
+      store_at(9, 0, 3, 1, start);
+      for (int i = 0; i < 6; i++)
+        store_at(2, 1, 1, i == 0, start);
+      store_at(2, 3, 2, 1, start);
+      snoop_at(2, 3, SNOOP_READ, start + 9, start + 1 + 6 * SAME_WORD_STEP + 3, 1, 0);
+      wait_idle();
+    end
+    drain();
+
+    // With early commit off, two stores of one bank and one of another wait for the older epoch. The
+    // pick skips the second store of the bank for one edge and takes the other bank's store.
+    // The case runs once for every queue position of the skipped store.
+    reg_write(REG_CTRL, 0);
+    cycles(4);
+    chain = 4;
+    while (greatest_divisor(chain + 3, sq_depth) != 1)
+      chain++;
+    for (int round = 0; round < sq_depth; round++) begin
+      start = now + 4;
+      for (int i = 0; i < chain; i++)
+        store_at(8, 0, 0, 0, start);
+      store_at(9, 1, 1, 1, start);
+      store_at(10, 1, 1, 0, start);
+      store_at(11, 2, 2, 0, start);
+      snoop_at(11, 2, SNOOP_READ, start + chain + 4, start + chain * SAME_WORD_STEP + 8, 1, 0);
+      wait_idle();
+    end
+    reg_write(REG_CTRL, 1);
     drain();
 
     // No-early mark: an older epoch on word A, a younger one on word B, a NACK on B's line
@@ -2359,6 +2402,16 @@ module swiftlet_stb_tb;
     store_log_on = 0;
     drain();
 
+    // The same for every queue entry and every snoop slot
+    for (int round = 0; round < 4 * sq_depth; round++) begin
+      start = now + 4;
+      snoop_at(7, 2, SNOOP_READ, start, start + 8, 1, 0);
+      snoop_plan[snoop_plan.size() - 1].slot_choice = round / sq_depth;
+      store_at(7, 2, round % 4, 0, start + 1);
+      wait_idle();
+    end
+    drain();
+
     // Timeout written during a hold
     start = now + 4;
     for (int i = 0; i < 40; i++)
@@ -2377,7 +2430,10 @@ module swiftlet_stb_tb;
   // ACQUIRE
   // ------------------------------------------------------------------
 
-  task automatic acquire_offset(int offset, logic [1:0] kind);
+  // One row of the offset table on line (set, way) with the acquire on the given port and the snoop in the
+  // given slot. The line is filled again afterwards with a tag of the same pattern.
+  task automatic acquire_offset(int offset, logic [1:0] kind, logic [7:0] set, logic [1:0] way, int port,
+                                int slot_choice, bit ones);
     int unsigned start;
     int unsigned s;
     int unsigned acquire_edge;
@@ -2387,7 +2443,7 @@ module swiftlet_stb_tb;
     bit found;
 
     start = now + 4;
-    for (int i = 0; i < 30; i++)
+    for (int i = 0; i < 16; i++)
       store_at(7, 3, 0, 0, start);
     s = start + 10;
     acquire_edge = s + offset;
@@ -2402,8 +2458,9 @@ module swiftlet_stb_tb;
     notice_log.delete();
     snoop_log.delete();
     load_log_on = 1;
-    load_at(0, 1, 2, 1, 1, acquire_edge);
-    snoop_at(1, 2, kind, s, ack_expected, 1, 0);
+    load_at(port, set, way, 1, 1, acquire_edge);
+    snoop_at(set, way, kind, s, ack_expected, 1, 0);
+    snoop_plan[snoop_plan.size() - 1].slot_choice = slot_choice;
     wait_idle();
     load_log_on = 0;
     if (load_log.size() != 1 || load_log[0].accept_edge != acquire_edge)
@@ -2417,22 +2474,31 @@ module swiftlet_stb_tb;
         if (notice_log[i].id == load_log[0].id) begin
           found = 1;
           if (!notice_log[i].replay || notice_log[i].edge_number != replay_expected)
-            fail($sformatf("offset %0d: %s at %0d, expected a replay at %0d", offset,
-                           notice_log[i].replay ? "replay" : "free notice", notice_log[i].edge_number,
+            fail($sformatf("offset %0d port %0d slot %0d: %s at %0d, expected a replay at %0d", offset, port,
+                           slot_choice, notice_log[i].replay ? "replay" : "free notice", notice_log[i].edge_number,
                            replay_expected));
         end
       if (!found)
-        fail($sformatf("offset %0d: no replay for the acquire", offset));
+        fail($sformatf("offset %0d port %0d slot %0d: no replay for the acquire", offset, port, slot_choice));
     end
     if (snoop_log.size() != 1 || snoop_log[0].sent_edge != s)
       fail($sformatf("offset %0d: snoop not sent at edge %0d", offset, s));
     drain();
-    void'(fill_line(1, 2, make_tag(1, 2, offset + 8)));
+    void'(fill_line(set, way, pattern_tag(way, offset + 8, ones)));
     wait_fills();
   endtask
 
+  // A tag of all zeros or all ones apart from the way and a salt, so that every line bit is seen both ways.
+  function automatic logic [39:14] pattern_tag(logic [1:0] way, int unsigned salt, bit ones);
+    logic [39:14] tag;
+    tag = ones ? '1 : '0;
+    tag[17:14] = {way, salt[1:0]};
+    return tag;
+  endfunction
+
   task automatic test_acquire();
     int unsigned start;
+    bit found;
     logic [31:0] status;
     int unsigned replay_edge;
     int unsigned response_edge;
@@ -2464,11 +2530,61 @@ module swiftlet_stb_tb;
         fail("acquire with an empty queue answered with acq high");
     load_log_on = 0;
 
-    // Every offset of the offset table, INV and EVICT
+    // Every offset of the offset table, INV and EVICT, then every port and slot pair for an entry
+    // written while the slot is busy, on lines of all-zero and all-one address bits
+    void'(fill_line(8'h00, 2, pattern_tag(2, 0, 0)));
+    void'(fill_line(8'hff, 2, pattern_tag(2, 0, 1)));
+    wait_fills();
     for (int offset = 1; offset >= -3; offset--) begin
-      acquire_offset(offset, SNOOP_INV);
-      acquire_offset(offset, SNOOP_EVICT);
+      acquire_offset(offset, SNOOP_INV, 1, 2, 0, -1, 0);
+      acquire_offset(offset, SNOOP_EVICT, 1, 2, 1, -1, 0);
     end
+    for (int pair = 0; pair < 8; pair++) begin
+      acquire_offset(pair % 3 - 1, pair % 2 ? SNOOP_EVICT : SNOOP_INV, 8'h00, 2, pair / 4, pair % 4, 0);
+      acquire_offset(pair % 3 - 1, pair % 2 ? SNOOP_INV : SNOOP_EVICT, 8'hff, 2, pair / 4, (pair + 1) % 4, 1);
+    end
+
+    // Every entry index for an acquire written while a removing snoop holds its slot: fillers keep the
+    // lower entries used behind a long chain.
+    for (int i = 0; i < 15; i++)
+      void'(fill_line(8'h40 + i, 0, pattern_tag(0, i, i % 2)));
+    wait_fills();
+    start = now + 4;
+    for (int i = 0; i < 70; i++)
+      store_at(9, 3, 1, 0, start);
+    while (now < start + 6)
+      @(posedge clk);
+    for (int i = 0; i < 15; i++) begin
+      int unsigned s;
+      load_log.delete();
+      notice_log.delete();
+      load_log_on = 1;
+      s = now + 3;
+      snoop_at(8'h40 + i, 0, SNOOP_INV, s, 0, 0, 0);
+      snoop_plan[snoop_plan.size() - 1].slot_choice = i % 4;
+      load_at(0, 8'h40 + i, 0, 1, 1, s + 1);
+      while (now < s + 6 || load_log.size() == 0)
+        @(posedge clk);
+      found = 0;
+      foreach (notice_log[j])
+        if (notice_log[j].id == load_log[0].id && notice_log[j].replay && notice_log[j].edge_number == s + 6)
+          found = 1;
+      if (!found || !load_log[0].acq)
+        fail($sformatf("entry sweep %0d: no replay at %0d for the acquire written while its snoop was held", i, s + 6));
+      if (i < 14) begin
+        load_at(1, 10, 2, i % 4, 1);
+        while (load_log.size() < 2)
+          @(posedge clk);
+        if (!load_log[1].acq)
+          fail($sformatf("entry sweep %0d: filler acquire took no entry", i));
+      end
+      load_log_on = 0;
+    end
+    wait_idle();
+    drain();
+    for (int i = 0; i < 15; i++)
+      void'(fill_line(8'h40 + i, 0, pattern_tag(0, i + 1, i % 2)));
+    wait_fills();
 
     // Acquire served during a hold by a store to the same line
     start = now + 4;
@@ -2548,6 +2664,8 @@ module swiftlet_stb_tb;
     wait_fills();
 
     // A fill that waits for the eviction reads of its (set, way); two READs use up the granted credits
+    while (evd_outstanding < EVD_CREDIT_LIMIT)
+      @(posedge clk);
     banks_may_block = 1;
     evd_credit_budget = 0;
     snoop_at(4, 2, SNOOP_READ);
@@ -2580,6 +2698,49 @@ module swiftlet_stb_tb;
       load_at(w % 2, 3, 1, w);
     wait_idle();
 
+    // Fills behind the eviction reads of four snoops, each snoop in turn the one that the fill waits for
+    for (int w = 0; w < 4; w++) begin
+      void'(fill_line(8'h00, w, pattern_tag(w, 0, 0)));
+      void'(fill_line(8'hff, w, pattern_tag(w, 0, 1)));
+    end
+    wait_fills();
+    for (int target = 0; target < 4; target++) begin
+      snoop_record waited;
+      while (evd_outstanding < EVD_CREDIT_LIMIT)
+        @(posedge clk);
+      banks_may_block = 1;
+      evd_credit_budget = 0;
+      snoop_at(4, 2, SNOOP_READ);
+      snoop_at(4, 3, SNOOP_READ);
+      wait_idle();
+      for (int k = 0; k < 4; k++)
+        snoop_at(k % 2 ? 8'hff : 8'h00, (k + target) % 4, SNOOP_EVICT);
+      while (snoop_plan.size() > 0)
+        @(posedge clk);
+      cycles(8);
+      waited = null;
+      for (int i = 0; i < 4; i++)
+        if (slot[i] != null && slot[i].request.addr == line_address(target % 2 ? 8'hff : 8'h00, (2 * target) % 4))
+          waited = slot[i];
+      if (waited == null)
+        fail($sformatf("fill behind evictions %0d: the eviction to wait for is not open", target));
+      group = fill_line(target % 2 ? 8'hff : 8'h00, (2 * target) % 4,
+                        pattern_tag((2 * target) % 4, target + 1, target % 2));
+      group.evict_snoop = waited;
+      evd_credit_budget = EVD_CREDIT_LIMIT;
+      evd_credit_percent = 30;
+      wait_idle();
+      evd_credit_percent = 100;
+      banks_may_block = 0;
+      for (int k = 0; k < 4; k++)
+        if (k != target)
+          void'(fill_line(k % 2 ? 8'hff : 8'h00, (k + target) % 4, pattern_tag((k + target) % 4, target + 2, k % 2)));
+      wait_fills();
+      for (int w = 0; w < 4; w++)
+        load_at(w % 2, target % 2 ? 8'hff : 8'h00, (2 * target) % 4, w);
+      wait_idle();
+    end
+
     // A commit read that loses its bank to an eviction read, then to a fill beat, of another set in the way
     start = now + 4;
     snoop_at(5, 0, SNOOP_EVICT, start, start + 3, 1, 0);
@@ -2609,7 +2770,10 @@ module swiftlet_stb_tb;
     evd_exact_mode = 0;
     void'(fill_line(6, 2, make_tag(6, 2, 1)));
     for (int i = 0; i < 20; i++)
-      load_at(i % 2, 6, 2, i % 4, 0, now + 30 + i);
+      load_at(i % 2, i % 4, 2, 1);
+    wait_fills();
+    for (int i = 0; i < 8; i++)
+      load_at(i % 2, 6, 2, i % 4);
     wait_idle();
 
     // Fill beats and eviction reads colliding with commits in one bank
@@ -2683,6 +2847,26 @@ module swiftlet_stb_tb;
     if (served < 285)
       fail($sformatf("one bank served %0d loads in 300 cycles with both ports waiting", served));
     note($sformatf("one bank served %0d loads in 300 cycles", served));
+
+    // Both ports streaming to each bank in turn
+    for (int bank = 0; bank < 16; bank++) begin
+      load_log.delete();
+      load_log_on = 1;
+      start = now + 4;
+      for (int i = 0; i < 24; i++) begin
+        load_at(0, i % 32, bank / 4, bank % 4, 0, start + (bank + 1) % 2);
+        load_at(1, (i + 11) % 32, bank / 4, bank % 4, 0, start + bank % 2);
+      end
+      wait_idle();
+      load_log_on = 0;
+      for (int i = 1; i < load_log.size(); i++)
+        if (load_log[i - 1].accept_edge > load_log[i].accept_edge ||
+            (load_log[i - 1].accept_edge == load_log[i].accept_edge && load_log[i - 1].port > load_log[i].port) ||
+            load_log[i - 1].response_edge == load_log[i].response_edge)
+          fail($sformatf("bank %0d: loads accepted at %0d (port %0d) and %0d (port %0d) answered at %0d and %0d",
+                         bank, load_log[i - 1].accept_edge, load_log[i - 1].port, load_log[i].accept_edge,
+                         load_log[i].port, load_log[i - 1].response_edge, load_log[i].response_edge));
+    end
 
     // Same-word stores and loads in both orders
     for (int i = 0; i < 200; i++) begin

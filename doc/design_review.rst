@@ -137,7 +137,15 @@ budgets. Each row below is a fault shown with its failing case. The plan was fix
        returned.
      - ``test=core_reset``, message model
 
-Rows 1 to 14 are from the first review and rows 15 to 20 from the second. The first review also found the four-cycle
+   * - 21
+     - The ready, valid and credit outputs are gated with the first stage of the reset synchronizer as well as the
+       second, so a metastable first stage reaches a port. Found while writing the reset constraints.
+     - serious
+     - The outputs are gated with the second stage alone. The gated window then starts one edge later, and a
+       transfer accepted at the edge before it is dropped by the reset.
+     - ``test=core_reset``, ``test=reg_reset``, crossing check of the first sign-off run
+
+Rows 1 to 14 are from the first review, rows 15 to 20 from the second and row 21 from the constraints work. The first review also found the four-cycle
 load and snoop latencies, the read cycle, the snoop compare, the commit read-modify-write, the fill-bus and load-data
 port budgets, macro area and pins per edge, and the store window after ``st_inv`` sound. The early macro clock
 shrinks to 25 or 30 ps at FF, so the macro inputs may need hold buffers (placed timing report).

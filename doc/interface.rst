@@ -818,10 +818,11 @@ Let R be the first ``clk`` edge that samples ``rst_n`` low and Q the first that 
 * Every ready, valid and credit output of the ``clk`` domain (``st_ready``, ``st_inv_valid``,
   ``ldP_req_ready``, ``ldP_rsp_valid``, ``ld_replay_valid``, ``ld_acq_free_valid``, ``l2_link_up``,
   ``l2_snp_credit``, ``l2_rsp_valid``, ``l2_fill_credit``, ``l2_evd_valid``, ``fb_out_valid``) is sampled low at
-  edges R+1 to Q+1. No transfer is accepted at those edges.
+  edges R+2 to Q+1. No transfer is accepted at those edges. The outputs are gated with the second synchronizer
+  stage only, because a first stage can be metastable.
 * The logic runs normally at edge R+1 and takes its reset state at edges R+2 to Q+1. Commit writes up to edge R+1
-  reach the array, and every other store, load, snoop and beat in the block is dropped. Fill bus transfers sampled
-  at edges R-1 to Q+1 are dropped. The store queue, load ports, acquire table, snoop slots, fill buffer, eviction reads, credit
+  reach the array, and every other store, load, snoop and beat in the block is dropped, a transfer accepted at edge
+  R+1 too. Fill bus transfers sampled at edges R to Q+1 are dropped. The store queue, load ports, acquire table, snoop slots, fill buffer, eviction reads, credit
   counters and fill bus stages empty. ``CTRL``, ``TIMEOUT`` and the counters return to their reset values.
 * The data array keeps its contents.
 * ``st_ready`` and both ``ldP_req_ready`` are sampled high at edge Q+2, and a store and two loads can be accepted
@@ -840,9 +841,9 @@ Register port reset
 
 Let R' be the first ``reg_clk`` edge that samples ``reg_rst_n`` low and Q' the first that samples it high again.
 
-* ``rp_ack`` and ``rp_rdata`` are sampled low at ``reg_clk`` edges R'+1 to Q'+1.
-* An access started at or before edge R' reaches the core and is performed there. Its acknowledge is lost if it
-  would have been sampled after R'.
+* ``rp_ack`` and ``rp_rdata`` are sampled low at ``reg_clk`` edges R'+2 to Q'+1.
+* An access started at or before edge R'+1 reaches the core and is performed there. Its acknowledge is lost if it
+  would have been sampled after R'+1.
 * The front end forgets its request and is idle at edge Q'+2. A request sampled high then starts a new access once
   the acknowledge of any earlier access has fallen inside the crossing.
 * The core domain is not affected.
@@ -852,9 +853,9 @@ Core reset seen at the register port
 
 ``rst_n`` is also synchronized into ``reg_clk``. Let R'' be the first ``reg_clk`` edge that samples ``rst_n`` low
 and Q'' the first that samples it high again. ``rp_ack`` and ``rp_rdata`` are sampled low at ``reg_clk`` edges
-R''+1 to Q''+1, the front end forgets its request, and no access starts. An access in progress when ``rst_n`` falls
+R''+2 to Q''+1, the front end forgets its request, and no access starts. An access in progress when ``rst_n`` falls
 is either performed before the core reset, which then sets the register back, or not performed at all. It is never
-acknowledged unless ``rp_ack`` was sampled high at or before R''. A request still high after Q''+1 starts a new
+acknowledged unless ``rp_ack`` was sampled high at or before R''+1. A request still high after Q''+1 starts a new
 access.
 
 

@@ -202,7 +202,7 @@ qualified by them. The control and status registers live on ``clk``.
 Each domain has a ``reset_sync`` of two plain flops on its own clock, and assertion and release are both synchronous,
 because an asynchronous assertion can cut an SRAM write in half. The logic uses the synchronized reset as a
 synchronous reset, since ASAP7 scan flops have no reset pin. Ready, valid and credit outputs and ``l2_link_up`` are
-gated with both synchronizer stages, so no port accepts a transfer while the logic behind it is in reset. The front
+gated with the synchronized reset, so no port accepts a transfer while the logic behind it is in reset. The front
 end has a third ``reset_sync``, on ``reg_clk`` from ``rst_n``, so that the register port answers no access during a
 core reset. What each reset does at the ports is given under Resets in *Swiftlet-STB interface*.
 

@@ -2,8 +2,7 @@
 module reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_out_n,
-  output logic active
+  output logic rst_out_n
 );
 
   logic first_stage;
@@ -13,8 +12,5 @@ module reset_sync (
     first_stage <= rst_in_n;
     rst_out_n <= first_stage;
   end
-
-  // Port gating takes both stages, so that outputs fall one edge before the logic resets.
-  assign active = first_stage && rst_out_n;
 
 endmodule

@@ -107,13 +107,9 @@ module swiftlet_stb #(
 
   // RESETS
   logic core_rst_n;
-  logic core_active;
   logic reg_side_rst_n;
-  logic reg_side_active;
   logic core_seen_rst_n;
-  logic core_seen_active;
   logic front_rst_n;
-  logic front_active;
 
   // STORE QUEUE
   logic                    store_accept;
@@ -226,27 +222,23 @@ module swiftlet_stb #(
   reset_sync u_core_reset (
     .clk      (clk),
     .rst_in_n (rst_n),
-    .rst_out_n(core_rst_n),
-    .active   (core_active)
+    .rst_out_n(core_rst_n)
   );
 
   reset_sync u_reg_reset (
     .clk      (reg_clk),
     .rst_in_n (reg_rst_n),
-    .rst_out_n(reg_side_rst_n),
-    .active   (reg_side_active)
+    .rst_out_n(reg_side_rst_n)
   );
 
   // The register front end also follows the core reset, so that no access is answered during it.
   reset_sync u_core_reset_at_reg (
     .clk      (reg_clk),
     .rst_in_n (rst_n),
-    .rst_out_n(core_seen_rst_n),
-    .active   (core_seen_active)
+    .rst_out_n(core_seen_rst_n)
   );
 
   assign front_rst_n = reg_side_rst_n && core_seen_rst_n;
-  assign front_active = reg_side_active && core_seen_active;
 
   // STORE QUEUE
   store_queue #(
@@ -254,7 +246,7 @@ module swiftlet_stb #(
   ) u_store_queue (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .live                (core_active),
+    .live                (core_rst_n),
     .scan_en             (scan_en),
     .st_valid            (st_valid),
     .st_ready            (st_ready),
@@ -344,7 +336,7 @@ module swiftlet_stb #(
   ) u_load_pipe_0 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .live                (core_active),
+    .live                (core_rst_n),
     .req_valid           (ld0_req_valid),
     .req_ready           (ld0_req_ready),
     .req_addr            (ld0_req_addr),
@@ -387,7 +379,7 @@ module swiftlet_stb #(
   ) u_load_pipe_1 (
     .clk                 (clk),
     .rst_n               (core_rst_n),
-    .live                (core_active),
+    .live                (core_rst_n),
     .req_valid           (ld1_req_valid),
     .req_ready           (ld1_req_ready),
     .req_addr            (ld1_req_addr),
@@ -441,7 +433,7 @@ module swiftlet_stb #(
   ) u_acquire_table (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .live            (core_active),
+    .live            (core_rst_n),
     .scan_en         (scan_en),
     .reserved        (acquire_reserved),
     .serve           (acquire_serve),
@@ -469,7 +461,7 @@ module swiftlet_stb #(
   ) u_snoop_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .live            (core_active),
+    .live            (core_rst_n),
     .link_up         (link_up),
     .snp_valid       (l2_snp_valid),
     .snp_addr        (l2_snp_addr),
@@ -514,13 +506,13 @@ module swiftlet_stb #(
     .busy_count      (snoop_count)
   );
 
-  assign l2_link_up = link_up && core_active;
+  assign l2_link_up = link_up && core_rst_n;
 
   // FILL AND EVICTION
   fill_evict u_fill_evict (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .live           (core_active),
+    .live           (core_rst_n),
     .scan_en        (scan_en),
     .link_up        (link_up),
     .fill_in_valid  (l2_fill_valid),
@@ -614,7 +606,7 @@ module swiftlet_stb #(
   fill_bus_pipe u_fill_bus_pipe (
     .clk      (clk),
     .rst_n    (core_rst_n),
-    .live     (core_active),
+    .live     (core_rst_n),
     .scan_en  (scan_en),
     .in_valid (fb_in_valid),
     .in_data  (fb_in_data),
@@ -628,7 +620,7 @@ module swiftlet_stb #(
   ) u_reg_port (
     .reg_clk      (reg_clk),
     .front_rst_n  (front_rst_n),
-    .front_active (front_active),
+    .front_active (front_rst_n),
     .rp_req       (rp_req),
     .rp_ack       (rp_ack),
     .rp_write     (rp_write),

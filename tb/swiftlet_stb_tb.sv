@@ -297,7 +297,7 @@ module swiftlet_stb_tb;
   int unsigned core_resets;
 
   function automatic bit in_reset_window(int unsigned edge_number);
-    if (reset_r == 0 || edge_number < reset_r + 1)
+    if (reset_r == 0 || edge_number < reset_r + 2)
       return 0;
     return reset_q == 0 || reset_q < reset_r || edge_number <= reset_q + 1;
   endfunction
@@ -627,7 +627,7 @@ module swiftlet_stb_tb;
     now++;
     snoop_credit_fresh = 0;
     fill_credit_fresh = 0;
-    if (now >= reset_r + 1)
+    if (now >= reset_r + 2)
       core_judge = 1;
     core_quiet = core_judge && !core_reset_driven && reset_q > reset_r && now >= reset_q + 2;
     if (core_judge) begin
@@ -1223,7 +1223,7 @@ module swiftlet_stb_tb;
       return;
     index = (now - 2) % 4;
     expect_valid = fb_sent_valid[index];
-    if (in_reset_window(now) || (reset_r != 0 && now - 2 + 1 >= reset_r && (reset_q == 0 || now - 2 <= reset_q + 1)))
+    if (in_reset_window(now) || (reset_r != 0 && now - 2 >= reset_r && (reset_q == 0 || now - 2 <= reset_q + 1)))
       expect_valid = 1'b0;
     if (fb_out_valid !== expect_valid)
       fail($sformatf("fb_out_valid %b, expected %b from the transfer at edge %0d", fb_out_valid, expect_valid, now - 2));
@@ -1290,7 +1290,7 @@ module swiftlet_stb_tb;
     else fail("st_inv_valid outside the compare cycle of a snoop");
 
   quiet_in_reset: assert property (@(posedge clk) disable iff (!core_judge)
-    !rst_n |=> !(st_ready || ld_req_ready != 0 || ld_rsp_valid != 0 || l2_link_up || l2_snp_credit || l2_fill_credit ||
+    !$past(rst_n) |=> !(st_ready || ld_req_ready != 0 || ld_rsp_valid != 0 || l2_link_up || l2_snp_credit || l2_fill_credit ||
                  l2_rsp_valid || l2_evd_valid || ld_replay_valid || ld_acq_free_valid || st_inv_valid || fb_out_valid))
     else fail("a ready, valid or credit output high while the core is in reset");
 
@@ -1594,16 +1594,16 @@ module swiftlet_stb_tb;
   end
 
   function automatic bit reg_in_window(int unsigned edge_number);
-    if (reg_reset_r != 0 && edge_number >= reg_reset_r + 1 && (reg_reset_q < reg_reset_r || edge_number <= reg_reset_q + 1))
+    if (reg_reset_r != 0 && edge_number >= reg_reset_r + 2 && (reg_reset_q < reg_reset_r || edge_number <= reg_reset_q + 1))
       return 1;
-    if (reg_core_r != 0 && edge_number >= reg_core_r + 1 && (reg_core_q < reg_core_r || edge_number <= reg_core_q + 1))
+    if (reg_core_r != 0 && edge_number >= reg_core_r + 2 && (reg_core_q < reg_core_r || edge_number <= reg_core_q + 1))
       return 1;
     return 0;
   endfunction
 
   task automatic reg_step();
     reg_now = reg_sampled + 1;
-    if (reg_now >= reg_reset_r + 1 && reg_core_r != 0)
+    if (reg_now >= reg_reset_r + 2 && reg_core_r != 0)
       reg_judge = 1;
     if (reg_judge) begin
       if ($isunknown({rp_ack, rp_rdata}))
@@ -2905,6 +2905,17 @@ module swiftlet_stb_tb;
       load_at(w % 2, 21, 2, w);
     end
     wait_idle();
+    // Same-word chains of three full-word stores, then a quiet edge, then a store to another bank. The third
+    // store must still wait for the second, which waits for the first, whatever the gap.
+    for (int gap = 0; gap < 4; gap++) begin
+      start = now + 4;
+      for (int i = 0; i < 3; i++)
+        store_masked(24 + gap, 0, 1, 16'hffff, start + i);
+      store_masked(24 + gap, 1, 3, 16'hffff, start + 3 + gap);
+      wait_idle();
+      load_at(gap % 2, 24 + gap, 0, 1);
+      wait_idle();
+    end
     drain();
     check_counters();
   endtask

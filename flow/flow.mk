@@ -125,6 +125,7 @@ $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/place.odb $(FLOW_ROOT)/flow/picture.tc
 	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(RESULTS_DIR)/place.def \
 	  $(VIEWER) $(FLOW_ROOT)/flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1 \
 	  || (tail -n 20 $(RESULTS_DIR)/picture.log; exit 1)
+	convert $@ -colors 16 PNG8:$(RESULTS_DIR)/layout_small.png
 
 $(RESULTS_DIR):
 	mkdir -p $@

@@ -1,0 +1,11 @@
+run,commit,stage,wns_ps,tns_ns,hold_ps,overflow,drc,area,cells,note
+P1,after d7bf744 (first full RTL; not committed as run),place,-896.7,-170.5,not judged (no clock tree),0 (peak 135% of fill),not routed,core 291.6 x 194.4 um; 53.0%,40881,first full-size placement at SQ_DEPTH 48; repair_design only
+P1e,same netlist as P1,place,-606.8,,not judged (no clock tree),145758,not routed,core 291.6 x 194.4 um,40881,east units fenced into the east region; rejected
+T0,after 16b75d8 (not committed as run),place,-1947,-771.7,not judged (no clock tree),,not routed,,48029,SQ_DEPTH 64 and setup repair; legalization spread the channel cells
+T0a,same netlist as T0,place,-1567,,,,not routed,,48029,legalization alone after repair_design
+T0b,same netlist as T0,place,-1298,-669.8,,,not routed,,48029,pin-channel limits raised to 100%
+T0c,same netlist as T0,place,-26.6,-0.078,,,not routed,,48029,pin-channel limits lifted for legalization
+T1,not committed,failed at check_placement,,,,,not routed,,49439,limits put back after legalization: 10014 cells not in rows
+T2,not committed,place,-35.5,-1.045,,,not routed,,48652,RTL pipelining; limits removed before legalization
+T3,not committed,place,28.8,0,,,not routed,,48382,fill head registered; adder-form commit pick
+T4,8242771,place,39.1,0,not judged (no clock tree),0 (9.1% of die above 100% of fill),not routed,core 293.76 x 196.56 um; 54.1%,48382,setup repair margin 10 ps

@@ -46,9 +46,13 @@ Closed: the specification, interface and review table (doc/), the two protocol m
 size, the self-checking testbench with its twelve runs, constraints for both modes, synthesis, the floorplan,
 grid, scan swap and stitch and placement at 900 MHz, and the landing checks below.
 
-Open, each with its figure in `signoff/pending`:
+The mutant check catches 29 of 30 drawn mutants and 19 of 20 in control logic, and coverage reaches 99.7% of
+lines and 99.2% of branches (sign-off function checks on 22a2f07 with the RTL of 3465e08). The one control
+survivor, `new_valid` stuck at 1 in the queue's `new_onehot`, only writes the fields of the free tail entry in
+cycles without an accept, and the accept clears them, so no port can show it.
 
-- Mutants: the bench catches fewer than the 85% of drawn mutants that sign-off requires.
+Open, each with its figure in `signoff/pending` where it has one:
+
 - The clock tree, routing, GDS and the whole sign-off run have not been run.
 - The plan's east region is left to the placer, which pulls its units west (run P1e).
 - The locked planned size is 96,000 cells, twice the specification's 48,000.

@@ -11,7 +11,7 @@ fill bus crosses the block with its two pipeline stages. The block is built flat
 
 ![Placed block, run T4](doc/layout.png)
 
-The placed block of run T4 (commit 8242771), drawn by `make picture`: the banks in two rows with their read pins
+The placed block of run T4 (commit 8242771), drawn by `make picture` and reduced to sixteen colours: the banks in two rows with their read pins
 toward the central channel, the store-data macros at the west edge, the pin channels with their ECO reserve.
 
 ## Targets and results
@@ -21,22 +21,22 @@ block is **not signed off**.
 
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | WNS +39.1 ps, TNS 0 after placement, ideal clocks | T4, 8242771 | met at placement; tree and routing not run |
+| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | WNS +31.5 ps, TNS 0 after placement, ideal clocks | C1, 1007276 | met at placement; tree and routing not run |
 | Hold at SS and FF | uncertainty 8 ps | not judged before the clock tree | | open |
-| Stores per kcycle | at least 990 | 1000 | `test=workload`, 1d6021e | met |
-| Loads per kcycle | at least 1980 | 2000 | `test=workload`, 1d6021e | met |
-| Load data latency | within 4 cycles | 4 (sampled 3 edges after capture) | `test=latency`, 1d6021e | met |
-| Snoop response latency | within 4 cycles unless held | 4 | `test=latency`, 1d6021e | met |
-| Cells | about 48,000 | 48,382 (SQ_DEPTH 64) | synthesis, 8242771 | met |
-| Outline | rectangle 1.5:1, 52% utilization | core 293.76 x 196.56 um (1.495:1), 54.1% placed | T4, 8242771 | met at placement |
+| Stores per kcycle | at least 990 | 1000 | `test=workload`, 1007276 | met |
+| Loads per kcycle | at least 1980 | 2000 | `test=workload`, 1007276 | met |
+| Load data latency | within 4 cycles | 4 (sampled 3 edges after capture) | `test=latency`, 1007276 | met |
+| Snoop response latency | within 4 cycles unless held | 4 | `test=latency`, 1007276 | met |
+| Cells | about 48,000 | 48,322 (SQ_DEPTH 64) | synthesis, 1007276 | met |
+| Outline | rectangle 1.5:1, 52% utilization | core 293.76 x 196.56 um (1.495:1), 54.2% placed | C1, 1007276 | met at placement |
 | Macro area | at least 22,939 um2 | 22,939.8 um2 (16 banks, 2 store-data macros) | floorplan, 8242771 | met |
 | Pin sides | LSU west, L2 and register port east, fill bus north to south | floorplan check passes | T4, 8242771 | met |
 | Signal layers | M1 to M7 | M2 to M7 set in the flow, nothing above M7 | T4, 8242771 | met at placement |
-| Port budgets | the specification's input and output delays | early sign-off: sdc, constrained and exceptions pass | T4 DEF, 1d6021e | met |
+| Port budgets | the specification's input and output delays | early sign-off: sdc, constrained and exceptions pass | C1, 1007276 | met |
 | Static IR drop | 3% per rail | not run | | open |
-| Vt mix | SLVT at most 35% of cells | 4.2% SLVT after synthesis | synthesis, 8242771 | not measured after repair |
+| Vt mix | SLVT at most 35% of cells | 3.2% SLVT after synthesis; repair may not use SLVT | synthesis, 1007276 | met at placement |
 | Scan | 17 chains, none mixing clocks | 16 chains of 547 or 548 flops on `clk`, one of 34 on `reg_clk` | T4, 8242771 | stitched; shift simulation not yet in CI |
-| Equivalence | netlist equal to the RTL | placed netlist proved equal | CI | met |
+| Equivalence | netlist equal to the RTL | placed netlist proved equal | C1, 1007276 | met |
 
 Figures marked as from a run rest on the kit's typical-only macro views, derated by 10%, and are estimates.
 
@@ -47,7 +47,7 @@ size, the self-checking testbench with its twelve runs, constraints for both mod
 grid, scan swap and stitch and placement at 900 MHz, and the landing checks below.
 
 The mutant check catches 29 of 30 drawn mutants and 19 of 20 in control logic, and coverage reaches 99.7% of
-lines and 99.2% of branches (sign-off function checks on 22a2f07 with the RTL of 3465e08). The one control
+lines and 99.2% of branches (coverage from a sign-off function run on the RTL of 3465e08; the CI run on 1007276 passed the mutant check with the same single control survivor). The one control
 survivor, `new_valid` stuck at 1 in the queue's `new_onehot`, only writes the fields of the free tail entry in
 cycles without an accept, and the accept clears them, so no port can show it.
 

@@ -66,6 +66,11 @@ The sum is about 48,000. ``SQ_DEPTH`` (32 to 64, planned 48) moves the size most
 synthesis to come nearest 48,000 cells. If the count is still off with the parameter at an end of its range, the
 planned size is corrected here. Nothing is padded or cut to reach it.
 
+The first synthesis of the whole block gave 40,881 cells at ``SQ_DEPTH`` 48 and 48,029 at 64, so ``SQ_DEPTH`` is
+64. The queue came out smaller per entry than planned and the acquire table larger (about 4,200 cells for its line
+compares and payload), and the total stays within 1% of 48,000. After the timing work of the first placements the
+count is 48,322.
+
 
 Memories
 ========

@@ -1,33 +1,158 @@
 source [file join [file dirname [info script]] setup.tcl]
 
-# CLOCK TREE
-# A first tree from the stock builder: every register and macro clock pin on
-# one tree per clock, BUFx12 at the root, leaves clustered.
-clock_tree_synthesis \
-  -root_buf BUFx12_ASAP7_75t_R \
-  -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable
+# SINKS
+set macros [get_cells -filter "ref_name == fakeram_256x128 || ref_name == fakeregfile_64x64" *]
+set macro_clock_pins [get_pins -of_objects $macros -filter "is_clock == true"]
+set gates [get_cells -filter "ref_name =~ ICG*" *]
+set core_register_pins [lmap pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock == true"] {
+  if {[string match {ICG*} [get_property [$pin instance] ref_name]]} continue
+  if {[string match {fake*} [get_property [$pin instance] ref_name]]} continue
+  set pin
+}]
+set front_register_pins [get_pins -of_objects [all_registers -clock reg_clk -edge_triggered] -filter "is_clock == true"]
 
-# The constraints switch to propagated clocks once the tree exists.
+# CLOCK TREE
+# The macros stay on the register tree, so that they share its buffers and
+# track it across corners. The skew bound keeps the builder from spending
+# skew on timing.
+clock_tree_synthesis \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -max_skew $::env(CTS_MAX_SKEW)
+
+# FRONT END TREE
+# A clock with only a few registers can come out of the builder without a
+# buffer, which leaves the port driving the flops directly.
+set front_net [get_nets -of_objects [get_ports reg_clk]]
+set front_loads [get_pins -of_objects $front_net -filter "direction == input"]
+if {[llength [get_pins $front_loads -filter "is_clock == true"]] > 0 && \
+    [llength [get_cells -of_objects $front_loads -filter "ref_name =~ BUF*"]] == 0} {
+  insert_buffer -buffer_cell [lindex $::env(CTS_BUFFERS) 0] -net [get_full_name $front_net] \
+    -buffer_name clkbuf_reg_clk -net_name clknet_reg_clk
+}
+
+estimate_parasitics -placement
+
+# EARLY MACRO CLOCK
+# The builder balances the macro clock pins with the register leaves. Each
+# macro pin then gets a buffer of its own, which climbs the tree one level a
+# round, input and place, until the pin arrives within 20 ps of
+# MACRO_CLOCK_EARLY before the register mean at SS. The buffer moves with its
+# input because the 25 fF macro pins and their wires, hung on upper nets,
+# slowed the whole tree by 87 ps or more.
+proc clock_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+    error "no rising clock arrival at [get_full_name $pin]"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc arrival_summary {pins scene} {
+  set times [lmap pin $pins { clock_arrival $pin $scene }]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]
+}
+
+proc driving_buffer {iterm} {
+  set driver [[$iterm getNet] getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return ""
+  }
+  $driver getInst
+}
+
+proc move_up_tree {pin} {
+  set own [driving_buffer [sta::sta_to_db_pin $pin]]
+  set input [$own findITerm A]
+  set parent [driving_buffer $input]
+  if {$parent eq ""} {
+    return 0
+  }
+  $input disconnect
+  $input connect [[$parent findITerm A] getNet]
+  $own setLocation {*}[$parent getLocation]
+  return 1
+}
+
+foreach pin $macro_clock_pins {
+  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_full_name $pin] \
+    -buffer_name clkbuf_macro -net_name clknet_macro
+}
+estimate_parasitics -placement
+
+set register_mean [lindex [arrival_summary $core_register_pins ss] 1]
+set macro_target [expr {$register_mean - $::env(MACRO_CLOCK_EARLY)}]
+puts [format "early macro clock: register mean %.1f ps, macro target %.1f ps at SS" $register_mean $macro_target]
+for {set round 0} {$round < 4} {incr round} {
+  set moved 0
+  foreach pin $macro_clock_pins {
+    if {[clock_arrival $pin ss] > $macro_target + 20} {
+      incr moved [move_up_tree $pin]
+    }
+  }
+  puts "early macro clock: round $round moved $moved pin(s)"
+  estimate_parasitics -placement
+  if {$moved == 0} break
+}
+
+# LEGALIZE TREE
+detailed_placement
+
+# PROPAGATED CLOCKS
+# Port budgets follow the tree, so the constraints are read again with it.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-
 estimate_parasitics -placement
-repair_clock_nets
-detailed_placement
+
+# TREE REPORT
+proc report_arrivals {label pins} {
+  foreach scene {ss ff} {
+    lassign [arrival_summary $pins $scene] early mean late
+    puts [format "clock arrival %-10s %s: %4d pins, %.1f to %.1f ps, mean %.1f, spread %.1f" \
+      $label $scene [llength $pins] $early $late $mean [expr {$late - $early}]]
+  }
+}
+report_arrivals registers $core_register_pins
+report_arrivals macros $macro_clock_pins
+report_arrivals gates [get_pins -of_objects $gates -filter "is_clock == true"]
+report_arrivals front $front_register_pins
+report_clock_skew -scenes ss -digits 1
+report_clock_skew -hold -scenes ff -digits 1
+report_clock_latency -scenes ss -digits 1
+report_clock_latency -scenes ff -digits 1
 
 # TIMING REPAIR
-estimate_parasitics -placement
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-check_placement -verbose
-write_stage cts
-
-# REPORTS
-estimate_parasitics -placement
-report_clock_skew
 report_tns -digits 1
 report_wns -digits 1
-report_worst_slack -min -digits 1
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+set cells_before_hold [llength [get_cells *]]
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+puts "hold repair: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added"
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# SUPPLIES
+# Clock, repair and hold buffers came after the grid.
+global_connect
+write_stage cts
+
+# TIMING REPORTS
+estimate_parasitics -placement
+report_arrivals registers $core_register_pins
+report_arrivals macros $macro_clock_pins
+report_clock_skew -scenes ss -digits 1
+report_clock_skew -hold -scenes ff -digits 1
 report_design_area
+set physical_only [get_cells -filter "ref_name =~ TAPCELL* || ref_name =~ FILLER* || ref_name =~ DECAP*" *]
+puts "cells: [llength [get_cells *]], of which [llength $physical_only] taps and fill"
+report_tns -max -digits 1
+report_tns -min -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -scenes ss -fields {slew cap fanout} -digits 1 > $results_dir/cts_setup.rpt
+report_checks -path_delay min -scenes ff -fields {slew cap fanout} -digits 1 > $results_dir/cts_hold.rpt

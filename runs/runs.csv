@@ -10,3 +10,4 @@ T2,not committed,place,-35.5,-1.045,,,not routed,,48652,RTL pipelining; limits r
 T3,not committed,place,28.8,0,,,not routed,,48382,fill head registered; adder-form commit pick
 T4,8242771,place,39.1,0,not judged (no clock tree),0 (9.1% of die above 100% of fill),not routed,core 293.76 x 196.56 um; 54.1%,48382,setup repair margin 10 ps
 C1,1007276,place (CI clean checkout),31.5,0,not judged (no clock tree),0 (9.9% of die above 100% of fill),not routed,core 293.76 x 196.56 um; 54.2%,48322,CI on the RTL with the reset gating fix
+K1,after 6a84bfc (clock stage not yet in make ci),cts,1.8,0,9.4 (FF after repair),not routed,not routed,55% utilization,60449,first clock tree: macros 52 ps early at SS and 5 ps at FF; 2979 hold buffers

@@ -22,7 +22,7 @@ block is **not signed off**.
 | Target | Limit | Measured | Run, commit | State |
 |---|---|---|---|---|
 | Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | WNS +31.5 ps, TNS 0 after placement, ideal clocks | C1, 1007276 | met at placement; tree and routing not run |
-| Hold at SS and FF | uncertainty 8 ps | not judged before the clock tree | | open |
+| Hold at SS and FF | uncertainty 8 ps | +9.4 ps at FF after the first clock tree, placement estimate | K1, 5252351 | open until routed |
 | Stores per kcycle | at least 990 | 1000 | `test=workload`, 1007276 | met |
 | Loads per kcycle | at least 1980 | 2000 | `test=workload`, 1007276 | met |
 | Load data latency | within 4 cycles | 4 (sampled 3 edges after capture) | `test=latency`, 1007276 | met |
@@ -53,7 +53,8 @@ cycles without an accept, and the accept clears them, so no port can show it.
 
 Open, each with its figure in `signoff/pending` where it has one:
 
-- The clock tree, routing, GDS and the whole sign-off run have not been run.
+- Routing, GDS and the whole sign-off run have not been run. A first clock tree (run K1) met setup by 1.8 ps and
+  hold by 9.4 ps on placement estimates, but its macro clocks arrive only 5 ps early at FF instead of about 50.
 - The plan's east region is left to the placer, which pulls its units west (run P1e).
 - The locked planned size is 96,000 cells, twice the specification's 48,000.
 
@@ -67,6 +68,7 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 | `make bench` | the twelve testbench runs on the RTL |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
 | `make synth`, `make place` | synthesis, and floorplan, grid, scan and placement |
+| `make cts` | the clock tree on the placed database, with setup and hold repair (outside CI) |
 | `make picture` | the layout picture of the placed block |
 
 The project needs the `signoff` command for sign-off, Verilator, OpenROAD and the ASAP7 platform of
@@ -81,7 +83,7 @@ lists their versions and which one runs each step. The protocol models need `rum
 | `tb/` | the testbench and its reference model |
 | `model/` | the Murphi message and pipeline models |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the layout scripts (setup, floorplan, grid, placement, scan, clock) and their make include |
+| `flow/` | the layout scripts (setup, floorplan, grid, placement, scan, clock tree, checks) and their make include |
 | `tools/` | everything that names the design tools |
 | `scripts/` | own checks: floorplan, flow, scan shift, CI driver |
 | `signoff/` | sign-off configuration, locked limits, pending items |

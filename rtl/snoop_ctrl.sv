@@ -344,7 +344,7 @@ module snoop_ctrl #(
 
   always_ff @(posedge clk) begin
     rsp_id <= launch_id;
-    rsp_nack <= launch_nack;
+    rsp_nack <= nack_event;
   end
 
   assign rsp_valid = rsp_valid_q && live;

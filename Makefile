@@ -21,7 +21,7 @@ help:
 
 # FUNCTION
 signoff-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,mutants --out build/signoff/function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # EARLY TIMING AND TAPS ON THE PLACED DEF
 signoff-early: $(RESULTS_DIR)/place.odb

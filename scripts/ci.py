@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the landing checks in two lanes side by side and prints one closing count."""
+"""Runs the landing checks in lanes side by side and prints one closing count."""
 import argparse
 import pathlib
 import subprocess
@@ -9,6 +9,8 @@ import time
 
 # LANES
 # The function checks need only the sources, so they run beside the layout lane.
+# The four-state reset check of the RTL has a lane of its own, because no later step reads what it builds.
+# Its bad inputs and the netlist run follow the placement.
 LANES = [
     [
         ("function", "make signoff-function"),
@@ -20,6 +22,11 @@ LANES = [
         ("early", "make signoff-early"),
         ("floorplan", "make check-floorplan"),
         ("floorplan-cases", "make check-floorplan-cases"),
+        ("xcheck-cases", "make xcheck-cases"),
+        ("xcheck-netlist", "make xcheck-netlist"),
+    ],
+    [
+        ("xcheck-rtl", "make xcheck-rtl"),
     ],
 ]
 

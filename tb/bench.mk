@@ -49,3 +49,24 @@ bench: $(BENCH_BIN)
 
 bench-sim: $(BENCH_LIST)
 	$(call run_bench,$(SIM_RUN) -f $(BENCH_LIST) --top $(BENCH_TOP),$(BENCH_DIR)/sim-runs)
+
+# FOUR-STATE RESET CHECK
+# The block idles from every flop unknown, on the RTL and on a gate netlist, and no control output may be
+# unknown once the reset has ended. Each bad input must make the check fail on the output that it names.
+XCHECK_DIR ?= build/xcheck
+XCHECK_NETLIST ?= build/flow/place.v
+XCHECK = $(PYTHON) scripts/xcheck.py --bench tb/xcheck_tb.sv --models $(shell cat rtl/models/models.f)
+XCHECK_RTL = $(XCHECK) --rtl rtl/files.f --cells $(BENCH_CELLS) --sim "$(SIM_RUN) -f {files} --top {top}"
+XCHECK_GATES = $(XCHECK) --netlist $(XCHECK_NETLIST) --sim "$(SIM_GATES)"
+
+xcheck-rtl:
+	$(XCHECK_RTL) --work $(XCHECK_DIR)/rtl
+
+xcheck-netlist: $(XCHECK_NETLIST)
+	$(XCHECK_GATES) --work $(XCHECK_DIR)/netlist
+
+xcheck-cases: $(XCHECK_NETLIST)
+	$(XCHECK_RTL) --work $(XCHECK_DIR)/rtl_case --case tests/cases/xcheck_snoop_credit_reset.sed
+	$(XCHECK_GATES) --work $(XCHECK_DIR)/netlist_case --case tests/cases/xcheck_link_up_open.txt
+
+.PHONY: xcheck-rtl xcheck-netlist xcheck-cases

@@ -16,6 +16,11 @@ SIM_VERILATE = $(SIM) verilate
 SIM_GATES = $(SIM_RUN) -nospecify -f {files} --top {top}
 EQUIV_RUN = $(PYTHON) tools/eqcheck.py --synth "$(SYNTH)" --equiv "$(EQUIV)"
 
+# HOOKS
+# Steps of the router's own, which the layout scripts call by these names.
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export POST_ROUTE_TCL ?= $(TOOLS_DIR)/post_route.tcl
+
 # FOLDERS
 TOP ?= swiftlet_stb
 RTL_FILES ?= rtl/files.f

@@ -80,7 +80,10 @@ set store_height [micron [[[lindex $store_data 0] getMaster] getHeight]]
 # port) regions in the ratio 40 to 30.
 set channel     $::env(PIN_CHANNEL_WIDTH)
 set halo        $::env(MACRO_HALO)
-set strip_width [expr {ceil((2 * $bank_width + $channel) / $site_width) * $site_width}]
+# Banks of neighbouring strips stand back to back. Their M4 obstructions cover the whole
+# macro, and at the 0.02 um left by rounding they broke the wide-metal spacing, so each strip
+# keeps 1 um more.
+set strip_width [expr {ceil((2 * $bank_width + $channel + 1.0) / $site_width) * $site_width}]
 set spare_width [expr {$core_width - 4 * $strip_width}]
 if {$spare_width < 50.0} {
   error [format "core width %.1f um leaves %.1f um for the west and east regions" \

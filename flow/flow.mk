@@ -47,6 +47,14 @@ export MACRO_CLOCK_EARLY = 50
 export MACRO_CLOCK_BUFFER = BUFx8_ASAP7_75t_R
 export HOLD_SLACK_MARGIN = 10
 
+# ROUTING AND FILL
+# Repair after routing aims at the same margins as the earlier stages.
+export FILL_CELLS = $(foreach vt,R L SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
+                                         FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+export GDS_FILES  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export GDS_ALLOW_EMPTY = fakeram_256x128|fakeregfile_64x64
+export POST_ROUTE_TCL ?=
+
 # SCAN HOOKS
 # Flops are swapped for scan flops before global placement and stitched by
 # location after it. An empty name skips the hook.
@@ -59,6 +67,8 @@ FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_CELL_AR
                      MACRO_HALO PIN_CHANNEL_WIDTH PIN_CHANNEL_DENSITY EAST_REGION_UNITS
 PLACE_SETTINGS     = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT SCAN_SWAP_TCL SCAN_STITCH_TCL
 CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY MACRO_CLOCK_BUFFER HOLD_SLACK_MARGIN
+GROUTE_SETTINGS    = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL
 
 stamp = python3 $(FLOW_ROOT)/scripts/stamp.py $(foreach name,$(COMMON_SETTINGS) $(1),--value '$(name)=$($(name))')
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/setup.tcl
@@ -72,6 +82,10 @@ PDN_INPUTS       = $(RESULTS_DIR)/floorplan.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FL
 PLACE_INPUTS     = $(RESULTS_DIR)/pdn.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/place.tcl \
                    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL)
 CTS_INPUTS       = $(RESULTS_DIR)/place.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/clock.tcl
+GROUTE_INPUTS    = $(RESULTS_DIR)/cts.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/groute.tcl
+ROUTE_INPUTS     = $(RESULTS_DIR)/groute.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/route.tcl \
+                   $(POST_ROUTE_TCL)
+FINAL_INPUTS     = $(RESULTS_DIR)/route.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/final.tcl
 
 define stage
 $(RESULTS_DIR)/$(1).sha256: $(2) FORCE
@@ -91,6 +105,44 @@ $(eval $(call stage,floorplan,$(FLOORPLAN_INPUTS),,floorplan,$(FLOORPLAN_SETTING
 $(eval $(call stage,pdn,$(PDN_INPUTS),floorplan,pdn,))
 $(eval $(call stage,place,$(PLACE_INPUTS),pdn,place,$(PLACE_SETTINGS)))
 $(eval $(call stage,cts,$(CTS_INPUTS),place,clock,$(CTS_SETTINGS)))
+$(eval $(call stage,groute,$(GROUTE_INPUTS),cts,groute,$(GROUTE_SETTINGS)))
+$(eval $(call stage,route,$(ROUTE_INPUTS),groute,route,$(ROUTE_SETTINGS)))
+$(eval $(call stage,final,$(FINAL_INPUTS),route,final,FILL_CELLS))
+
+# GDS
+# Cell layouts are merged into the routed DEF. The memories have no layout in the kit.
+FINAL_DIR = $(RESULTS_DIR)/final
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN_NAME).gds
+$(FINAL_GDS): $(RESULTS_DIR)/final.odb $(FLOW_ROOT)/scripts/gds_merge.py
+	$(PYTHON) $(FLOW_ROOT)/scripts/gds_merge.py --def $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  --tech $(PLATFORM_DIR)/KLayout/asap7.lyt --top $(DESIGN_NAME) \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	        $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --gds $(GDS_FILES) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ > $(FINAL_DIR)/gds.log 2>&1 \
+	  || (cat $(FINAL_DIR)/gds.log; rm -f $@; exit 1)
+
+.PHONY: gds
+gds: $(FINAL_GDS)
+
+# HAND-OFF VIEWS
+# Timing views are written one corner a session, and the SDC of each mode in a session of its own.
+view_run = cd $(FLOW_ROOT) && FLOW_INPUT_DB=$(RESULTS_DIR)/final.odb $(1) \
+  $(PNR_RUN) $(FLOW_ROOT)/flow/views.tcl > $(FINAL_DIR)/views_$(2).log 2>&1 \
+  || (tail -n 20 $(FINAL_DIR)/views_$(2).log; exit 1)
+
+$(FINAL_DIR)/$(DESIGN_NAME)_ss.lib: $(RESULTS_DIR)/final.odb $(FLOW_ROOT)/flow/views.tcl
+	$(call view_run,VIEW_MODE=func VIEW_CORNER=ss,ss)
+
+$(FINAL_DIR)/$(DESIGN_NAME)_ff.lib: $(FINAL_DIR)/$(DESIGN_NAME)_ss.lib
+	$(call view_run,VIEW_MODE=func VIEW_CORNER=ff,ff)
+
+$(FINAL_DIR)/$(DESIGN_NAME).shift.sdc: $(RESULTS_DIR)/final.odb $(FLOW_ROOT)/flow/views.tcl
+	$(call view_run,SDC_FILE=$(FLOW_ROOT)/constraints/$(DESIGN_NAME).shift.sdc VIEW_MODE=shift VIEW_CORNER=,shift)
+
+.PHONY: views
+views: $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME)_ss.lib $(FINAL_DIR)/$(DESIGN_NAME)_ff.lib \
+       $(FINAL_DIR)/$(DESIGN_NAME).shift.sdc
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = python3 $(FLOW_ROOT)/scripts/check_floorplan.py \

@@ -31,6 +31,62 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after the first placement"
 
+# CLOCK CROSSINGS
+# Both resets are asynchronous to either clock and enter two plain flops on the clock that they reset.
+# The functional entries name func alone, so that a test mode is judged by its own entry.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage"]
+modes = ["func"]
+reason = "core reset into its own two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_at_reg.first_stage"]
+modes = ["func"]
+reason = "core reset into a two-flop synchronizer on reg_clk, so that the register port answers no access during a core reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.first_stage"]
+modes = ["func"]
+reason = "register-port reset into its own two-flop synchronizer on reg_clk"
+
+# The reset synchronizers are on no scan chain and have no bypass, so shift keeps the functional scheme.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset_at_reg.first_stage", "u_reg_reset.first_stage"]
+modes = ["shift"]
+reason = "plain two-flop reset synchronizers, off every chain, with no test bypass"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.request_q"]
+to = ["u_reg_port.u_request_sync.first_stage"]
+reason = "four-phase request, a level held until the acknowledge returns, into two flops on clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.ack_core"]
+to = ["u_reg_port.u_ack_sync.first_stage"]
+reason = "four-phase acknowledge, a level held until the request falls, into two flops on reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["rp_addr", "rp_write", "rp_wdata"]
+to = ["u_reg_port.early_commit", "u_reg_port.timeout", "u_reg_port.read_data_core"]
+reason = "held by the requester while rp_req is high, and loaded on clk only in the one cycle with the synchronized request high and the acknowledge low"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.read_data_core"]
+to = ["u_reg_port.rdata_q"]
+reason = "written with the acknowledge's rise and unchanged until the acknowledge falls, and loaded on reg_clk only at the first edge that sees the synchronized acknowledge"
+
 # PORTS THAT THE LIMITS DO NOT NAME
 # The reset inputs enter two-flop synchronizers and are bounded by set_max_delay in the SDC.
 [[timing.port]]

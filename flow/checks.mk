@@ -1,0 +1,99 @@
+ifeq ($(origin FLOW_ROOT),undefined)
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+# LAYOUT CHECKS
+# Utilization, Vt mix, pin sides and macro orientation on a DEF, and the
+# clock trees of a database at both corners.
+LAYOUT_CHECK_DIR ?= $(FLOW_ROOT)/build/layoutcheck
+LAYOUT_CASES_DIR  = $(LAYOUT_CHECK_DIR)/cases
+LAYOUT_DEF       ?= $(RESULTS_DIR)/final/$(DESIGN_NAME).def
+CLOCK_DB         ?= $(RESULTS_DIR)/route.odb
+CLOCK_SPEF       ?=
+# A netlist edit leaves the routed metal open or shorted, which extraction
+# refuses, so the clock cases start from the placed tree.
+CLOCK_CASE_DEF   ?= $(RESULTS_DIR)/cts.def
+CLOCK_CASE_NETLIST ?= $(basename $(CLOCK_CASE_DEF)).v
+
+CHECK_LAYOUT = $(PYTHON) $(FLOW_ROOT)/scripts/check_layout.py --platform $(PLATFORM_DIR)
+
+# A DEF goes in with the netlist written beside it, a database as it is.
+clock_input = $(if $(filter %.def,$(1)),CLOCK_DEF=$(1) CLOCK_NETLIST=$(basename $(1)).v,FLOW_INPUT_DB=$(1))
+clock_run = cd $(FLOW_ROOT) && NUM_CORES=4 $(1) $(PNR_RUN) $(FLOW_ROOT)/flow/clock_report.tcl
+
+# The clock bounds of a case come from its own copy of the settings.
+setting_of = $$(sed -n -E 's/^(export +)?$(1) *[:?]?= *//p' $$settings | tail -n 1)
+clock_bounds = $(foreach name,CTS_MAX_SKEW REG_CLOCK_MAX_SKEW MACRO_CLOCK_EARLY MACRO_CLOCK_EARLY_FF,$(name)=$(call setting_of,$(name)))
+
+# A case is rejected by the items that fail in its log and not in the
+# baseline's.
+case_verdict = items=$$(grep '^FAIL' $(1) | cut -d: -f1 | grep -vxF -f $(2) | cut -c6- | paste -sd ' ' -); \
+  if [ -n "$$items" ]; then \
+    echo "$$name: rejected by $$items"; \
+    for item in $$items; do grep -m 1 "^FAIL $$item:" $(1) | cut -c1-240 | sed 's/^/  /'; done; \
+  else echo "$$name: not rejected"; status=1; fi
+
+.PHONY: check-layout check-clock check-layout-cases
+check-layout:
+	$(CHECK_LAYOUT) --settings $(FLOW_ROOT)/flow/flow.mk $(LAYOUT_DEF)
+
+check-clock:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@$(call clock_run,$(call clock_input,$(CLOCK_DB)) CLOCK_SPEF=$(CLOCK_SPEF) CLOCK_WORK_DIR=$(LAYOUT_CHECK_DIR)) \
+	  > $(LAYOUT_CHECK_DIR)/clock.log 2>&1; status=$$?; \
+	grep -E '^(clock report|PASS|FAIL|clock_report)' $(LAYOUT_CHECK_DIR)/clock.log; \
+	grep -q '^clock_report: 0 failed' $(LAYOUT_CHECK_DIR)/clock.log || status=1; \
+	if ! grep -q '^clock_report:' $(LAYOUT_CHECK_DIR)/clock.log; then tail -n 20 $(LAYOUT_CHECK_DIR)/clock.log; fi; \
+	exit $$status
+
+# Every case is a small edit of the DEF, of its netlist or of the settings,
+# and the check must reject it with a failure that the unedited input does
+# not show. Cases named layout_clock_* go to the clock report, the others to
+# the layout check.
+check-layout-cases:
+	@rm -rf $(LAYOUT_CASES_DIR); mkdir -p $(LAYOUT_CASES_DIR)
+	@status=0; \
+	$(CHECK_LAYOUT) --settings $(FLOW_ROOT)/flow/flow.mk $(LAYOUT_DEF) > $(LAYOUT_CASES_DIR)/baseline.log 2>&1; \
+	grep '^FAIL' $(LAYOUT_CASES_DIR)/baseline.log | cut -d: -f1 > $(LAYOUT_CASES_DIR)/baseline.fail; \
+	if grep -q '^FAIL input' $(LAYOUT_CASES_DIR)/baseline.log || ! grep -q '^check_layout:' $(LAYOUT_CASES_DIR)/baseline.log; then \
+	  echo "layout baseline: unreadable"; cat $(LAYOUT_CASES_DIR)/baseline.log; status=1; \
+	fi; \
+	for edit in $(FLOW_ROOT)/tests/cases/layout_*.sed; do \
+	  name=$$(basename $$edit .sed); \
+	  case $$name in layout_clock_*) continue ;; esac; \
+	  def=$(LAYOUT_DEF); settings=$(FLOW_ROOT)/flow/flow.mk; \
+	  case $$name in \
+	    *_settings) sed -E -f $$edit $$settings > $(LAYOUT_CASES_DIR)/$$name.mk; \
+	                settings=$(LAYOUT_CASES_DIR)/$$name.mk ;; \
+	    *) sed -E -f $$edit $$def > $(LAYOUT_CASES_DIR)/$$name.def; \
+	       def=$(LAYOUT_CASES_DIR)/$$name.def ;; \
+	  esac; \
+	  $(CHECK_LAYOUT) --settings $$settings --floorplan $(FLOW_ROOT)/flow/floorplan.tcl $$def \
+	    > $(LAYOUT_CASES_DIR)/$$name.log 2>&1; \
+	  $(call case_verdict,$(LAYOUT_CASES_DIR)/$$name.log,$(LAYOUT_CASES_DIR)/baseline.fail); \
+	done; \
+	settings=$(FLOW_ROOT)/flow/flow.mk; \
+	$(call clock_run,CLOCK_DEF=$(CLOCK_CASE_DEF) CLOCK_NETLIST=$(CLOCK_CASE_NETLIST) CLOCK_WORK_DIR=$(LAYOUT_CASES_DIR) $(clock_bounds)) \
+	  > $(LAYOUT_CASES_DIR)/clock_baseline.log 2>&1; \
+	grep '^FAIL' $(LAYOUT_CASES_DIR)/clock_baseline.log | cut -d: -f1 > $(LAYOUT_CASES_DIR)/clock_baseline.fail; \
+	if ! grep -q '^clock_report:' $(LAYOUT_CASES_DIR)/clock_baseline.log; then \
+	  echo "clock baseline: the report did not finish"; tail -n 20 $(LAYOUT_CASES_DIR)/clock_baseline.log; status=1; \
+	fi; \
+	for edit in $(FLOW_ROOT)/tests/cases/layout_clock_*.sed; do \
+	  name=$$(basename $$edit .sed); \
+	  netlist=$(CLOCK_CASE_NETLIST); settings=$(FLOW_ROOT)/flow/flow.mk; \
+	  case $$name in \
+	    *_settings) sed -E -f $$edit $$settings > $(LAYOUT_CASES_DIR)/$$name.mk; \
+	                settings=$(LAYOUT_CASES_DIR)/$$name.mk ;; \
+	    *_netlist) sed -E -f $$edit $$netlist > $(LAYOUT_CASES_DIR)/$$name.v; \
+	               netlist=$(LAYOUT_CASES_DIR)/$$name.v ;; \
+	    *) echo "$$name: a clock case edits the settings or the netlist"; status=1; continue ;; \
+	  esac; \
+	  $(call clock_run,CLOCK_DEF=$(CLOCK_CASE_DEF) CLOCK_NETLIST=$$netlist CLOCK_WORK_DIR=$(LAYOUT_CASES_DIR) $(clock_bounds)) \
+	    > $(LAYOUT_CASES_DIR)/$$name.log 2>&1; \
+	  if ! grep -q '^clock_report:' $(LAYOUT_CASES_DIR)/$$name.log; then \
+	    echo "$$name: the report stopped, $$(grep -m 1 '^Error' $(LAYOUT_CASES_DIR)/$$name.log)"; status=1; \
+	  else \
+	    $(call case_verdict,$(LAYOUT_CASES_DIR)/$$name.log,$(LAYOUT_CASES_DIR)/clock_baseline.fail); \
+	  fi; \
+	done; exit $$status

@@ -1,0 +1,1 @@
+s/^(export MACRO_CLOCK_EARLY +=) 50$/\1 150/

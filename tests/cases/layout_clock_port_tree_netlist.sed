@@ -1,0 +1,1 @@
+s/\.CLK\(clknet_[A-Za-z0-9_]*_reg_clk\)/.CLK(reg_clk)/

@@ -1,0 +1,1 @@
+/^export CELL_AREA_GROWTH /d

@@ -1,0 +1,2 @@
+s/ INVx1_ASAP7_75t_(R|L|SL) \+/ INVx13_ASAP7_75t_\1 +/
+s/ SDFHx1_ASAP7_75t_R \+/ SDFHx4_ASAP7_75t_R +/

@@ -1,3 +1,6 @@
+# The macro views of this session give the macro clock pins MACRO_CLOCK_EARLY of
+# insertion delay, so the builder balances them that much ahead of the registers.
+set ::env(MACRO_CLOCK_INSERTION) $::env(MACRO_CLOCK_EARLY)
 source [file join [file dirname [info script]] setup.tcl]
 
 # SINKS
@@ -31,15 +34,16 @@ if {[llength [get_pins $front_loads -filter "is_clock == true"]] > 0 && \
     -buffer_name clkbuf_reg_clk -net_name clknet_reg_clk
 }
 
+# LEGALIZE TREE
+detailed_placement
+
+# PROPAGATED CLOCKS
+# Port budgets follow the tree, so the constraints are read again with it.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# EARLY MACRO CLOCK
-# The builder balances the macro clock pins with the register leaves. Each
-# macro pin then gets a buffer of its own, which climbs the tree one level a
-# round, input and place, until the pin arrives within 20 ps of
-# MACRO_CLOCK_EARLY before the register mean at SS. The buffer moves with its
-# input because the 25 fF macro pins and their wires, hung on upper nets,
-# slowed the whole tree by 87 ps or more.
+# TREE REPORT
 proc clock_arrival {pin scene} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
@@ -54,58 +58,6 @@ proc arrival_summary {pins scene} {
   list [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]
 }
 
-proc driving_buffer {iterm} {
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-    return ""
-  }
-  $driver getInst
-}
-
-proc move_up_tree {pin} {
-  set own [driving_buffer [sta::sta_to_db_pin $pin]]
-  set input [$own findITerm A]
-  set parent [driving_buffer $input]
-  if {$parent eq ""} {
-    return 0
-  }
-  $input disconnect
-  $input connect [[$parent findITerm A] getNet]
-  $own setLocation {*}[$parent getLocation]
-  return 1
-}
-
-foreach pin $macro_clock_pins {
-  insert_buffer -buffer_cell $::env(MACRO_CLOCK_BUFFER) -load_pins [get_full_name $pin] \
-    -buffer_name clkbuf_macro -net_name clknet_macro
-}
-estimate_parasitics -placement
-
-set register_mean [lindex [arrival_summary $core_register_pins ss] 1]
-set macro_target [expr {$register_mean - $::env(MACRO_CLOCK_EARLY)}]
-puts [format "early macro clock: register mean %.1f ps, macro target %.1f ps at SS" $register_mean $macro_target]
-for {set round 0} {$round < 4} {incr round} {
-  set moved 0
-  foreach pin $macro_clock_pins {
-    if {[clock_arrival $pin ss] > $macro_target + 20} {
-      incr moved [move_up_tree $pin]
-    }
-  }
-  puts "early macro clock: round $round moved $moved pin(s)"
-  estimate_parasitics -placement
-  if {$moved == 0} break
-}
-
-# LEGALIZE TREE
-detailed_placement
-
-# PROPAGATED CLOCKS
-# Port budgets follow the tree, so the constraints are read again with it.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-
-# TREE REPORT
 proc report_arrivals {label pins} {
   foreach scene {ss ff} {
     lassign [arrival_summary $pins $scene] early mean late

@@ -30,6 +30,37 @@ proc cell_libraries {lib_dir corner} {
 set macro_libs [list $platform_dir/lib/NLDM/fakeram_256x128.lib \
                      $platform_dir/lib/NLDM/fakeregfile_64x64.lib]
 
+# MACRO CLOCK INSERTION
+# For the clock tree, a run-time copy of each macro view gives its clock
+# pins MACRO_CLOCK_INSERTION ps of insertion delay, so that the tree builder
+# delivers their clock that much ahead of the register leaves. Timing
+# itself reads no insertion delay from a view.
+proc view_with_insertion {lib delay_ps} {
+  global results_dir
+  set source [open $lib]
+  set text [read $source]
+  close $source
+  set delay [format %.4f [expr {$delay_ps / 1000.0}]]
+  set arcs {}
+  foreach type {max_clock_tree_path min_clock_tree_path} {
+    append arcs "\n        timing() {\n          timing_type : $type;\n          timing_sense : positive_unate;"
+    append arcs "\n          cell_rise(scalar) { values(\"$delay\"); }\n          cell_fall(scalar) { values(\"$delay\"); }\n        }"
+  }
+  set count [regsub -all {(clock\s*:\s*true\s*;)} $text "\\1$arcs" text]
+  if {$count == 0} {
+    error "no clock pin in $lib"
+  }
+  file mkdir $results_dir/views
+  set copy $results_dir/views/[file tail $lib]
+  set target [open $copy w]
+  puts -nonewline $target $text
+  close $target
+  return $copy
+}
+if {[info exists ::env(MACRO_CLOCK_INSERTION)] && $::env(MACRO_CLOCK_INSERTION) ne ""} {
+  set macro_libs [lmap lib $macro_libs { view_with_insertion $lib $::env(MACRO_CLOCK_INSERTION) }]
+}
+
 define_corners ss ff
 foreach corner {ss ff} tag {SS FF} {
   foreach lib [cell_libraries $platform_dir/lib/NLDM $tag] {

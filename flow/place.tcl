@@ -6,12 +6,54 @@ if {$::env(SCAN_SWAP_TCL) ne ""} {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+# The bank rows leave only M5 to M7 over the macros, where the first routed
+# runs overflowed, so placement also spreads cells away from crowded routes.
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
 # SCAN STITCH
 if {$::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)
 }
+
+# SYNCHRONIZERS
+# Global placement pulls a synchronizer's second stage toward its loads, up to 280 um from the
+# first. Each second stage, and an inverter between the two, is put on the first stage, so that
+# legalization leaves the metastable net a few sites long.
+proc stage_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+  }
+  return $loads
+}
+foreach first [[ord::get_db_block] getInsts] {
+  if {![string match {*.first_stage*} [$first getName]]} continue
+  set next $first
+  for {set step 0} {$step < 6} {incr step} {
+    set loads [stage_loads $next]
+    if {[llength $loads] != 1} {
+      error "synchronizer [$first getName] has [llength $loads] loads after $step steps"
+    }
+    set next [lindex $loads 0]
+    puts "synchronizer: [$first getName] step $step [$next getName] [[$next getMaster] getName]"
+    $next setLocation {*}[$first getLocation]
+    if {[[$next getMaster] isSequential]} break
+  }
+  if {![[$next getMaster] isSequential]} {
+    error "synchronizer [$first getName] reaches no second stage"
+  }
+  puts "synchronizer: [$next getName] on [$first getName]"
+}
+
+# PORT BUFFERS
+# Every port gets a buffer of its own, so that its load and drive are the
+# buffer's and not those of the logic behind it.
+buffer_ports -inputs -outputs
 
 # REPAIR
 estimate_parasitics -placement

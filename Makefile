@@ -4,13 +4,14 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/checks.mk
 include tb/bench.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/swiftlet_stb.toml
 
-.PHONY: help ci signoff-function signoff-early check-flow
+.PHONY: help ci signoff signoff-run signoff-function signoff-early check-flow
 
 help:
 	@echo "make ci          lock, design and bench checks, the flow through placement, equivalence, early sign-off"
@@ -18,6 +19,8 @@ help:
 	@echo "make bench       all testbench runs on the RTL"
 	@echo "make place       synthesis, floorplan, power grid, scan and placement"
 	@echo "make picture     layout picture of the placed block"
+	@echo "make views       the routed block and its hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make signoff     the layout, the own checks and the whole sign-off run in both modes"
 
 # FUNCTION
 signoff-function:
@@ -30,6 +33,14 @@ signoff-early: $(RESULTS_DIR)/place.odb
 # CI
 ci:
 	$(PYTHON) scripts/ci.py
+
+# SIGN-OFF
+# Every check runs, whatever an earlier one found, and the closing count says how many failed.
+signoff:
+	$(PYTHON) scripts/ci.py --suite signoff
+
+signoff-run: $(FINAL_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
 
 # FLOW CHECKS ON THE PLACED DATABASE
 # Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, in both modes.

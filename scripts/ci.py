@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs the landing checks in lanes side by side and prints one closing count."""
+"""Runs the landing checks or the sign-off suite in lanes side by side and prints one closing count."""
 import argparse
 import pathlib
 import subprocess
@@ -7,28 +7,45 @@ import sys
 import threading
 import time
 
-# LANES
-# The function checks need only the sources, so they run beside the layout lane.
-# The four-state reset check of the RTL has a lane of its own, because no later step reads what it builds.
-# Its bad inputs and the netlist run follow the placement.
-LANES = [
-    [
-        ("function", "make signoff-function"),
+# SUITES
+# A suite is a list of lanes that run side by side. A step runs after the steps that it needs, and is
+# failed without a run when one of them failed. Steps of one lane run in order.
+SUITES = {
+    # The function checks need only the sources, so they run beside the layout lane. The four-state
+    # reset check of the RTL has a lane of its own, and its bad inputs follow the placement.
+    "ci": [
+        [
+            ("function", "make signoff-function", []),
+        ],
+        [
+            ("place", "make place", []),
+            ("flow-checks", "make check-flow", ["place"]),
+            ("equivalence", "make equiv EQUIV_NETLIST=build/flow/place.v", ["place"]),
+            ("early", "make signoff-early", ["place"]),
+            ("floorplan", "make check-floorplan", ["place"]),
+            ("floorplan-cases", "make check-floorplan-cases", ["place"]),
+            ("xcheck-cases", "make xcheck-cases", ["place"]),
+            ("xcheck-netlist", "make xcheck-netlist", ["place"]),
+        ],
+        [
+            ("xcheck-rtl", "make xcheck-rtl", []),
+        ],
     ],
-    [
-        ("place", "make place"),
-        ("flow-checks", "make check-flow"),
-        ("equivalence", "make equiv EQUIV_NETLIST=build/flow/place.v"),
-        ("early", "make signoff-early"),
-        ("floorplan", "make check-floorplan"),
-        ("floorplan-cases", "make check-floorplan-cases"),
-        ("xcheck-cases", "make xcheck-cases"),
-        ("xcheck-netlist", "make xcheck-netlist"),
+    # The whole sign-off run comes last and alone, because it takes most of the machine's memory.
+    "signoff": [
+        [
+            ("layout", "make views", []),
+            ("scan-shift", "make scan-shift SCAN_NETLIST=build/flow/final/swiftlet_stb.v", ["layout"]),
+            ("xcheck-rtl", "make xcheck-rtl", []),
+            ("xcheck-netlist", "make xcheck-netlist XCHECK_NETLIST=build/flow/final/swiftlet_stb.v", ["layout"]),
+            ("xcheck-cases", "make xcheck-cases XCHECK_NETLIST=build/flow/final/swiftlet_stb.v", ["layout"]),
+            ("layout-checks", "make check-layout", ["layout"]),
+            ("clock-checks", "make check-clock", ["layout"]),
+            ("layout-cases", "make check-layout-cases", ["layout"]),
+            ("signoff", "make signoff-run", ["layout"]),
+        ],
     ],
-    [
-        ("xcheck-rtl", "make xcheck-rtl"),
-    ],
-]
+}
 
 LOGS = pathlib.Path("build/ci")
 
@@ -40,54 +57,69 @@ def verdict_failed(log_text):
     return lines[-1].split()[1] in ("FAIL", "ERROR")
 
 
-def run_step(name, command, results, lock):
-    start = time.time()
-    log = LOGS / f"{name}.log"
-    with log.open("w") as out:
-        status = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT).returncode
-    text = log.read_text(errors="replace")
-    ok = status == 0 and not verdict_failed(text)
-    with lock:
-        print(f"{'PASS' if ok else 'FAIL'} {name} ({time.time() - start:.0f} s): {command}", flush=True)
-        if not ok:
-            print("\n".join("    " + line for line in text.splitlines()[-40:]), flush=True)
-        results[name] = ok
-    return ok
+class Runner:
+    def __init__(self, logs):
+        self.logs = logs
+        self.results = {}
+        self.done = {}
+        self.lock = threading.Lock()
 
+    def report(self, name, ok, text):
+        with self.lock:
+            print(text, flush=True)
+            self.results[name] = ok
+        self.done.setdefault(name, threading.Event()).set()
 
-def run_lane(steps, only, results, lock):
-    for name, command in steps:
-        if only and name not in only:
-            continue
-        if not run_step(name, command, results, lock):
-            # Later steps of a lane read what the failed one should have built.
-            for later, _ in steps[steps.index((name, command)) + 1:]:
-                if not only or later in only:
-                    results[later] = False
-                    with lock:
-                        print(f"FAIL {later}: not run, because {name} failed", flush=True)
+    def run_step(self, name, command, needs):
+        for need in needs:
+            self.done.setdefault(need, threading.Event()).wait()
+        failed = [need for need in needs if not self.results.get(need)]
+        if failed:
+            self.report(name, False, f"FAIL {name}: not run, because {', '.join(failed)} failed")
             return
+        start = time.time()
+        log = self.logs / f"{name}.log"
+        with log.open("w") as out:
+            status = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT).returncode
+        text = log.read_text(errors="replace")
+        ok = status == 0 and not verdict_failed(text)
+        line = f"{'PASS' if ok else 'FAIL'} {name} ({time.time() - start:.0f} s): {command}"
+        if not ok:
+            line += "\n" + "\n".join("    " + row for row in text.splitlines()[-40:])
+        self.report(name, ok, line)
+
+    def run_lane(self, steps):
+        for name, command, needs in steps:
+            self.run_step(name, command, needs)
 
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--suite", choices=sorted(SUITES), default="ci")
     parser.add_argument("--only", nargs="*", help="step names to run")
     args = parser.parse_args()
 
-    LOGS.mkdir(parents=True, exist_ok=True)
-    results, lock = {}, threading.Lock()
-    if not run_step("tools", "make tools-present", results, lock):
-        print("ci: 0 passed, 1 failed")
+    logs = LOGS if args.suite == "ci" else LOGS.parent / args.suite
+    logs.mkdir(parents=True, exist_ok=True)
+    runner = Runner(logs)
+    runner.run_step("tools", "make tools-present", [])
+    if not runner.results["tools"]:
+        print(f"{args.suite}: 0 passed, 1 failed")
         sys.exit(1)
-    lanes = [threading.Thread(target=run_lane, args=(steps, args.only, results, lock)) for steps in LANES]
+
+    lanes = []
+    for steps in SUITES[args.suite]:
+        chosen = [(name, command, needs if not args.only else [need for need in needs if need in args.only])
+                  for name, command, needs in steps if not args.only or name in args.only]
+        lanes.append(threading.Thread(target=runner.run_lane, args=(chosen,)))
     for lane in lanes:
         lane.start()
     for lane in lanes:
         lane.join()
 
-    passed = sum(1 for ok in results.values() if ok)
-    failed = len(results) - passed
-    print(f"ci: {passed} passed, {failed} failed")
+    passed = sum(1 for ok in runner.results.values() if ok)
+    failed = len(runner.results) - passed
+    print(f"{args.suite}: {passed} passed, {failed} failed")
     sys.exit(1 if failed else 0)
 
 

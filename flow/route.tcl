@@ -10,10 +10,16 @@ detailed_route -output_drc $results_dir/route_drc.rpt -verbose 1
 # ROUTED TIMING
 # Repair on extracted wires, which reroutes what it changes, is a step of the router's own and
 # stands in its hook.
+# The functional constraints hold scan_en at 0, which hides the slew of its
+# tree from repair. Sign-off judges that slew in both modes (0.44 ns at SS in
+# run R2), so the enable is left free while the routed design is repaired. It
+# has no input delay, so no path starts there.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
+unset_case_analysis [get_ports scan_en]
 if {$::env(POST_ROUTE_TCL) ne ""} {
   source $::env(POST_ROUTE_TCL)
 }
+set_case_analysis 0 [get_ports scan_en]
 
 write_stage route
 

@@ -31,6 +31,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are stitched by the flow after the first placement"
 
+# INPUTS THAT NO REGISTER READS
+# The widest writable field is TIMEOUT[15:0]. Writes to unused bits are ignored, as the register map states.
+[[allow]]
+what = "unread_input"
+names = [
+  "rp_wdata[16]", "rp_wdata[17]", "rp_wdata[18]", "rp_wdata[19]", "rp_wdata[20]", "rp_wdata[21]", "rp_wdata[22]", "rp_wdata[23]",
+  "rp_wdata[24]", "rp_wdata[25]", "rp_wdata[26]", "rp_wdata[27]", "rp_wdata[28]", "rp_wdata[29]", "rp_wdata[30]", "rp_wdata[31]",
+]
+reason = "no writable register field lies above bit 15, and the interface ignores writes to unused bits"
+
 # CLOCK CROSSINGS
 # Both resets are asynchronous to either clock and enter two plain flops on the clock that they reset.
 # The functional entries name func alone, so that a test mode is judged by its own entry.

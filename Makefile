@@ -10,6 +10,8 @@ include model/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_CONFIG = signoff/swiftlet_stb.toml
+# The DRC deck runs on about 120 windows of the die, one job each.
+SIGNOFF_JOBS ?= 8
 
 .PHONY: help ci signoff signoff-run signoff-function signoff-early check-flow
 
@@ -40,7 +42,7 @@ signoff:
 	$(PYTHON) scripts/ci.py --suite signoff
 
 signoff-run: $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 4 --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
 
 # FLOW CHECKS ON THE PLACED DATABASE
 # Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, in both modes.

@@ -178,13 +178,19 @@ check-floorplan-cases: $(RESULTS_DIR)/place.odb
 
 # PICTURE
 .PHONY: picture
-picture: $(RESULTS_DIR)/layout.png
+picture: $(RESULTS_DIR)/layout.png $(RESULTS_DIR)/layout_routed.png
+
+picture_run = cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_FILE=$(2) \
+  FLOW_PICTURE_WIRES=$(3) $(VIEWER) $(FLOW_ROOT)/flow/picture.tcl > $(2:.png=.log) 2>&1 \
+  || (tail -n 20 $(2:.png=.log); exit 1)
 
 $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/place.odb $(FLOW_ROOT)/flow/picture.tcl
-	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(RESULTS_DIR)/place.def \
-	  $(VIEWER) $(FLOW_ROOT)/flow/picture.tcl > $(RESULTS_DIR)/picture.log 2>&1 \
-	  || (tail -n 20 $(RESULTS_DIR)/picture.log; exit 1)
+	$(call picture_run,$(RESULTS_DIR)/place.def,$@,0)
 	convert $@ -colors 16 PNG8:$(RESULTS_DIR)/layout_small.png
+
+$(RESULTS_DIR)/layout_routed.png: $(RESULTS_DIR)/final.odb $(FLOW_ROOT)/flow/picture.tcl
+	$(call picture_run,$(FINAL_DIR)/$(DESIGN_NAME).def,$@,1)
+	convert $@ -colors 32 PNG8:$(RESULTS_DIR)/layout_routed_small.png
 
 $(RESULTS_DIR):
 	mkdir -p $@

@@ -11,12 +11,14 @@ read_lef $platform_dir/lef/fakeregfile_64x64.lef
 read_def $::env(FLOW_PICTURE_DEF)
 
 # PICTURE
-# Nets and the supply grid are left out, so the macro rows, channels,
-# blockages and cell clusters stay readable at this size.
+# The placed picture leaves nets and the supply grid out, so the macro rows,
+# channels, blockages and cell clusters stay readable at this size. The
+# routed picture shows the signal and clock wires over them.
+set routed [expr {[info exists ::env(FLOW_PICTURE_WIRES)] && $::env(FLOW_PICTURE_WIRES)}]
 save_image -width 1200 \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $routed] \
+  -display_option [list Nets/Clock $routed] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
-  $::env(RESULTS_DIR)/layout.png
+  $::env(FLOW_PICTURE_FILE)

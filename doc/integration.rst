@@ -160,6 +160,35 @@ Clocking
   are the time left to the neighbour outside the block.
 
 
+Hand-off views
+==============
+
+``make views`` builds the block from the checkout and leaves its views in ``build/flow/final``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``swiftlet_stb.gds``
+     - the layout, cells merged in; the banks and store-data macros are empty cells of their LEF outline,
+       because the kit has no layout for them
+   * - ``swiftlet_stb.lef``
+     - the abstract, with pins on their edges and every used layer blocked over the die
+   * - ``swiftlet_stb_ss.lib``, ``swiftlet_stb_ff.lib``
+     - timing views of the functional mode, each written in a session with only its corner loaded
+   * - ``swiftlet_stb.v``
+     - the routed netlist with scan, clock tree and fillers
+   * - ``swiftlet_stb.spef``
+     - parasitics from the kit's extraction rules, which serve both corners
+   * - ``swiftlet_stb.func.sdc``, ``swiftlet_stb.shift.sdc``
+     - the constraints of each mode as the layout sees them, port budgets against the built tree
+
+The timing views are written with the constraints' driving cells on the inputs, so each input arc includes a
+BUFx2 delay. The macros' timing comes from typical-only views derated by 10%, so every figure on a path
+through them is an estimate.
+
+
 Resets
 ======
 

@@ -25,9 +25,10 @@ clock_run = cd $(FLOW_ROOT) && NUM_CORES=4 $(1) $(PNR_RUN) $(FLOW_ROOT)/flow/clo
 setting_of = $$(sed -n -E 's/^(export +)?$(1) *[:?]?= *//p' $$settings | tail -n 1)
 clock_bounds = $(foreach name,CTS_MAX_SKEW REG_CLOCK_MAX_SKEW MACRO_CLOCK_EARLY MACRO_CLOCK_EARLY_FF,$(name)=$(call setting_of,$(name)))
 
-# A case is rejected by the items that fail in its log and not in the
-# baseline's.
-case_verdict = items=$$(grep '^FAIL' $(1) | cut -d: -f1 | grep -vxF -f $(2) | cut -c6- | paste -sd ' ' -); \
+# A case is rejected by the items whose failure differs from the baseline's.
+# An item that already fails on the unedited input, such as utilization in
+# run R2, still rejects a case when the edit changes its figure.
+case_verdict = items=$$(grep '^FAIL' $(1) | grep -vxF -f $(2) | cut -d: -f1 | cut -c6- | sort -u | paste -sd ' ' -); \
   if [ -n "$$items" ]; then \
     echo "$$name: rejected by $$items"; \
     for item in $$items; do grep -m 1 "^FAIL $$item:" $(1) | cut -c1-240 | sed 's/^/  /'; done; \
@@ -54,7 +55,7 @@ check-layout-cases:
 	@rm -rf $(LAYOUT_CASES_DIR); mkdir -p $(LAYOUT_CASES_DIR)
 	@status=0; \
 	$(CHECK_LAYOUT) --settings $(FLOW_ROOT)/flow/flow.mk $(LAYOUT_DEF) > $(LAYOUT_CASES_DIR)/baseline.log 2>&1; \
-	grep '^FAIL' $(LAYOUT_CASES_DIR)/baseline.log | cut -d: -f1 > $(LAYOUT_CASES_DIR)/baseline.fail; \
+	grep '^FAIL' $(LAYOUT_CASES_DIR)/baseline.log > $(LAYOUT_CASES_DIR)/baseline.fail; \
 	if grep -q '^FAIL input' $(LAYOUT_CASES_DIR)/baseline.log || ! grep -q '^check_layout:' $(LAYOUT_CASES_DIR)/baseline.log; then \
 	  echo "layout baseline: unreadable"; cat $(LAYOUT_CASES_DIR)/baseline.log; status=1; \
 	fi; \
@@ -75,7 +76,7 @@ check-layout-cases:
 	settings=$(FLOW_ROOT)/flow/flow.mk; \
 	$(call clock_run,CLOCK_DEF=$(CLOCK_CASE_DEF) CLOCK_NETLIST=$(CLOCK_CASE_NETLIST) CLOCK_WORK_DIR=$(LAYOUT_CASES_DIR) $(clock_bounds)) \
 	  > $(LAYOUT_CASES_DIR)/clock_baseline.log 2>&1; \
-	grep '^FAIL' $(LAYOUT_CASES_DIR)/clock_baseline.log | cut -d: -f1 > $(LAYOUT_CASES_DIR)/clock_baseline.fail; \
+	grep '^FAIL' $(LAYOUT_CASES_DIR)/clock_baseline.log > $(LAYOUT_CASES_DIR)/clock_baseline.fail; \
 	if ! grep -q '^clock_report:' $(LAYOUT_CASES_DIR)/clock_baseline.log; then \
 	  echo "clock baseline: the report did not finish"; tail -n 20 $(LAYOUT_CASES_DIR)/clock_baseline.log; status=1; \
 	fi; \

@@ -11,3 +11,8 @@ T3,not committed,place,28.8,0,,,not routed,,48382,fill head registered; adder-fo
 T4,8242771,place,39.1,0,not judged (no clock tree),0 (9.1% of die above 100% of fill),not routed,core 293.76 x 196.56 um; 54.1%,48382,setup repair margin 10 ps
 C1,1007276,place (CI clean checkout),31.5,0,not judged (no clock tree),0 (9.9% of die above 100% of fill),not routed,core 293.76 x 196.56 um; 54.2%,48322,CI on the RTL with the reset gating fix
 K1,after 6a84bfc (clock stage not yet in make ci),cts,1.8,0,9.4 (FF after repair),not routed,not routed,55% utilization,60449,first clock tree: macros 52 ps early at SS and 5 ps at FF; 2979 hold buffers
+R1,3e55c92,route and GDS (timing sign-off groups only),25.3 (router's extraction; sign-off setup met),0,-0.85 (sign-off FF; one port path),0 after repair,0 router markers; 0 after fill,56% (32468 um2 with macros),,first routed block; 148 ports without a buffer
+K2,placed database of the build before c6c52d8 (scratch folder),cts,5.0,0,9.4 (FF after repair),not routed,not routed,,,macro clocks balanced by insertion delay: leads 35 to 58 ps at SS and 7 to 35 ps at FF; 3402 hold buffers
+R2,e8daa9d,whole sign-off run stopped during drc,10.8 (router's extraction; sign-off setup met),0,10.0 (router's extraction; sign-off hold met),0 (73559 tracks at the first global route),0 router markers; drc unfinished,57.5% own check (33218 um2 with macros),72147,slew on the scan-enable tree (1264 pins); rp_wdata[31:16] unread
+K3,8242a01 with CTS_MAX_SKEW 20 (scratch folder),final,8.7 (router's extraction),0,10.2 (router's extraction),0,0 router markers,57.4% own check,71186,skew bound 20 ps: 23 ps on estimates but 86.7 ps at SS after routing; not kept
+R3,8242a01 (clean checkout),whole sign-off run (make signoff),17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0 (73559 tracks at the first global route),0 beyond stock classes (126 of 630 windows); 0 router markers,57.5% (cells 10021 um2; macros 22940 um2),72213,sign-off passed 28 checks and failed only record; own misses: utilization and register skew

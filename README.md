@@ -9,54 +9,95 @@ programmable timeout. A 16-entry acquire table replays load-acquires whose lines
 fill bus crosses the block with its two pipeline stages. The block is built flat on ASAP7 for 900 MHz at SS,
 0.63 V, 100 C.
 
-![Placed block, run T4](doc/layout.png)
+![Routed block, run R3](doc/layout.png)
 
-The placed block of run T4 (commit 8242771), drawn by `make picture` and reduced to sixteen colours: the banks in two rows with their read pins
-toward the central channel, the store-data macros at the west edge, the pin channels with their ECO reserve.
+The routed block of run R3 (commit 8242a01), drawn by `make picture`, scaled to 900 pixels and reduced to 32 colours: the banks in two rows
+with their read pins toward the central channel, the store-data macros at the west edge, the logic in the west
+region and the central channel, and the signal and clock wires over all of it.
 
 ## Targets and results
 
-Figures are from the runs named. Nothing has been routed yet, so no figure below is a sign-off figure, and the
-block is **not signed off**.
+Figures are from the sign-off run R3 on a clean checkout of commit 8242a01 (`make signoff`), unless a row names
+another run. Figures on paths through the macros rest on the kit's typical-only macro views, derated by 10%,
+and are estimates. The block is **not signed off**: the sign-off verdict of R3 is SIGNOFF FAIL on one item, the record check, because `runs/signoff.csv` had not yet been written, and the open items
+are listed below.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | WNS +31.5 ps, TNS 0 after placement, ideal clocks | C1, 1007276 | met at placement; tree and routing not run |
-| Hold at SS and FF | uncertainty 8 ps | +9.4 ps at FF after the first clock tree, placement estimate | K1, 5252351 | open until routed |
-| Stores per kcycle | at least 990 | 1000 | `test=workload`, 1007276 | met |
-| Loads per kcycle | at least 1980 | 2000 | `test=workload`, 1007276 | met |
+| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +17.9 ps (functional, SS); +263.7 ps in shift | R3 | met |
+| Hold at every corner | uncertainty 8 ps | WNS +9.2 ps at FF, both modes | R3 | met |
+| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained 19 of 19, clocks 16 of 16 items | R3 | met |
+| Stores per kcycle | at least 990 | 1000 | R3 (bench) | met |
+| Loads per kcycle | at least 1980 | 2000 | R3 (bench) | met |
 | Load data latency | within 4 cycles | 4 (sampled 3 edges after capture) | `test=latency`, 1007276 | met |
 | Snoop response latency | within 4 cycles unless held | 4 | `test=latency`, 1007276 | met |
-| Cells | about 48,000 | 48,322 (SQ_DEPTH 64) | synthesis, 1007276 | met |
-| Outline | rectangle 1.5:1, 52% utilization | core 293.76 x 196.56 um (1.495:1), 54.2% placed | C1, 1007276 | met at placement |
-| Macro area | at least 22,939 um2 | 22,939.8 um2 (16 banks, 2 store-data macros) | floorplan, 8242771 | met |
-| Pin sides | LSU west, L2 and register port east, fill bus north to south | floorplan check passes | T4, 8242771 | met |
-| Signal layers | M1 to M7 | M2 to M7 set in the flow, nothing above M7 | T4, 8242771 | met at placement |
-| Port budgets | the specification's input and output delays | early sign-off: sdc, constrained and exceptions pass | C1, 1007276 | met |
-| Static IR drop | 3% per rail | not run | | open |
-| Vt mix | SLVT at most 35% of cells | 3.2% SLVT after synthesis; repair may not use SLVT | synthesis, 1007276 | met at placement |
-| Scan | 17 chains, none mixing clocks | 16 chains of 547 or 548 flops on `clk`, one of 34 on `reg_clk` | T4, 8242771 | stitched; shift simulation not yet in CI |
-| Equivalence | netlist equal to the RTL | placed netlist proved equal | C1, 1007276 | met |
-
-Figures marked as from a run rest on the kit's typical-only macro views, derated by 10%, and are estimates.
+| Cells | about 48,000 | 48,533 synthesized (sign-off's count; 48,551 by synthesis); 72,213 placed with scan, clock tree, hold and repair buffers | R3 | met |
+| Outline | rectangle 1.5:1, 52% utilization | core 293.76 x 196.56 um (1.494:1), 51.5% for the frozen netlist; 57.5% after routing | R3 | met at freeze; the routed bound is open |
+| Macro area | at least 22,939 um2 | 22,939.8 um2 (16 banks, 2 store-data macros) | R3 (goals) | met |
+| Pin sides and macro orientation | LSU west, L2 and register port east, fill bus north to south; pins facing their channels | 1,613 of 1,613 pins on their edge, all 18 macros as planned | R3 (own check) | met |
+| Signal layers | M1 to M7 | no signal or clock wire above M7 (routing check, top layer M7) | R3 | met |
+| Routing | no marker, open or short | routing 5 of 5 items, 0 router markers | R3 | met |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes, on 126 of the die's 630 windows | R3 | met |
+| LVS | every pin and port on its net | lvs 7 of 7 items (metal traced to cell pins, macros as black boxes) | R3 | met |
+| Static IR drop | 3% per rail, 3.5 mW a bank, 1.5 mW a store-data macro | 1.08% (7.6 mV), fed at the M7 pins | R3 | met (estimate: macro power) |
+| Power | reported | 86.2 mW on the workload at 900 MHz, 66.8 mW of it in the macros | R3 | estimate |
+| Vt mix | SLVT at most 35% of cells | SLVT 0.2%, LVT 35.2%, RVT 64.6% | R3 (own check) | met |
+| Clock tree | macros about 50 ps early, bounded skew, own tree for `reg_clk` | macros lead by 38.7 to 59.5 ps at SS and 11.5 to 35.0 ps at FF; register skew 59.8 ps at SS and 44.2 ps at FF against 40 ps; `reg_clk` skew 3.9 ps | R3 (own check) | skew open |
+| Scan | 17 chains, none mixing clocks | 16 chains of 547 or 548 flops on `clk`, one of 34 on `reg_clk`; a shift through every chain passes and a cut chain fails | R3 (own check) | met |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 6 of 6 items, with `scan_en` low | R3 | met |
+| Crossings | every crossing listed and built as listed | 10 of 10 items | R3 | met |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95% of mutants; gate simulation 24 of 24 items | R3 | met |
+| Reset state | no control output unknown after reset | four-state check passes on the RTL and on the final netlist | R3 (own check) | met |
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (doc/), the two protocol models, the full RTL at full
-size, the self-checking testbench with its twelve runs, constraints for both modes, synthesis, the floorplan,
-grid, scan swap and stitch and placement at 900 MHz, and the landing checks below.
+Closed: the specification, interface, integration notes and review table (doc/), the two protocol models, the
+full RTL at full size, the self-checking testbench with its twelve runs, constraints for both modes, and the
+flow from synthesis through scan, floorplan, grid, placement, clock tree, global and detailed routing, fill and
+the GDS merge, with the hand-off views. `make signoff` rebuilds all of it from a clean checkout and runs the own
+checks and the whole sign-off command in both modes.
 
-The mutant check catches 29 of 30 drawn mutants and 19 of 20 in control logic, and coverage reaches 99.7% of
-lines and 99.2% of branches (coverage from a sign-off function run on the RTL of 3465e08; the CI run on 1007276 passed the mutant check with the same single control survivor). The one control
-survivor, `new_valid` stuck at 1 in the queue's `new_onehot`, only writes the fields of the free tail entry in
-cycles without an accept, and the accept clears them, so no port can show it.
+Run R3, the first whole sign-off run on a clean checkout, passed 28 of the command's checks, and 5 had nothing
+to judge. `make signoff` counted 6 steps passed and 4 failed: the record check above, the two own misses below,
+and the layout checks' bad inputs, where the utilization case was not rejected because utilization already
+fails on the routed block. Commit 05285c2 fixed that verdict, and all ten bad inputs are rejected on the layout
+of run R2, which has the same placement. The run records are in `runs/`.
 
-Open, each with its figure in `signoff/pending` where it has one:
+The mutant check leaves one control survivor, `new_valid` stuck at 1 in the queue's `new_onehot`. It only
+writes the fields of the free tail entry in cycles without an accept, and the accept clears them, so no port
+can show it.
 
-- Routing, GDS and the whole sign-off run have not been run. A first clock tree (run K1) met setup by 1.8 ps and
-  hold by 9.4 ps on placement estimates, but its macro clocks arrive only 5 ps early at FF instead of about 50.
+Open, each with its figure in `signoff/pending`:
+
+- Register skew after routing is 59.8 ps at SS and 44.2 ps at FF, above the 40 ps that the tree is built to.
+  The tree meets 32.4 ps on placement estimates. Routing adds the rest in the store queue, and a tighter bound
+  made it worse (run K3).
+- Utilization after routing is 57.5% of the core, above the 57.2% that the 52% outline and its 10% growth
+  allowance give. About 7,900 hold buffers and the repair buffers added 3,200 um2 to synthesis's 6,789 um2.
 - The plan's east region is left to the placer, which pulls its units west (run P1e).
 - The locked planned size is 96,000 cells, twice the specification's 48,000.
+- Global routing starts from about 74,000 tracks of overflow over the banks and ends with none, after detours.
+  Small changes upstream can tip it: one rebuild started from 141,000 tracks and ended 38 ps short of setup
+  after routing (run R2). The margin over the banks is thin.
+- The shift mode's crossings are not searched by the sign-off command (it notes that shift only shifts the
+  chains), so its reset entry judges nothing.
+
+## RTL freeze
+
+The RTL is frozen at commit 821f4b1. Later RTL changes need a reason from a report, a review or a failing test.
+Synthesis of the frozen RTL gives 48,551 cells. By their LEF outlines the standard cells take 6,789 um2 and the
+18 macros 22,940 um2. The outline follows from 52% utilization at 1.5:1, with the flow's 10% allowance for the
+scan flops that replace plain ones after synthesis:
+
+- core area = (22,940 + 1.10 x 6,789) / 0.52 = 30,408 / 0.52 = 58,477 um2
+- core height = sqrt(58,477 / 1.5) = 197.4 um, and core width = 1.5 x 197.4 = 296.2 um
+- both rounded down to the 2.16 um outline step (8 rows, 45 M4 pitches): core 293.76 x 196.56 um (57,741 um2,
+  1.494:1)
+- die = core plus a 2.16 um margin on each side: 298.08 x 200.88 um, core from (2.16, 2.16) to (295.92, 198.72)
+
+Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 292.8 x 195.2 um. The frozen
+netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
+above.
 
 ## Building
 
@@ -64,29 +105,31 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs |
+| `make signoff` | the routed block and its views, the scan shift simulation, the four-state reset check, the layout and clock-tree checks with their bad inputs, and the whole sign-off run in both modes (about an hour and a half on 15 cores) |
+| `make views` | synthesis and the whole flow to GDS, with the hand-off views in `build/flow/final` |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
-| `make synth`, `make place` | synthesis, and floorplan, grid, scan and placement |
-| `make cts` | the clock tree on the placed database, with setup and hold repair (outside CI) |
-| `make picture` | the layout picture of the placed block |
+| `make synth`, `make place`, `make cts`, `make route` | the flow up to a stage; each stage restarts from the saved database of the one before when its inputs change |
+| `make picture` | pictures of the placed and the routed block |
 
-The project needs the `signoff` command for sign-off, Verilator, OpenROAD and the ASAP7 platform of
-OpenROAD-flow-scripts, Python 3, and the four design tools named in [tools/README.rst](tools/README.rst), which
-lists their versions and which one runs each step. The protocol models need `rumur` (`apt-get install rumur`).
+The project needs the `signoff` command for sign-off, Verilator, OpenROAD, KLayout's Python module, ImageMagick's
+`convert`, the ASAP7 platform of OpenROAD-flow-scripts, Python 3, and the four design tools named in
+[tools/README.rst](tools/README.rst), which lists their versions and which one runs each step. The protocol
+models need `rumur` (`apt-get install rumur`).
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file, and `rtl/models/` with the simulation models of both macros |
-| `tb/` | the testbench and its reference model |
+| `tb/` | the testbench, its reference model and the four-state reset testbench |
 | `model/` | the Murphi message and pipeline models |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the layout scripts (setup, floorplan, grid, placement, scan, clock tree, checks) and their make include |
+| `flow/` | the layout scripts (setup, floorplan, grid, placement, scan, clock tree, routing, views, checks) and their make includes |
 | `tools/` | everything that names the design tools |
-| `scripts/` | own checks: floorplan, flow, scan shift, CI driver |
+| `scripts/` | own checks (floorplan, layout, flow, scan shift, reset check), the GDS merge and the CI and sign-off driver |
 | `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, integration notes, protocol models, design review |
+| `doc/` | specification, interface, integration notes, protocol models, design review, layout picture |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the own checks must reject |

@@ -63,6 +63,10 @@ and the layout checks' bad inputs, where the utilization case was not rejected b
 fails on the routed block. Commit 05285c2 fixed that verdict, and all ten bad inputs are rejected on the layout
 of run R2, which has the same placement. The run records are in `runs/`.
 
+The block is built flat as one level, so there is no flat timing across a hierarchy to check. The kit's
+technology LEF states no antenna rules, so the antenna check and the router's antenna step have nothing to
+judge, and the platform has no metal density rules, so fill means filler and decap cells in the rows.
+
 The mutant check leaves one control survivor, `new_valid` stuck at 1 in the queue's `new_onehot`. It only
 writes the fields of the free tail entry in cycles without an accept, and the accept clears them, so no port
 can show it.

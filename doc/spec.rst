@@ -322,8 +322,10 @@ Clocking
 The macros' clock pins are balanced to arrive about 50 ps before the register leaves at SS. That gives the read
 cycle 50 ps and covers the 50 ps hold at the macro inputs. The tree is built from the floorplan with the macros on
 the register tree, not on a separate one. The early macro clock shrinks to 25 or 30 ps at FF, so the macro inputs
-may still need hold buffers. Skew among register leaves is bounded at 40 ps in the tree builder, so that the
-builder does not spend skew on timing.
+may still need hold buffers. The tree builder is given the lead as 50 ps of insertion delay on each macro clock
+pin, in run-time copies of the macro views, and balances those pins with the registers. Skew among register
+leaves is bounded at 40 ps in the tree builder, so that the builder does not spend skew on timing. After routing
+it is about 60 ps at SS, which is an open item.
 
 Budgets
 -------

@@ -45,8 +45,10 @@ Main figures of the run:
    * - coverage, mutants caught
      - 99.7% lines and 99.3% branches, 100% and 95% (control)
 
-The record check failed because the project had no ``runs/signoff.csv`` yet. It was written by a second run with
-``--record`` on the same build and committed.
+The record check failed because the project had no ``runs/signoff.csv`` yet. A second whole run with
+``--record`` on the same build (R3r, 43 minutes) wrote it, with every other check as before, and ended with
+``SIGNOFF PASS swiftlet_stb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record``. The
+file is committed as the command wrote it.
 
 The own steps of ``make signoff``: scan shift through all 17 chains passed and the cut chain failed as it must,
 the four-state reset check passed on the RTL and the final netlist and its two bad inputs failed, the Vt mix,

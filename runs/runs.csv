@@ -17,3 +17,4 @@ R2,e8daa9d,whole sign-off run stopped during drc,10.8 (router's extraction; sign
 K3,8242a01 with CTS_MAX_SKEW 20 (scratch folder),final,8.7 (router's extraction),0,10.2 (router's extraction),0,0 router markers,57.4% own check,71186,skew bound 20 ps: 23 ps on estimates but 86.7 ps at SS after routing; not kept
 R3,8242a01 (clean checkout),whole sign-off run (make signoff),17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0 (73559 tracks at the first global route),0 beyond stock classes (126 of 630 windows); 0 router markers,57.5% (cells 10021 um2; macros 22940 um2),72213,sign-off passed 28 checks and failed only record; own misses: utilization and register skew
 R3r,8242a01 (the R3 build),whole sign-off run with --record,17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0,0 beyond stock classes,57.5%,72213,wrote runs/signoff.csv; SIGNOFF PASS with record not applicable
+R4,29767e1 (clean checkout),whole sign-off run (make signoff),17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0 (73559 tracks at the first global route),0 beyond stock classes (126 of 630 windows); 0 router markers,57.5% (cells 10021 um2; macros 22940 um2),72213,SIGNOFF PASS with the record check; own misses: utilization and register skew

@@ -9,45 +9,47 @@ programmable timeout. A 16-entry acquire table replays load-acquires whose lines
 fill bus crosses the block with its two pipeline stages. The block is built flat on ASAP7 for 900 MHz at SS,
 0.63 V, 100 C.
 
-![Routed block, run R3](doc/layout.png)
+![Routed block, runs R3 and R4](doc/layout.png)
 
-The routed block of run R3 (commit 8242a01), drawn by `make picture`, scaled to 900 pixels and reduced to 32 colours: the banks in two rows
+The routed block of runs R3 and R4 (the same layout), drawn by `make picture`, scaled to 900 pixels and reduced to 32 colours: the banks in two rows
 with their read pins toward the central channel, the store-data macros at the west edge, the logic in the west
 region and the central channel, and the signal and clock wires over all of it.
 
 ## Targets and results
 
-Figures are from the sign-off run R3 on a clean checkout of commit 8242a01 (`make signoff`), unless a row names
-another run. Figures on paths through the macros rest on the kit's typical-only macro views, derated by 10%,
-and are estimates. The block is **not signed off**: the sign-off verdict of R3 is SIGNOFF FAIL on one item, the record check, because `runs/signoff.csv` had not yet been written, and the open items
-are listed below.
+Figures are from run R4, `make signoff` on a clean checkout of commit 29767e1, unless a row names another run.
+Its layout is identical to that of run R3 (8242a01), since every stage runs at a fixed thread count. Figures on
+paths through the macros rest on the kit's typical-only macro views, derated by 10%, and are estimates. The
+sign-off command's verdict of R4 is **SIGNOFF PASS** (29 checks passed, 5 had nothing to judge). Two targets
+that the project's own checks measure are missed, register skew and utilization after routing, so those two
+stay open in `signoff/pending`.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +17.9 ps (functional, SS); +263.7 ps in shift | R3 | met |
-| Hold at every corner | uncertainty 8 ps | WNS +9.2 ps at FF, both modes | R3 | met |
-| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained 19 of 19, clocks 16 of 16 items | R3 | met |
-| Stores per kcycle | at least 990 | 1000 | R3 (bench) | met |
-| Loads per kcycle | at least 1980 | 2000 | R3 (bench) | met |
-| Load data latency | within 4 cycles | 4 (sampled 3 edges after capture) | `test=latency`, 1007276 | met |
-| Snoop response latency | within 4 cycles unless held | 4 | `test=latency`, 1007276 | met |
-| Cells | about 48,000 | 48,533 synthesized (sign-off's count; 48,551 by synthesis); 72,213 placed with scan, clock tree, hold and repair buffers | R3 | met |
-| Outline | rectangle 1.5:1, 52% utilization | core 293.76 x 196.56 um (1.494:1), 51.5% for the frozen netlist; 57.5% after routing | R3 | met at freeze; the routed bound is open |
-| Macro area | at least 22,939 um2 | 22,939.8 um2 (16 banks, 2 store-data macros) | R3 (goals) | met |
-| Pin sides and macro orientation | LSU west, L2 and register port east, fill bus north to south; pins facing their channels | 1,613 of 1,613 pins on their edge, all 18 macros as planned | R3 (own check) | met |
-| Signal layers | M1 to M7 | no signal or clock wire above M7 (routing check, top layer M7) | R3 | met |
-| Routing | no marker, open or short | routing 5 of 5 items, 0 router markers | R3 | met |
-| DRC | no rule class beyond a stock block's | none beyond the stock classes, on 126 of the die's 630 windows | R3 | met |
-| LVS | every pin and port on its net | lvs 7 of 7 items (metal traced to cell pins, macros as black boxes) | R3 | met |
-| Static IR drop | 3% per rail, 3.5 mW a bank, 1.5 mW a store-data macro | 1.08% (7.6 mV), fed at the M7 pins | R3 | met (estimate: macro power) |
-| Power | reported | 86.2 mW on the workload at 900 MHz, 66.8 mW of it in the macros | R3 | estimate |
-| Vt mix | SLVT at most 35% of cells | SLVT 0.2%, LVT 35.2%, RVT 64.6% | R3 (own check) | met |
-| Clock tree | macros about 50 ps early, bounded skew, own tree for `reg_clk` | macros lead by 38.7 to 59.5 ps at SS and 11.5 to 35.0 ps at FF; register skew 59.8 ps at SS and 44.2 ps at FF against 40 ps; `reg_clk` skew 3.9 ps | R3 (own check) | skew open |
-| Scan | 17 chains, none mixing clocks | 16 chains of 547 or 548 flops on `clk`, one of 34 on `reg_clk`; a shift through every chain passes and a cut chain fails | R3 (own check) | met |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 6 of 6 items, with `scan_en` low | R3 | met |
-| Crossings | every crossing listed and built as listed | 10 of 10 items | R3 | met |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95% of mutants; gate simulation 24 of 24 items | R3 | met |
-| Reset state | no control output unknown after reset | four-state check passes on the RTL and on the final netlist | R3 (own check) | met |
+| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +17.9 ps (functional, SS); +263.7 ps in shift | R4 | met |
+| Hold at every corner | uncertainty 8 ps | WNS +9.2 ps at FF, both modes | R4 | met |
+| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained 19 of 19, clocks 16 of 16 items | R4 | met |
+| Stores per kcycle | at least 990 | 1000 | R4 (bench) | met |
+| Loads per kcycle | at least 1980 | 2000 | R4 (bench) | met |
+| Load data latency | within 4 cycles | 4 (sampled 3 edges after capture) | R4 (bench, `test=latency`) | met |
+| Snoop response latency | within 4 cycles unless held | 4 | R4 (bench, `test=latency`) | met |
+| Cells | about 48,000 | 48,533 synthesized (sign-off's count; 48,551 by synthesis); 72,213 placed with scan, clock tree, hold and repair buffers | R4 | met |
+| Outline | rectangle 1.5:1, 52% utilization | core 293.76 x 196.56 um (1.494:1), 51.5% for the frozen netlist; 57.5% after routing | R4 | met at freeze; the routed bound is open |
+| Macro area | at least 22,939 um2 | 22,939.8 um2 (16 banks, 2 store-data macros) | R4 (goals) | met |
+| Pin sides and macro orientation | LSU west, L2 and register port east, fill bus north to south; pins facing their channels | 1,613 of 1,613 pins on their edge, all 18 macros as planned | R4 (own check) | met |
+| Signal layers | M1 to M7 | no signal or clock wire above M7 (routing check, top layer M7) | R4 | met |
+| Routing | no marker, open or short | routing 5 of 5 items, 0 router markers | R4 | met |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes, on 126 of the die's 630 windows | R4 | met |
+| LVS | every pin and port on its net | lvs 7 of 7 items (metal traced to cell pins, macros as black boxes) | R4 | met |
+| Static IR drop | 3% per rail, 3.5 mW a bank, 1.5 mW a store-data macro | 1.08% (7.6 mV), fed at the M7 pins | R4 | met (estimate: macro power) |
+| Power | reported | 86.2 mW on the workload at 900 MHz, 66.8 mW of it in the macros | R4 | estimate |
+| Vt mix | SLVT at most 35% of cells | SLVT 0.2%, LVT 35.2%, RVT 64.6% | R4 (own check) | met |
+| Clock tree | macros about 50 ps early, bounded skew, own tree for `reg_clk` | macros lead by 38.7 to 59.5 ps at SS and 11.5 to 35.0 ps at FF; register skew 59.8 ps at SS and 44.2 ps at FF against 40 ps; `reg_clk` skew 3.9 ps | R4 (own check) | skew open |
+| Scan | 17 chains, none mixing clocks | 16 chains of 547 or 548 flops on `clk`, one of 34 on `reg_clk`; a shift through every chain passes and a cut chain fails | R4 (own check) | met |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 6 of 6 items, with `scan_en` low | R4 | met |
+| Crossings | every crossing listed and built as listed | 10 of 10 items | R4 | met |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95% of mutants; gate simulation 24 of 24 items | R4 | met |
+| Reset state | no control output unknown after reset | four-state check passes on the RTL and on the final netlist | R4 (own check) | met |
 
 ## What is closed and what is open
 
@@ -57,11 +59,11 @@ flow from synthesis through scan, floorplan, grid, placement, clock tree, global
 the GDS merge, with the hand-off views. `make signoff` rebuilds all of it from a clean checkout and runs the own
 checks and the whole sign-off command in both modes.
 
-Run R3, the first whole sign-off run on a clean checkout, passed 28 of the command's checks, and 5 had nothing
-to judge. `make signoff` counted 6 steps passed and 4 failed: the record check above, the two own misses below,
-and the layout checks' bad inputs, where the utilization case was not rejected because utilization already
-fails on the routed block. Commit 05285c2 fixed that verdict, and all ten bad inputs are rejected on the layout
-of run R2, which has the same placement. The run records are in `runs/`.
+Run R3, the first whole sign-off run on a clean checkout (8242a01), passed 28 of the command's checks and failed
+only the record check, because `runs/signoff.csv` did not exist yet. A run with `--record` on the same build
+wrote it. Run R4 repeated `make signoff` on a clean checkout of 29767e1 and ended with SIGNOFF PASS, and the
+suite closed with `signoff: 8 passed, 2 failed`, the two being the own misses below. The run records are in
+`runs/`.
 
 The block is built flat as one level, so there is no flat timing across a hierarchy to check. The kit's
 technology LEF states no antenna rules, so the antenna check and the router's antenna step have nothing to
@@ -110,7 +112,7 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs |
-| `make signoff` | the routed block and its views, the scan shift simulation, the four-state reset check, the layout and clock-tree checks with their bad inputs, and the whole sign-off run in both modes (about an hour and a half on 15 cores) |
+| `make signoff` | the routed block and its views, the scan shift simulation, the four-state reset check, the layout and clock-tree checks with their bad inputs, and the whole sign-off run in both modes (about an hour on 15 cores) |
 | `make views` | synthesis and the whole flow to GDS, with the hand-off views in `build/flow/final` |
 | `make bench` | the twelve testbench runs on the RTL |
 | `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |

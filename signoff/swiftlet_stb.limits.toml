@@ -90,3 +90,9 @@ min = 1980
 [[goal]]
 figure = "macro_area_um2"
 min = 22939
+
+# Outline fixed at RTL freeze: 52% utilization of the frozen netlist at 1.5:1 gives a core of
+# 293.76 x 196.56 um and, with its 2.16 um margin, a die of 298.08 x 200.88 um.
+[[goal]]
+figure = "die_area_um2"
+max = 59879

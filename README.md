@@ -81,7 +81,6 @@ Open, each with its figure in `signoff/pending`:
 - Utilization after routing is 57.5% of the core, above the 57.2% that the 52% outline and its 10% growth
   allowance give. About 7,900 hold buffers and the repair buffers added 3,200 um2 to synthesis's 6,789 um2.
 - The plan's east region is left to the placer, which pulls its units west (run P1e).
-- The locked planned size is 96,000 cells, twice the specification's 48,000.
 - Global routing starts from about 74,000 tracks of overflow over the banks and ends with none, after detours.
   Small changes upstream can tip it: one rebuild started from 141,000 tracks and ended 38 ps short of setup
   after routing (run R2). The margin over the banks is thin.

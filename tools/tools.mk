@@ -20,6 +20,7 @@ EQUIV_RUN = $(PYTHON) tools/eqcheck.py --synth "$(SYNTH)" --equiv "$(EQUIV)"
 # Steps of the router's own, which the layout scripts call by these names.
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export POST_ROUTE_TCL ?= $(TOOLS_DIR)/post_route.tcl
+export PRE_GLOBAL_ROUTE_TCL ?= $(TOOLS_DIR)/pre_global_route.tcl
 
 # FOLDERS
 TOP ?= swiftlet_stb
@@ -60,8 +61,8 @@ equiv: $(EQUIV_NETLIST)
 # A pattern through every chain of the stitched netlist, and once through a chain cut on purpose, which
 # must fail.
 SCAN_DIR ?= build/flow/scan
-SCAN_NETLIST ?= build/flow/place.v
-SCAN_CHAINS ?= build/flow/scan_chains.tsv
+SCAN_NETLIST ?= $(RESULTS_DIR)/place.v
+SCAN_CHAINS ?= $(RESULTS_DIR)/scan_chains.tsv
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
   --models $(wildcard rtl/models/*.sv) --sim "$(SIM_GATES)"
 
@@ -85,3 +86,7 @@ tools-present:
 	@$(SYNTH) --version; $(PNR) -version; $(EQUIV) --version; $(SIM) --version
 
 .PHONY: tools-present
+
+# REPORT PATTERNS
+# The global router states the overflow of its first routes only in its log.
+FIRST_ROUTES_PATTERN = Overflow of the first routes: ([0-9]+) tracks on ([0-9]+) gcell edges

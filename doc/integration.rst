@@ -36,7 +36,6 @@ Pin sides
      - 289
      - M5, M7
 
-The west and east edges are about 196 um long, so the west pins average about 0.33 um apart over the two layers.
 The fill-bus pins sit above and below the bank columns, not above the pin channels, with ``fb_in_data[i]`` and
 ``fb_out_data[i]`` at the same x so that each bit runs straight across the block.
 
@@ -44,106 +43,11 @@ The fill-bus pins sit above and below the bank columns, not above the pin channe
 Pin order
 =========
 
-The final order is written by the flow's pin placement. The intended order below follows the data flow, and the
-flow keeps each bus together in this order.
-
-West edge, north to south
--------------------------
-
-The store ports face the store queue and the store-data macros in the north half of the west region. The load
-response data sits at the height of the central channel, where the load data registers are. ``clk`` and ``rst_n``
-enter at the middle.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 52 40
-
-   * - Group
-     - Ports
-     - Bit order
-   * - 1
-     - ``st_inv_valid``, ``st_inv_addr``
-     - 39 north to 6 south
-   * - 2
-     - ``st_valid``, ``st_ready``, ``st_fence``, ``st_way``, ``st_addr``
-     - high bit north
-   * - 3
-     - ``st_mask``, ``st_data``
-     - byte 15 north to byte 0 south, each mask bit beside its data byte
-   * - 4
-     - ``ld0_req_valid``, ``ld0_req_ready``, ``ld0_req_acq``, ``ld0_req_id``, ``ld0_req_way``, ``ld0_req_addr``
-     - high bit north
-   * - 5
-     - ``ld0_rsp_valid``, ``ld0_rsp_id``, ``ld0_rsp_acq``, ``ld0_rsp_data``
-     - 127 north to 0 south
-   * - 6
-     - ``clk``, ``rst_n``
-     - middle of the edge
-   * - 7
-     - ``ld1_rsp_data``, ``ld1_rsp_acq``, ``ld1_rsp_id``, ``ld1_rsp_valid``
-     - 0 north to 127 south, mirroring port 0
-   * - 8
-     - ``ld1_req_addr``, ``ld1_req_way``, ``ld1_req_id``, ``ld1_req_acq``, ``ld1_req_ready``, ``ld1_req_valid``
-     - low bit north, mirroring port 0
-   * - 9
-     - ``ld_replay_valid``, ``ld_replay_id``, ``ld_acq_free_valid``, ``ld_acq_free_id``
-     - high bit north
-
-East edge, north to south
--------------------------
-
-The fill beats enter the fill buffer in the north of the east region, the snoop register sits at the height of the
-central channel, from where the snoop address runs west, and the eviction data leaves from the south.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 52 40
-
-   * - Group
-     - Ports
-     - Bit order
-   * - 1
-     - ``l2_fill_data``
-     - 127 north to 0 south
-   * - 2
-     - ``l2_fill_valid``, ``l2_fill_set``, ``l2_fill_way``, ``l2_fill_word``, ``l2_fill_credit``
-     - high bit north
-   * - 3
-     - ``l2_snp_valid``, ``l2_snp_id``, ``l2_snp_type``, ``l2_snp_way``, ``l2_snp_addr``, ``l2_snp_credit``
-     - high bit north
-   * - 4
-     - ``l2_rsp_valid``, ``l2_rsp_id``, ``l2_rsp_nack``, ``l2_link_up``
-     - high bit north
-   * - 5
-     - ``l2_evd_valid``, ``l2_evd_id``, ``l2_evd_word``, ``l2_evd_credit``
-     - high bit north
-   * - 6
-     - ``l2_evd_data``
-     - 127 north to 0 south
-   * - 7
-     - ``reg_clk``, ``reg_rst_n``, ``rp_req``, ``rp_ack``, ``rp_write``, ``rp_addr``, ``rp_wdata``, ``rp_rdata``
-     - high bit north
-   * - 8
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - chain 16 north to chain 0 south, each input beside its output
-
-North and south edges, west to east
------------------------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 46 40
-
-   * - Edge
-     - Ports
-     - Bit order
-   * - North
-     - ``fb_in_valid``, ``fb_in_data``
-     - valid at the west end, then 287 to 0
-   * - South
-     - ``fb_out_valid``, ``fb_out_data``
-     - same x as the north pin of the same bit
-
+The floorplan places every pin in the order of *Swiftlet-STB pin order*, which gives for each edge the groups, the
+bits, the layers and the span of each group. The LSU and L2 owners lay out their ports from it. The table is
+generated from the port list and the layout check holds the placed block to it. Along the west and east edges the
+bits rise from south to north, and along the north and south edges from west to east, with ``fb_in_data[i]`` and
+``fb_out_data[i]`` at the same x.
 
 Clocking
 ========

@@ -215,39 +215,8 @@ if {$::env(EAST_REGION_UNITS) ne ""} {
 }
 
 # PINS
-proc port_names {patterns} {
-  global block
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    foreach pattern $patterns {
-      if {[string match $pattern $name]} {
-        lappend names $name
-        break
-      }
-    }
-  }
-  return $names
-}
-
-set die_height [expr {$core_ury + $margin}]
-set middle     [expr {$die_height / 2.0}]
-set_io_pin_constraint -pin_names {clk rst_n} \
-  -region left:[expr {$middle - 2.0}]-[expr {$middle + 2.0}]
-set_io_pin_constraint -pin_names [port_names {st_* ld*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {l2_* rp_* scan_* reg_clk reg_rst_n}] -region right:*
-set_io_pin_constraint -pin_names [port_names {fb_in_*}]  -region top:$array_llx-$array_urx
-set_io_pin_constraint -pin_names [port_names {fb_out_*}] -region bottom:$array_llx-$array_urx
-
-# The store-data macros stand against the west edge and block M4 there, so
-# the LSU pins keep off their height.
-set exclude {}
-foreach inst $store_data {
-  set box [$inst getBBox]
-  lappend exclude -exclude \
-    left:[expr {[micron [$box yMin]] - $halo}]-[expr {[micron [$box yMax]] + $halo}]
-}
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 4 {*}$exclude
+# Every pin has its place in the pin order table.
+source [file join [file dirname [info script]] pins.tcl]
 
 # RESULTS
 write_stage floorplan

@@ -78,7 +78,8 @@ FLOW_SCRIPTS = $(FLOW_ROOT)/flow/setup.tcl
 # Each stage restarts from the database of the one before. Its stamp holds
 # a hash of the inputs and settings and is rewritten only when they change,
 # so a stage reruns on new content, never on a new date alone.
-FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/floorplan.tcl
+FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/floorplan.tcl \
+                   $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/pin_order.tsv
 PDN_INPUTS       = $(RESULTS_DIR)/floorplan.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/pdn.tcl
 PLACE_INPUTS     = $(RESULTS_DIR)/pdn.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/place.tcl \
                    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL)

@@ -7,6 +7,8 @@ import re
 import sys
 from collections import defaultdict
 
+import pin_order
+
 # TARGETS
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 3.0   # cells grow by tree and repair after placement
@@ -22,6 +24,8 @@ ECO_SITES_TOLERANCE = 0.2
 SCAN_CHAINS = 17
 TOP_LAYER = "M7"
 CLOCK_PIN_WINDOW = 0.05          # share of the die height either side of the middle
+PIN_EDGE_UM = 1.0                # a pin to its die edge
+PIN_ORDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "pin_order.tsv")
 
 BANK = "fakeram_256x128"
 STORE_DATA = "fakeregfile_64x64"
@@ -303,6 +307,19 @@ def check_pins(report, design, die):
                       f"at y {pin['y'] if pin else None} (middle of the west edge {middle:.1f} +/- {window:.1f})")
 
 
+def check_pin_order(report, design, die, table_path):
+    try:
+        table = pin_order.read_table(table_path)
+    except (OSError, ValueError) as error:
+        report.result("pins:order", False, f"pin order table unreadable, {error}")
+        return
+    placed = {name: (pin["x"], pin["y"]) for name, pin in design["pins"].items() if not pin["special"]}
+    faults = pin_order.order_faults(table, placed, die, PIN_EDGE_UM)
+    report.result("pins:order", bool(placed) and not faults,
+                  f"{len(table)} pins against the pin order table, {len(faults)} out of place"
+                  + (f", first {faults[0]}" if faults else ""))
+
+
 def check_layers(report, design, settings, tech_layers):
     allowed = tech_layers[:tech_layers.index(TOP_LAYER) + 1] if TOP_LAYER in tech_layers else []
     above = set()
@@ -525,6 +542,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--pin-order", default=os.path.normpath(PIN_ORDER))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
 
@@ -551,6 +569,7 @@ def main():
     check_outline(report, design, sizes, core)
     check_keepouts(report, design, sizes, macros)
     check_pins(report, design, design["die"])
+    check_pin_order(report, design, design["die"], args.pin_order)
     check_layers(report, design, settings, tech_layers)
     channels = check_banks(report, design, sizes, lef_pins, core)
     if channels:

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 import argparse
-import fnmatch
 import os
 import re
 import sys
 from collections import Counter, defaultdict
+
+import pin_order
 
 # TARGETS
 SLVT_MAX_PCT = 35.0
@@ -17,7 +18,6 @@ STORE_DATA = "fakeregfile_64x64"
 READ_PINS = {BANK: "rd_out", STORE_DATA: "rdata_out"}
 VT_SUFFIXES = (("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT"))
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
-REGION_SIDES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 OPPOSITE = {"west": "east", "east": "west", "north": "south", "south": "north"}
 
 
@@ -218,26 +218,16 @@ def setting_number(settings, name):
         raise Unreadable(f"setting {name} is missing or not a number")
 
 
-# PIN SIDE TABLE
-# The floorplan script places the pins, so its set_io_pin_constraint lines
-# are read back here rather than kept as a second table.
-def read_pin_sides(path):
+# PIN ORDER TABLE
+# The floorplan places the pins from the pin order table beside its script,
+# so the sides and the order are read back from that table.
+def read_pin_table(path):
     if not os.path.isfile(path):
-        raise Unreadable(f"missing floorplan script {path}")
-    with open(path) as handle:
-        text = re.sub(r"\\\n\s*", " ", handle.read())
-    table = []
-    for line in text.splitlines():
-        if not line.strip().startswith("set_io_pin_constraint"):
-            continue
-        match = re.search(r"-pin_names\s+(?:\[port_names\s+\{([^}]*)\}\]|\{([^}]*)\})\s+-region\s+(\w+):", line)
-        if not match or match.group(3) not in REGION_SIDES:
-            raise Unreadable(f"unparsed pin constraint: {line.strip()}")
-        patterns = (match.group(1) if match.group(1) is not None else match.group(2)).split()
-        table.append((patterns, REGION_SIDES[match.group(3)]))
-    if not table:
-        raise Unreadable(f"no set_io_pin_constraint in {path}")
-    return table
+        raise Unreadable(f"missing pin order table {path}")
+    try:
+        return pin_order.read_table(path)
+    except ValueError as error:
+        raise Unreadable(str(error))
 
 
 # CHECKS
@@ -290,14 +280,14 @@ def check_vt(report, design, masters):
 
 def check_pin_sides(report, design, table):
     die = design["die"]
+    sides = {row["pin"]: row["edge"] for row in table}
     signal = {name: pin for name, pin in design["pins"].items() if not pin["supply"]}
     wrong = []
     for name, pin in sorted(signal.items()):
-        sides = {side for patterns, side in table if any(fnmatch.fnmatchcase(name, p) for p in patterns)}
-        if len(sides) != 1:
-            wrong.append(f"{name} has {'no side' if not sides else 'sides ' + ' and '.join(sorted(sides))}")
+        wanted = sides.get(name)
+        if wanted is None:
+            wrong.append(f"{name} has no side")
             continue
-        wanted = sides.pop()
         if pin["x"] is None:
             wrong.append(f"{name} is not placed")
             continue
@@ -308,10 +298,19 @@ def check_pin_sides(report, design, table):
             wrong.append(f"{name} at ({pin['x']:.2f}, {pin['y']:.2f}) is on no edge")
         elif side != wanted:
             wrong.append(f"{name} on the {side} edge, not {wanted}")
-    groups = ", ".join(f"{' '.join(patterns)} {side}" for patterns, side in table)
+    counts = Counter(sides.values())
+    edges = ", ".join(f"{counts[edge]} {edge}" for edge in ("west", "east", "north", "south"))
     report.result("pin_sides", bool(signal) and not wrong,
-                  f"{len(signal) - len(wrong)} of {len(signal)} signal pins on their edge ({groups})",
+                  f"{len(signal) - len(wrong)} of {len(signal)} signal pins on their edge ({edges})",
                   f"{len(wrong)} off, first {wrong[0]}" if wrong else "no signal pins")
+
+
+def check_pin_order(report, design, table):
+    placed = {name: (pin["x"], pin["y"]) for name, pin in design["pins"].items() if not pin["supply"]}
+    faults = pin_order.order_faults(table, placed, design["die"], EDGE_TOLERANCE_UM)
+    report.result("pin_order", bool(placed) and not faults,
+                  f"{len(table)} pins against the pin order table, {len(faults)} out of place",
+                  f"first {faults[0]}" if faults else "no signal pins")
 
 
 def pin_geometry(master):
@@ -414,7 +413,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--settings", default="flow/flow.mk")
-    parser.add_argument("--floorplan", help="floorplan script with the pin sides (default: beside the settings)")
+    parser.add_argument("--floorplan", help="floorplan script, with the pin order table beside it "
+                                            "(default: beside the settings)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
     floorplan = args.floorplan or os.path.join(os.path.dirname(os.path.abspath(args.settings)), "floorplan.tcl")
@@ -425,7 +425,7 @@ def main():
     try:
         masters, sites = read_lef(lefs)
         settings = read_settings(args.settings)
-        table = read_pin_sides(floorplan)
+        table = read_pin_table(os.path.join(os.path.dirname(os.path.abspath(floorplan)), "pin_order.tsv"))
         design = read_def(args.def_file, sites)
         if not design["components"]:
             raise Unreadable("DEF has no components")
@@ -436,6 +436,7 @@ def main():
         check_utilization(report, design, masters, settings)
         check_vt(report, design, masters)
         check_pin_sides(report, design, table)
+        check_pin_order(report, design, table)
         check_macros(report, design, masters)
     except (Unreadable, OSError, ValueError) as error:
         report.result("input", False, args.def_file, str(error))

@@ -29,6 +29,7 @@ SUITES = {
         ],
         [
             ("xcheck-rtl", "make xcheck-rtl", []),
+            ("pin-order", "python3 scripts/pin_order.py --check", []),
         ],
     ],
     # The whole sign-off run comes last and alone, because it takes most of the machine's memory.

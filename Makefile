@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
 include tb/bench.mk
+include eco/eco.mk
 include model/model.mk
 
 SIGNOFF ?= signoff

@@ -31,6 +31,12 @@ SUITES = {
             ("xcheck-rtl", "make xcheck-rtl", []),
             ("pin-order", "python3 scripts/pin_order.py --check", []),
         ],
+        [
+            ("revision-b-source", "make eco-src eco-src-case", []),
+            ("revision-b-bench", "make bench-b", ["revision-b-source"]),
+            ("revision-b-bench-case", "make bench-b-case", ["revision-b-source"]),
+            ("revision-b-xcheck", "make xcheck-rtl-b", ["revision-b-source"]),
+        ],
     ],
     # The whole sign-off run comes last and alone, because it takes most of the machine's memory.
     "signoff": [

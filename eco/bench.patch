@@ -1,0 +1,415 @@
+--- a/tb/stb_ref_model.sv
++++ b/tb/stb_ref_model.sv
+@@ -38,6 +38,7 @@
+   localparam int EPOCH_LIMIT      = 8;
+   localparam int COMMIT_TO_CLEAR  = 4;   // accept edge to the edge after which a lone store is committed
+   localparam int SAME_WORD_STEP   = 4;   // pick spacing of stores to one word
++  localparam int COMMIT_LOSSES    = 2;   // counted losses to loads after which a commit read takes its bank
+ 
+   // LINE STATES
+   typedef enum int {
+@@ -298,4 +299,27 @@
+     endfunction
+   endclass
+ 
++  // COMMIT HOLDS UNDER A LOAD STREAM
++  // Edges of the missing responses that each commit's two-cycle hold leaves in a load stream that
++  // keeps one bank busy, for stores to that bank alone. A commit reads one cycle after its pick,
++  // loses COMMIT_LOSSES reads to the loads, one every other cycle, and takes the bank with the next.
++  // A pick to a bank is never followed by another one to it at the next edge, so the next commit
++  // reads first two cycles after the last won read.
++  class stb_hold_timing;
++    int unsigned won_read;
++
++    function new();
++      won_read = 0;
++    endfunction
++
++    function int unsigned add(int unsigned accept_edge);
++      int unsigned first_read;
++      first_read = accept_edge + 1;
++      if (won_read != 0 && won_read + 2 > first_read)
++        first_read = won_read + 2;
++      won_read = first_read + 2 * COMMIT_LOSSES;
++      return won_read + LOAD_LATENCY;
++    endfunction
++  endclass
++
+ endpackage
+--- a/tb/swiftlet_stb_tb.sv
++++ b/tb/swiftlet_stb_tb.sv
+@@ -337,6 +337,7 @@
+     int unsigned response_edge;
+     bit          acq;
+     logic [39:4] addr;
++    logic [1:0]  way;
+   } load_event_t;
+   load_event_t load_log [$];
+   bit          load_log_on;
+@@ -909,6 +910,7 @@
+         event_entry.response_edge = now;
+         event_entry.acq = ld_rsp_acq[p];
+         event_entry.addr = record.request.addr;
++        event_entry.way = record.request.way;
+         load_log.push_back(event_entry);
+       end
+       for (int i = 0; i < 4; i++)
+@@ -3396,6 +3398,325 @@
+   endtask
+ 
+   // ------------------------------------------------------------------
++  // COMMIT PRIORITY
++  // ------------------------------------------------------------------
++
++  // GAPS IN A LOAD STREAM
++  // A bank serves one load a cycle while a port has one waiting for it, so every bank cycle that a load
++  // stream did not get shows as a gap in the stream's responses, LOAD_LATENCY edges later.
++  int unsigned gap_start [$];
++  int unsigned gap_length [$];
++  int unsigned stream_first;
++
++  function automatic void find_gaps(logic [3:0] bank);
++    int unsigned last;
++    bit served [int unsigned];
++    gap_start.delete();
++    gap_length.delete();
++    stream_first = 0;
++    last = 0;
++    foreach (load_log[i])
++      if ({load_log[i].way, load_log[i].addr[5:4]} == bank) begin
++        served[load_log[i].response_edge] = 1;
++        if (stream_first == 0 || load_log[i].response_edge < stream_first)
++          stream_first = load_log[i].response_edge;
++        if (load_log[i].response_edge > last)
++          last = load_log[i].response_edge;
++      end
++    for (int unsigned e = stream_first; e <= last; e++)
++      if (!served.exists(e)) begin
++        if (gap_length.size() > 0 && gap_start[$] + gap_length[$] == e)
++          gap_length[$]++;
++        else begin
++          gap_start.push_back(e);
++          gap_length.push_back(1);
++        end
++      end
++  endfunction
++
++  // Load stream on one bank
++  function automatic void stream_loads(int port, logic [3:0] bank, int count, int first_set, int unsigned earliest);
++    for (int i = 0; i < count; i++)
++      load_at(port, first_set + (i + 7 * port) % 16, bank[3:2], bank[1:0], 0, earliest);
++  endfunction
++
++  // Commit holds against their timing and bound
++  function automatic void check_holds(logic [3:0] bank, int unsigned accepts [$], string what);
++    stb_hold_timing timing;
++    timing = new();
++    find_gaps(bank);
++    if (gap_start.size() != accepts.size())
++      fail($sformatf("%s: %0d holds in the load stream of bank %0d, expected one for each of %0d stores", what,
++                     gap_start.size(), bank, accepts.size()));
++    foreach (accepts[i]) begin
++      int unsigned expected;
++      int unsigned bound;
++      expected = timing.add(accepts[i]);
++      bound = accepts[0] + COMMIT_TO_CLEAR + 2 * COMMIT_LOSSES + 2 * (COMMIT_LOSSES + 1) * i;
++      if (i >= gap_start.size())
++        break;
++      if (gap_start[i] != expected || gap_length[i] != 2)
++        fail($sformatf("%s: commit %0d accepted at %0d left bank %0d to the loads' responses from %0d for %0d edges, expected from %0d for 2",
++                       what, i, accepts[i], bank, gap_start[i], gap_length[i], expected));
++      if (gap_start[i] > bound)
++        fail($sformatf("%s: commit %0d accepted at %0d committed at %0d, after the bound %0d", what, i, accepts[i],
++                       gap_start[i], bound));
++    end
++  endfunction
++
++  // The block keeps the eviction-data credits that it holds, so the L2 stops granting and two snoop reads
++  // use them up.
++  task automatic take_evd_credits();
++    while (evd_outstanding < EVD_CREDIT_LIMIT)
++      @(posedge clk);
++    evd_credit_budget = 0;
++    snoop_at(4, 0, SNOOP_READ);
++    snoop_at(5, 0, SNOOP_READ);
++    wait_idle();
++  endtask
++
++  // ONE BANK UNDER A LOAD STREAM
++  // A commit wins its third read, 2 * COMMIT_LOSSES cycles after its first, so a lone commit is done
++  // COMMIT_TO_CLEAR + 4 edges after its accept. Reads to one bank come every other cycle, so each further
++  // queued store to it takes 6 cycles more, and no commit waits longer than that.
++  task automatic test_commit_stream();
++    int unsigned start;
++
++    // Both ports on bank 6, sixteen stores waiting
++    fill_sets(0, 32, 4'b0010);
++    load_log.delete();
++    load_log_on = 1;
++    store_accept_log.delete();
++    store_log_on = 1;
++    start = now + 4;
++    stream_loads(0, 4'd6, 150, 16, start);
++    stream_loads(1, 4'd6, 150, 16, start);
++    for (int i = 0; i < 16; i++)
++      store_at(i, 1, 2, 0, start + 30);
++    wait_idle();
++    load_log_on = 0;
++    store_log_on = 0;
++    check_holds(4'd6, store_accept_log, "one bank");
++    if (gap_start.size() > 0)
++      note($sformatf("sixteen commits under a load stream on their bank, the last one committed %0d edges after the first accept",
++                     gap_start[$] - store_accept_log[0]));
++
++    // Stored words read back
++    for (int i = 0; i < 16; i++)
++      load_at(i % 2, i, 1, 2);
++    wait_idle();
++    drain();
++    check_counters();
++  endtask
++
++  // TWO WAYS AT ONCE
++  // Each port keeps a bank of another way busy and the stores alternate between them, so both counts
++  // run at once and each way's commits must keep the timing of a way alone.
++  task automatic stream_two_ways(logic [1:0] way_a, logic [1:0] way_b, int stores, int first_set, int unsigned start,
++                                 string what);
++    int unsigned accepts [2][$];
++
++    load_log.delete();
++    load_log_on = 1;
++    store_accept_log.delete();
++    store_log_on = 1;
++    stream_loads(0, {way_a, 2'd1}, 6 * stores + 40, 16, start);
++    stream_loads(1, {way_b, 2'd1}, 6 * stores + 40, 16, start);
++    for (int i = 0; i < stores; i++) begin
++      store_at(first_set + i, way_a, 1, 0, start + 20);
++      store_at(first_set + i, way_b, 1, 0, start + 20);
++    end
++    wait_idle();
++    load_log_on = 0;
++    store_log_on = 0;
++    foreach (store_accept_log[i])
++      accepts[i % 2].push_back(store_accept_log[i]);
++    check_holds({way_a, 2'd1}, accepts[0], $sformatf("way %0d beside way %0d%s", way_a, way_b, what));
++    check_holds({way_b, 2'd1}, accepts[1], $sformatf("way %0d beside way %0d%s", way_b, way_a, what));
++  endtask
++
++  task automatic test_commit_ways();
++    fill_sets(0, 32, 4'b1111);
++    stream_two_ways(0, 3, 12, 0, now + 4, "");
++    stream_two_ways(1, 2, 12, 0, now + 4, "");
++
++    // Stored words read back
++    for (int i = 0; i < 12; i++)
++      for (int way = 0; way < 4; way++)
++        load_at(way % 2, i, way, 1);
++    wait_idle();
++    drain();
++    check_counters();
++  endtask
++
++  // TWO-CYCLE BANK HOLD
++  // Single loads against single commits on one bank, each on an idle port, so that its latency shows which
++  // cycle of the commit it met.
++  function automatic void expect_latency(int index, int unsigned accept_edge, int unsigned latency, string what);
++    if (index >= load_log.size())
++      fail($sformatf("%s: load not answered", what));
++    else if (load_log[index].accept_edge != accept_edge || load_log[index].response_edge != accept_edge + latency)
++      fail($sformatf("%s: load accepted at %0d answered at %0d, expected accepted at %0d and answered at %0d", what,
++                     load_log[index].accept_edge, load_log[index].response_edge, accept_edge, accept_edge + latency));
++  endfunction
++
++  task automatic test_commit_hold();
++    int unsigned start;
++
++    fill_sets(0, 8, 4'b0100);
++    load_log_on = 1;
++    store_accept_log.delete();
++    store_log_on = 1;
++
++    // A load that reaches the bank in the write cycle of a won read waits one cycle
++    load_log.delete();
++    start = now + 4;
++    store_at(0, 2, 3, 0, start);
++    load_at(0, 4, 2, 3, 0, start + 2);
++    wait_idle();
++    expect_latency(0, start + 2, LOAD_LATENCY + 1, "load in the write cycle");
++
++    // Loads in the read cycles of one commit. The first two win and the third waits through the commit's
++    // read and write, and each won read starts the count from zero again.
++    for (int round = 0; round < 2; round++) begin
++      load_log.delete();
++      start = now + 4;
++      store_at(1 + round, 2, 3, 0, start);
++      load_at(0, 5, 2, 3, 0, start + 1);
++      load_at(0, 6, 2, 3, 0, start + 3);
++      load_at(0, 7, 2, 3, 0, start + 5);
++      wait_idle();
++      expect_latency(0, start + 1, LOAD_LATENCY, "load against the first read");
++      expect_latency(1, start + 3, LOAD_LATENCY, "load against the second read");
++      expect_latency(2, start + 5, LOAD_LATENCY + 2, "load against the third read");
++    end
++    load_log_on = 0;
++    store_log_on = 0;
++    if (store_accept_log.size() != 3 || store_accept_log[2] != start)
++      fail("stores of the hold test not accepted at their edges");
++
++    // Stored words read back
++    for (int i = 0; i < 3; i++)
++      load_at(i % 2, i, 2, 3);
++    wait_idle();
++    drain();
++    check_counters();
++  endtask
++
++  // CORE RESET IN MID-COUNT
++  // The reset falls one or two edges after the accept of a store to each of two ways, so that it finds one
++  // or two losses counted in both. The first commits after the reset must lose COMMIT_LOSSES reads again.
++  task automatic test_commit_reset();
++    int unsigned start;
++
++    fill_sets(0, 32, 4'b1111);
++    for (int pair = 0; pair < 2; pair++)
++      for (int phase = 1; phase <= 2; phase++) begin
++        store_accept_log.delete();
++        store_log_on = 1;
++        start = now + 4;
++        stream_loads(0, {2'(2 * pair), 2'd1}, 40, 16, start);
++        stream_loads(1, {2'(2 * pair + 1), 2'd1}, 40, 16, start);
++        store_at(phase, 2 * pair, 1, 0, start + 20);
++        store_at(phase, 2 * pair + 1, 1, 0, start + 20);
++        while (now < start + 19 + phase)
++          @(posedge clk);
++        if (store_accept_log.size() == 0 || store_accept_log[0] != start + 20)
++          fail($sformatf("store before the core reset not accepted at %0d", start + 20));
++        reset_assert_request = 1;
++        cycles(50);
++        reset_release_request = 1;
++        while (reset_q <= reset_r)
++          @(posedge clk);
++        while (!link_up)
++          @(posedge clk);
++        wait_idle();
++        stream_two_ways(2 * pair, 2 * pair + 1, 1, 4 + phase, now + 4,
++                        $sformatf(" after a core reset at accept + %0d", phase));
++      end
++    drain();
++    check_counters();
++  endtask
++
++  // FILLS, EVICTION AND SNOOP-DATA READS
++  // Commit reads refused by a pending fill, an eviction read or a snoop-data read are not counted. After
++  // each refusal the commit must still lose COMMIT_LOSSES reads to the loads before it takes its bank.
++  task automatic test_commit_fill();
++    int unsigned start;
++    fill_group group;
++    int served;
++    string what [2] = '{"snoop-data read", "eviction read"};
++
++    fill_sets(0, 32, 4'b0101);
++    banks_may_block = 1;
++
++    // A fill held behind the eviction of its line, with every bank of way 2 pending for many cycles
++    take_evd_credits();
++    snoop_at(30, 2, SNOOP_EVICT);
++    cycles(20);
++    group = fill_line(30, 2, make_tag(30, 2, 9));
++    for (int i = 0; i < 4; i++)
++      if (slot[i] != null && slot[i].request.addr == line_address(30, 2))
++        group.evict_snoop = slot[i];
++    cycles(12);
++    load_log.delete();
++    load_log_on = 1;
++    start = now + 2;
++    stream_loads(0, 4'd9, 40, 8, start);
++    stream_loads(1, 4'd9, 40, 8, start);
++    store_at(3, 2, 1, 0, start);
++    cycles(40);
++    evd_credit_budget = EVD_CREDIT_LIMIT;
++    wait_idle();
++    load_log_on = 0;
++    find_gaps(4'd9);
++    if (gap_start.size() != 1 || gap_length[0] != 2)
++      fail($sformatf("pending fill: %0d gaps in the load stream after the fill, expected one two-cycle hold",
++                     gap_start.size()));
++    else begin
++      served = gap_start[0] - stream_first;
++      if (served != 2 * COMMIT_LOSSES && served != 2 * COMMIT_LOSSES + 1)
++        fail($sformatf("pending fill: %0d loads ahead of the commit once the fill was written, expected %0d or %0d",
++                       served, 2 * COMMIT_LOSSES, 2 * COMMIT_LOSSES + 1));
++    end
++
++    // One eviction-data credit, granted so that the read of word 0 meets the commit's first read. The
++    // hold then comes one read later than under loads alone.
++    for (int kind = 0; kind < 2; kind++) begin
++      take_evd_credits();
++      snoop_at(28 + kind, 2, kind == 0 ? SNOOP_READ : SNOOP_EVICT);
++      cycles(20);
++      load_log.delete();
++      load_log_on = 1;
++      store_accept_log.delete();
++      store_log_on = 1;
++      start = now + 4;
++      stream_loads(0, 4'd8, 40, 8, start);
++      stream_loads(1, 4'd8, 40, 8, start);
++      store_at(4 + kind, 2, 0, 0, start + 20);
++      while (now < start + 20)
++        @(posedge clk);
++      evd_credit_budget = 1;
++      cycles(8);
++      evd_credit_budget = EVD_CREDIT_LIMIT;
++      wait_idle();
++      load_log_on = 0;
++      store_log_on = 0;
++      find_gaps(4'd8);
++      if (store_accept_log.size() != 1 || store_accept_log[0] != start + 20)
++        fail($sformatf("%s: store not accepted at %0d", what[kind], start + 20));
++      else if (gap_start.size() != 2 || gap_start[0] != start + 21 + LOAD_LATENCY || gap_length[0] != 1)
++        fail($sformatf("%s: the read of word 0 does not meet the commit's first read at %0d", what[kind], start + 21));
++      else if (gap_start[1] != start + 21 + 2 + 2 * COMMIT_LOSSES + LOAD_LATENCY || gap_length[1] != 2)
++        fail($sformatf("%s: commit accepted at %0d held the bank from response edge %0d for %0d edges, expected from %0d for 2",
++                       what[kind], start + 20, gap_start[1], gap_length[1], start + 21 + 2 + 2 * COMMIT_LOSSES + LOAD_LATENCY));
++    end
++    banks_may_block = 0;
++    drain();
++    check_counters();
++  endtask
++
++  // ------------------------------------------------------------------
+   // MAIN
+   // ------------------------------------------------------------------
+ 
+@@ -3418,13 +3739,29 @@
+       "latency":       test_latency();
+       "snoop_hold":    test_snoop_hold();
+       "acquire":       test_acquire();
+-      "fill_evict":    test_fill_evict();
+-      "bank_conflict": test_bank_conflict();
++      "fill_evict": begin
++        test_fill_evict();
++        test_commit_fill();
++      end
++      "bank_conflict": begin
++        test_bank_conflict();
++        test_commit_stream();
++        test_commit_ways();
++        test_commit_hold();
++      end
+       "full_queue":    test_full_queue();
+-      "core_reset":    test_core_reset();
++      "core_reset": begin
++        test_core_reset();
++        test_commit_reset();
++      end
+       "reg_reset":     test_reg_reset();
+       "regs":          test_regs();
+       "random":        test_random();
++      "commit_stream": test_commit_stream();
++      "commit_ways":   test_commit_ways();
++      "commit_hold":   test_commit_hold();
++      "commit_reset":  test_commit_reset();
++      "commit_fill":   test_commit_fill();
+       default:         fail($sformatf("unknown test %s", test_name));
+     endcase
+     finish_run();

@@ -71,12 +71,12 @@ Bands
      - columns
      - over the eight bank columns of the north row, not over the pin channels
      - 289
-     - x 45.47 to 262.37 in 8 columns
+     - x 67.18 to 284.07 in 8 columns
    * - South
      - columns
      - under the eight bank columns of the south row, at the same x as the north edge
      - 289
-     - x 45.47 to 262.37 in 8 columns
+     - x 67.18 to 284.07 in 8 columns
 
 
 West edge, south to north
@@ -235,7 +235,7 @@ North edge, west to east
      - ``fb_in_valid``, ``fb_in_data[0]`` to ``[287]``
      - 289
      - M5 and M7
-     - columns, x 45.7 to 262.1
+     - columns, x 67.4 to 283.8
 
 
 South edge, west to east
@@ -256,7 +256,7 @@ South edge, west to east
      - ``fb_out_valid``, ``fb_out_data[0]`` to ``[287]``
      - 289
      - M5 and M7
-     - columns, x 45.7 to 262.1
+     - columns, x 67.4 to 283.8
 
 
 Regenerating

@@ -244,8 +244,9 @@ by about 3.3 um.
 
 Banks sit in facing pairs across a pin channel of 20 um. With the platform's 2 um halo on each side, the rows in the
 channel are 16 um wide, above the 14 um below which rows beside a macro get no taps. Each pair is 2 x 16.72 + 20 =
-53.4 um wide. A row is 40 (west region) + 4 x 53.4 + 30 (east region) = 283.8 um of the 293.9 um, which leaves
-about 10 um for gaps between the pairs.
+53.4 um wide. On the frozen core of 293.76 um each strip is 54.49 um (the pair, its channel and 1 um against the
+neighbouring strip), so the four strips take 217.94 um, the east region 10.8 um and the west region the remaining
+65.02 um.
 
 Way w owns one strip of four banks, a pair in each row, with words 0 and 1 north and words 2 and 3 south. A way's
 bank slices, its arbiter and its revision B counter sit in its strip.
@@ -253,10 +254,15 @@ bank slices, its arbiter and its revision B counter sit in its strip.
 Regions
 -------
 
-* West region (about 40 um): ``store_queue``, the two store-data macros facing it, ``load_pipe`` and the load data
-  registers. LSU pins on the west edge.
-* East region (about 30 um): ``snoop_ctrl``, ``acquire_table``, ``fill_evict`` and ``reg_port``. L2, register and
-  scan pins on the east edge.
+* West region (65.02 um): ``store_queue``, the two store-data macros facing it, ``load_pipe``, the load data
+  registers and ``acquire_table``. LSU pins on the west edge.
+* East region (10.8 um): the buffers of the L2, register-port and scan pins on the east edge.
+* ``snoop_ctrl``, ``fill_evict`` and ``reg_port`` are left to the placer, which puts the snoop logic beside the
+  queue, and the fill and eviction buffers and the register port in the central channel between the banks and the
+  L2 pins.
+  Fenced into a 30 um east region they pulled their queue and load-pipe wiring through the mouth of the central
+  channel and overflowed global routing by 145,758 tracks (run P1e). At 30 um the region held only filler (run
+  R4), so it was narrowed to what its pins need and the width went to the west region (run N1b).
 * Central channel: the select logic, the snoop address toward the queue, the arbitration wires and both fill-bus
   stages.
 
@@ -279,10 +285,11 @@ has 84 / 0.064 = 1,312 M6 tracks, and the channel keeps its tracks for local net
 
 The fill bus (289 wires each way) runs on M5 and M7 straight over the bank rows, which block only M1 to M4, with its
 pins on the north and south edges above and below the banks rather than above the pin channels. Its two stages sit
-in the central channel, about 100 um from either edge. Wider spacing for these long wires, which cuts coupling
-capacitance at a cost in tracks (Sakai et al., *Reduction of Coupling Effects by Optimizing the 3-D Configuration of
-the Routing Grid*, IEEE Transactions on VLSI Systems 11 (5), 2003, section II), is an option after the first routed
-run.
+in the central channel, about 100 um from either edge. Its runs from the pins to the stages (the port nets and the
+nets between their buffers and the stage registers) keep to M5 to M7 and take twice the usual spacing there, which
+cuts their coupling capacitance at a cost in tracks (Sakai et al., *Reduction of Coupling Effects by Optimizing the
+3-D Configuration of the Routing Grid*, IEEE Transactions on VLSI Systems, section II). The vertical layers over the
+banks have room for that, since the overflow of global routing lies on the horizontal edges (run N1b).
 
 ECO reserve
 -----------
@@ -296,7 +303,16 @@ Power grid
 ----------
 
 M1 and M2 carry the cell rails. M5 and M6 straps cover the whole block including the macros, and M7 straps are the
-block's supply pins. Signals stay on M1 to M7.
+block's supply pins. Signals stay on M1 to M7. Each net has an M5 strap every 5.4 um and M6 and M7 straps every
+10.8 um. Over the banks M6 is the only horizontal routing layer, and global routing overflowed there first, so the
+M6 straps stand twice as far apart as the M5 straps. That took the first overflow of global routing from 73,559
+tracks (run R4) to 37,305 (run N1b), together with the fill-bus rule of section Tracks.
+
+The chip's grid is taken to feed the block from M8 straps that cross it every 21.6 um for each net, VDD and VSS in
+turn, through vias onto every M7 strap of their net. Sign-off reads those crossings as the block's supply points
+(495 in all). With them the static drop was 2.47% (17.3 mV at 83.3 mW, run N1b). The earlier grid, with M6 straps
+every 5.4 um, dropped 2.72% when fed only every 43.2 um, and 1.08% with every M7 strap fed along its whole length,
+which no chip grid does.
 
 The limit is 3% of 0.7 V, 21 mV static drop per rail (VDD and VSS each). The block is flat, so the whole 21 mV is
 its own. We share it as 7 mV from the M7 pins to the M5 and M6 straps, 7 mV along the straps and their vias, and
@@ -322,10 +338,19 @@ Clocking
 The macros' clock pins are balanced to arrive about 50 ps before the register leaves at SS. That gives the read
 cycle 50 ps and covers the 50 ps hold at the macro inputs. The tree is built from the floorplan with the macros on
 the register tree, not on a separate one. The early macro clock shrinks to 25 or 30 ps at FF, so the macro inputs
-may still need hold buffers. The tree builder is given the lead as 50 ps of insertion delay on each macro clock
-pin, in run-time copies of the macro views, and balances those pins with the registers. Skew among register
-leaves is bounded at 40 ps in the tree builder, so that the builder does not spend skew on timing. After routing
-it is about 60 ps at SS, which is an open item.
+may still need hold buffers. The tree builder is given the lead as insertion delay on each macro clock pin, in
+run-time copies of the macro views, and balances those pins with the registers. It is given 60 ps for the banks
+and 45 ps for the store-data macros. With 50 ps for all it clocked six banks of the east ways only 24 to 30 ps
+ahead (run N1b), and with 60 ps for all one store-data macro 76 ps ahead (run N4). The smaller lead of the
+store-data macros also leaves more time for their read address, which comes from the commit pick: the worst slack
+after the tree improved from -85 to -35 ps before repair (probe T45). Every macro pin must lead the register mean
+by 30 to 70 ps at SS and by 5 to 45 ps at FF.
+
+The register skew limit is 40 ps at both corners after routing, and the tree builder is bounded at 40 ps
+so that it does not spend skew on timing. The tree is built of LVT buffers. Insertion delay that two registers do
+not share is derated on every path between them, so the shorter LVT tree (about 325 ps at SS, against 461 ps with
+RVT buffers in run R4) also cuts the hold repair. With RVT buffers the skew grew from 32 ps on placement estimates
+to 60 ps after routing, because whole branches of the tree came out up to 25 ps faster or slower than estimated.
 
 Budgets
 -------

@@ -98,3 +98,20 @@ check-layout-cases:
 	    $(call case_verdict,$(LAYOUT_CASES_DIR)/$$name.log,$(LAYOUT_CASES_DIR)/clock_baseline.fail); \
 	  fi; \
 	done; exit $$status
+
+# SUPPLY POINTS
+# The sign-off configuration takes the chip grid's feed points from a file that the routed grid generates.
+# A copy with one point moved must be refused.
+SUPPLY_POINTS = $(FLOW_ROOT)/signoff/swiftlet_stb_supply.toml
+
+.PHONY: check-supply-points
+check-supply-points:
+	$(PYTHON) $(FLOW_ROOT)/scripts/supply_points.py --def $(LAYOUT_DEF) --out $(SUPPLY_POINTS) --check
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@sed '0,/\["M7", /s/\["M7", \([0-9.]*\), /["M7", 1\1, /' $(SUPPLY_POINTS) > $(LAYOUT_CHECK_DIR)/supply_moved.toml
+	@if $(PYTHON) $(FLOW_ROOT)/scripts/supply_points.py --def $(LAYOUT_DEF) \
+	      --out $(LAYOUT_CHECK_DIR)/supply_moved.toml --check > /dev/null; then \
+	  echo "supply points: a moved point was not refused"; exit 1; \
+	else \
+	  echo "supply points: a moved point is refused as it must be"; \
+	fi

@@ -1,6 +1,7 @@
-# The macro views of this session give the macro clock pins MACRO_CLOCK_EARLY of
-# insertion delay, so the builder balances them that much ahead of the registers.
-set ::env(MACRO_CLOCK_INSERTION) $::env(MACRO_CLOCK_EARLY)
+# The macro views of this session give the macro clock pins CTS_MACRO_INSERTION
+# of insertion delay, so the builder balances them about that much ahead of the
+# registers.
+set ::env(MACRO_CLOCK_INSERTION) $::env(CTS_MACRO_INSERTION)
 source [file join [file dirname [info script]] setup.tcl]
 
 # SINKS
@@ -77,9 +78,12 @@ report_clock_latency -scenes ff -digits 1
 # TIMING REPAIR
 report_tns -digits 1
 report_wns -digits 1
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+# Sizing alone closes the misses after the tree. Given buffers too, repair
+# bought a few tens of picoseconds with some 27,000 of them (+7% of cell area).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  -skip_buffering
 set cells_before_hold [llength [get_cells *]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 puts "hold repair: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added"
 
 # DETAILED PLACEMENT

@@ -75,9 +75,10 @@ set bank_height [micron [[[lindex $banks 0] getMaster] getHeight]]
 set store_height [micron [[[lindex $store_data 0] getMaster] getHeight]]
 
 # REGIONS
-# Each way owns a strip of two facing bank pairs. The width left over goes
-# to the west (store queue, load pipes) and east (snoop, fill, register
-# port) regions in the ratio 40 to 30.
+# Each way owns a strip of two facing bank pairs. The east region keeps
+# EAST_REGION_WIDTH for the L2 and register-port pins' buffers and port
+# registers, and the west region (store queue, load pipes and the units that
+# the placer draws beside them) takes the rest.
 set channel     $::env(PIN_CHANNEL_WIDTH)
 set halo        $::env(MACRO_HALO)
 # Banks of neighbouring strips stand back to back. Their M4 obstructions cover the whole
@@ -89,8 +90,8 @@ if {$spare_width < 50.0} {
   error [format "core width %.1f um leaves %.1f um for the west and east regions" \
            $core_width $spare_width]
 }
-set west_width [snap [expr {$spare_width * 40.0 / 70.0}] $site_width]
-set east_width [expr {$spare_width - $west_width}]
+set east_width [snap $::env(EAST_REGION_WIDTH) $site_width]
+set west_width [expr {$spare_width - $east_width}]
 set array_llx  [expr {$core_llx + $west_width}]
 set array_urx  [expr {$array_llx + 4 * $strip_width}]
 set north_y    [expr {$core_ury - $bank_height}]
@@ -165,10 +166,12 @@ tapcell \
 # Every pin channel keeps at most 60% of its rows for cells, which leaves
 # room for the hold buffers at the bank inputs. The limit stops 1 um short
 # of the row ends, where the end caps are fixed. The ECO reserve is a hard
-# blockage of 26 sites by 3 rows in each channel beside the address and
-# enable pins, so a way keeps 156 free sites for the arbiter change.
-set reserve_width  [expr {26 * $site_width}]
-set reserve_height [expr {3 * $row_height}]
+# blockage of 40 sites by 4 rows in each channel beside the address and
+# enable pins, so a way keeps 320 free sites for the arbiter change. A
+# counter's reserve takes its two scan flops (25 sites each), its next-state
+# logic and its banks' terms, about 105 sites, with room for hold buffers.
+set reserve_width  [expr {40 * $site_width}]
+set reserve_height [expr {4 * $row_height}]
 for {set way 0} {$way < 4} {incr way} {
   set channel_llx [expr {$array_llx + $way * $strip_width + $bank_width}]
   set channel_urx [expr {$channel_llx + $channel}]

@@ -21,6 +21,7 @@ export CORE_CELL_AREA     ?=
 export CELL_AREA_GROWTH    = 1.10
 export MACRO_HALO          = 2
 export PIN_CHANNEL_WIDTH   = 20
+export EAST_REGION_WIDTH   = 10.8
 export PIN_CHANNEL_DENSITY = 60
 # Units named here are held in the east region. Held there, the snoop and
 # acquire logic pulled all its queue and load-pipe wiring through the mouth
@@ -41,12 +42,22 @@ export TNS_END_PERCENT    = 100
 # CLOCK TREE
 # The macro clock pins arrive MACRO_CLOCK_EARLY before the register leaves at SS, and
 # MACRO_CLOCK_EARLY_FF at FF, where the buffer delays that make the lead are shorter.
-export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_R
-export CTS_BUFFERS       = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+# The tree is built of LVT buffers, which shorten the insertion delay that two
+# registers do not share and so the derated part of every path between them.
+export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
+export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW      = 40
 export MACRO_CLOCK_EARLY = 50
 export MACRO_CLOCK_EARLY_FF = 25
-export HOLD_SLACK_MARGIN = 10
+# The tree builder is given the lead as insertion delay of each macro view. Given
+# 50 ps for all, its LVT tree clocked six banks 24 to 30 ps ahead of the
+# registers (run N1b); given 60 ps for all, one store-data macro 76 ps ahead
+# (run N4). The store-data macros, whose read address comes from the commit
+# pick, take 45 ps.
+export CTS_MACRO_INSERTION = fakeram_256x128=60 fakeregfile_64x64=45
+# Hold is repaired to 5 ps beyond the 8 ps uncertainty that sign-off adds, which
+# covers the 4 to 6 ps by which flat timing at the top can read hold worse.
+export HOLD_SLACK_MARGIN = 5
 
 # ROUTING AND FILL
 # Repair after routing aims at the same margins as the earlier stages.
@@ -55,6 +66,11 @@ export FILL_CELLS = $(foreach vt,R L SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_
 export GDS_FILES  = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export GDS_ALLOW_EMPTY = fakeram_256x128|fakeregfile_64x64
 export POST_ROUTE_TCL ?=
+export PRE_GLOBAL_ROUTE_TCL ?=
+
+# FILL BUS
+# Its long north-to-south runs keep to these layers, at twice the spacing.
+export FILL_BUS_LAYERS = M5-M7
 
 # SCAN HOOKS
 # Flops are swapped for scan flops before global placement and stitched by
@@ -65,10 +81,10 @@ export SCAN_CHAINS     ?= $(RESULTS_DIR)/scan_chains.tsv
 
 COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NUM_CORES MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_CELL_AREA CELL_AREA_GROWTH \
-                     MACRO_HALO PIN_CHANNEL_WIDTH PIN_CHANNEL_DENSITY EAST_REGION_UNITS
+                     MACRO_HALO PIN_CHANNEL_WIDTH PIN_CHANNEL_DENSITY EAST_REGION_WIDTH EAST_REGION_UNITS
 PLACE_SETTINGS     = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT SCAN_SWAP_TCL SCAN_STITCH_TCL
-CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY HOLD_SLACK_MARGIN
-GROUTE_SETTINGS    = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT
+CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY CTS_MACRO_INSERTION HOLD_SLACK_MARGIN
+GROUTE_SETTINGS    = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_BUS_LAYERS PRE_GLOBAL_ROUTE_TCL
 ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL
 
 stamp = python3 $(FLOW_ROOT)/scripts/stamp.py $(foreach name,$(COMMON_SETTINGS) $(1),--value '$(name)=$($(name))')
@@ -84,7 +100,9 @@ PDN_INPUTS       = $(RESULTS_DIR)/floorplan.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FL
 PLACE_INPUTS     = $(RESULTS_DIR)/pdn.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/place.tcl \
                    $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL)
 CTS_INPUTS       = $(RESULTS_DIR)/place.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/clock.tcl
-GROUTE_INPUTS    = $(RESULTS_DIR)/cts.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/groute.tcl
+GROUTE_INPUTS    = $(RESULTS_DIR)/cts.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/groute.tcl \
+                   $(FLOW_ROOT)/flow/fill_bus.tcl \
+                   $(PRE_GLOBAL_ROUTE_TCL)
 ROUTE_INPUTS     = $(RESULTS_DIR)/groute.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/route.tcl \
                    $(POST_ROUTE_TCL)
 FINAL_INPUTS     = $(RESULTS_DIR)/route.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/final.tcl

@@ -2,6 +2,9 @@
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 
+# FILL BUS
+source [file join [file dirname [info script]] fill_bus.tcl]
+
 # GLOBAL ROUTE
 global_route -verbose \
   -guide_file $results_dir/groute.guide \
@@ -17,7 +20,7 @@ report_worst_slack -min -digits 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 set cells_before_hold [llength [get_cells *]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_hold $::env(HOLD_SLACK_MARGIN)
 puts "hold repair: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added"
 
 # LEGALIZE AND ROUTE AGAIN

@@ -57,8 +57,21 @@ proc view_with_insertion {lib delay_ps} {
   close $target
   return $copy
 }
+# The setting gives one delay for every macro, or NAME=DELAY for each macro view.
 if {[info exists ::env(MACRO_CLOCK_INSERTION)] && $::env(MACRO_CLOCK_INSERTION) ne ""} {
-  set macro_libs [lmap lib $macro_libs { view_with_insertion $lib $::env(MACRO_CLOCK_INSERTION) }]
+  set macro_libs [lmap lib $macro_libs {
+    set delay $::env(MACRO_CLOCK_INSERTION)
+    foreach entry $::env(MACRO_CLOCK_INSERTION) {
+      if {[regexp {^([^=]+)=(.+)$} $entry -> name value]} {
+        set delay [expr {$name eq [file rootname [file tail $lib]] ? $value : ""}]
+        if {$delay ne ""} break
+      }
+    }
+    if {$delay eq ""} {
+      error "MACRO_CLOCK_INSERTION gives no delay for [file tail $lib]"
+    }
+    view_with_insertion $lib $delay
+  }]
 }
 
 define_corners ss ff
@@ -106,6 +119,17 @@ if {[info exists ::env(FLOW_INPUT_DB)]} {
 # Plain flops without a scan twin and the ultra-low Vt cells stay out of
 # repair, so that every flop can be swapped and the SLVT share stays bounded.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL}
+
+# HOLD REPAIR
+# The pattern for the small fractional sizes also bars the kit's hold delay
+# cells. Hold repair gets them back, while setup repair, which took them as
+# small buffers by the thousand, keeps to the plain ones.
+proc repair_hold {margin} {
+  set delay_cells [get_lib_cells {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $delay_cells
+}
 
 # STAGE RESULTS
 proc write_stage {name} {

@@ -49,6 +49,7 @@ SUITES = {
             ("layout-checks", "make check-layout", ["layout"]),
             ("clock-checks", "make check-clock", ["layout"]),
             ("layout-cases", "make check-layout-cases", ["layout"]),
+            ("supply-points", "make check-supply-points", ["layout"]),
             ("signoff", "make signoff-run", ["layout"]),
         ],
     ],

@@ -1,4 +1,4 @@
-include = "signoff/swiftlet_stb.limits.toml"
+include = ["signoff/swiftlet_stb.limits.toml", "signoff/swiftlet_stb_supply.toml"]
 design = "design.json"
 
 [files]

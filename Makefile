@@ -5,6 +5,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
+include flow/reports.mk
 include tb/bench.mk
 include eco/eco.mk
 include model/model.mk

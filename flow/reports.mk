@@ -1,0 +1,44 @@
+ifeq ($(origin FLOW_ROOT),undefined)
+include $(dir $(lastword $(MAKEFILE_LIST)))flow.mk
+endif
+
+# REPORTS
+# Both reports read a finished build and never start a stage of it.
+REPORTS_DIR      ?= $(RESULTS_DIR)/reports
+GROWTH_DB        ?= $(RESULTS_DIR)/final.odb
+GROWTH_REFERENCE ?= $(RESULTS_DIR)/floorplan.v
+CONGESTION_DB    ?= $(RESULTS_DIR)/cts.odb
+# The pattern that finds the overflow of the first routes in the router's log
+# is kept with the tools. Without it the congestion report fails.
+FIRST_ROUTES_PATTERN ?=
+
+report_run = cd $(FLOW_ROOT) && NUM_CORES=4 REPORTS_DIR=$(REPORTS_DIR) $(1) \
+  $(PNR_RUN) $(FLOW_ROOT)/flow/$(2).tcl > $(REPORTS_DIR)/$(2).log 2>&1 \
+  || (tail -n 20 $(REPORTS_DIR)/$(2).log; exit 1)
+need_file = test -f $(1) || { echo "reports: $(1) is missing"; exit 1; }
+
+.PHONY: report-growth report-congestion
+
+# CELL GROWTH
+report-growth:
+	@$(call need_file,$(GROWTH_DB))
+	@$(call need_file,$(GROWTH_REFERENCE))
+	@mkdir -p $(REPORTS_DIR)
+	@$(call report_run,FLOW_INPUT_DB=$(GROWTH_DB),report_growth)
+	$(PYTHON) $(FLOW_ROOT)/scripts/growth_table.py --cells $(REPORTS_DIR)/growth_cells.tsv \
+	  --masters $(REPORTS_DIR)/growth_masters.tsv --reference $(GROWTH_REFERENCE) \
+	  --out $(REPORTS_DIR)/growth.txt
+
+# CONGESTION
+# The global route runs on a copy of the clock-tree database, with a report
+# after every congestion round.
+report-congestion:
+	@$(call need_file,$(CONGESTION_DB))
+	@mkdir -p $(REPORTS_DIR)
+	cp $(CONGESTION_DB) $(REPORTS_DIR)/cts.odb
+	rm -f $(REPORTS_DIR)/congestion*.rpt
+	@$(call report_run,FLOW_INPUT_DB=$(REPORTS_DIR)/cts.odb CONGESTION_REPORT_NAME=congestion,report_congestion)
+	$(PYTHON) $(FLOW_ROOT)/scripts/congestion_table.py --log $(REPORTS_DIR)/report_congestion.log \
+	  --name $(REPORTS_DIR)/congestion.rpt --floorplan $(REPORTS_DIR)/congestion_floorplan.tsv \
+	  --nets $(REPORTS_DIR)/congestion_nets.tsv --mouth-depth $(PIN_CHANNEL_WIDTH) \
+	  --first-routes '$(FIRST_ROUTES_PATTERN)' --out $(REPORTS_DIR)/congestion.txt

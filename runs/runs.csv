@@ -18,3 +18,14 @@ K3,8242a01 with CTS_MAX_SKEW 20 (scratch folder),final,8.7 (router's extraction)
 R3,8242a01 (clean checkout),whole sign-off run (make signoff),17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0 (73559 tracks at the first global route),0 beyond stock classes (126 of 630 windows); 0 router markers,57.5% (cells 10021 um2; macros 22940 um2),72213,sign-off passed 28 checks and failed only record; own misses: utilization and register skew
 R3r,8242a01 (the R3 build),whole sign-off run with --record,17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0,0 beyond stock classes,57.5%,72213,wrote runs/signoff.csv; SIGNOFF PASS with record not applicable
 R4,29767e1 (clean checkout),whole sign-off run (make signoff),17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0 (73559 tracks at the first global route),0 beyond stock classes (126 of 630 windows); 0 router markers,57.5% (cells 10021 um2; macros 22940 um2),72213,SIGNOFF PASS with the record check; own misses: utilization and register skew
+N1a,after 3f60312 (scratch folder),global route (stopped),0.7 (clock stage),0,9.5 (clock stage),133655 (first routes),not routed,34121 um2 design area at the tree,92390,hold delay cells freed for all repair: setup repair added 30064 buffers; not kept
+N1b,after 14ee5b6 (scratch folder),final,40.4 (router's extraction),0,14.2 (router's extraction),37305 (first routes); 92 in round 1,0 router markers,56.8% own check,73462,LVT tree; east region 10.8 um; M6 straps 10.8 um; fill-bus rule; pin order; macro pins out of window (24.1 ps at SS)
+S1,placed database of N1b (probes V1 V2 P1 P2),clock tree,-96.8 before repair,-4.437 before repair,not judged,not routed,not routed,,,scan chains ordered by clock leaf: hold cells 1356 to 632 but setup TNS -1.681 to -4.437 ns before repair; not kept
+IR1,R4 build,power and IR drop only,,,,,,,,chip grid fed every 43.2 um on each net: 2.72% static drop (R4 grid)
+IR2,N1b build,power and IR drop only,,,,,,,,chip grid fed every 21.6 um on each net: 2.47% static drop at 83.3 mW
+T56,placed database of N1b,clock tree (probe),-92.2 before repair,-1.734 before repair,,,,,,skew bound 56 ps: macro leads 30 to 82 ps on estimates; not kept
+T60,placed database of N1b,clock tree (probe),-85.3 before repair,-1.598 before repair,,,,,,macro insertion 60 ps: leads 46 to 69 ps on estimates; register spread 18.0 ps
+N3,after 14ee5b6 with insertion 60 ps and hold margin 5 ps (scratch folder),final,30.0 (router's extraction),0,6.2 (router's extraction),33581 (first routes),0 router markers,56.6% own check,63952,all own layout and clock checks pass: skew 24.9/20.6 ps
+N4,N3 with ECO reserves of 40 x 4 sites (scratch folder),final,14.5 (router's extraction),0,7.6 (router's extraction),28244 (first routes),0 router markers,56.6% own check,64722,store-data macro 75.9 ps ahead at SS (window 30 to 70)
+T45,placed database of N4,clock tree (probe),-35.0 before repair,-0.137 before repair,,,,,,macro insertion 60 ps for banks and 45 ps for store data: leads 38.6 to 63.0 ps on estimates
+N5,6d4a2b7 layout (scratch folder),final,35.8 (router's extraction),0,10.6 (router's extraction),30084 (first routes); 51 in round 1,0 router markers,56.9% own check (cells 9663 um2),73409,all own checks pass: skew 22.2/20.1 ps; insertion 326.4 ps; hold cells 4508 (295 um2)

@@ -62,8 +62,8 @@ budgets. Each row below is a fault shown with its failing case. The plan was fix
    * - 8
      - An ECO reserve of 20 sites cannot hold one 25-site scan flop, while revision B needs about 135 sites a way.
      - serious
-     - About 150 free sites per way in the way's two pin channels near a register-tree leaf, held by a blockage
-       that the ECO script removes.
+     - About 150 free sites per way in the way's two pin channels, held by a blockage that the ECO script removes.
+       Since run N5 a reserve is 40 sites by 4 rows, 320 sites a way (finding B5).
      - floorplan check
    * - 9
      - 16 um pin channels leave 12 um rows, which get no taps, and their mouths carry about 716 wires on about 730
@@ -149,3 +149,169 @@ Rows 1 to 14 are from the first review, rows 15 to 20 from the second and row 21
 load and snoop latencies, the read cycle, the snoop compare, the commit read-modify-write, the fill-bus and load-data
 port budgets, macro area and pins per edge, and the store window after ``st_inv`` sound. The early macro clock
 shrinks to 25 or 30 ps at FF, so the macro inputs may need hold buffers (placed timing report).
+
+
+Revision B
+==========
+
+The revision B plan (*Swiftlet-STB specification*, sections Revision B and Revision B change) was reviewed against
+the requirements in the same way, and the table below gives each finding with what was done about it. Bench runs
+are those of ``make bench-b``, which applies the revision B patches to a copy of the frozen RTL and testbench. A
+case named ``+test=NAME`` also runs on its own. A check marked "not run yet" belongs to the revision B layout or its
+sign-off, which do not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 35 26
+
+   * - #
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - B1
+     - The wait bound counted one lost read for each win of another commit of the way. A win that comes just after
+       the commit's second loss clears a count of 2, so each such win costs the commit two reads.
+     - high
+     - The arithmetic holds for the RTL. A cancelled entry is picked again two edges after its last pick, and a
+       younger store of the way to another bank picked in between wins its read. The plan's Wait bound now gives
+       edge p+4N+5, with N at most 2 x (``SQ_DEPTH`` - 1) = 126 at the built depth of 64, so p+509. No RTL change.
+     - ``test=bank_conflict``, case ``+test=commit_wait``: 63 such wins, 257 edges from pick to won read
+       (4 x 63 + 5), one hold in the load stream, against the bound of 509. Fails on the base RTL, where the
+       commit wins its first read.
+   * - B2
+     - A load held by the hazard rule could keep its bank request, so the commit of its older store would yield to
+       it at count 0 forever.
+     - medium
+     - No defect. The load port's bank request is ``candidate_valid && !blocked``, and ``blocked`` is set at the
+       edge where the load won with a hazard hit, so the held load leaves ``load_here`` from the next cycle and the
+       commit wins its next read. The bank also reports a loss whenever a load is present, the count is below 2
+       and no higher rank holds the bank, without using the load's grant, so even a held request would bring the
+       count to 2. The plan's
+       meetings table already says the held load stops arbitrating. No RTL change.
+     - ``test=bank_conflict``, case ``+test=commit_hazard``: the held load meets the commit's first read (count 0)
+       or its second (count 1), and is answered 8 edges after its accept with the stored data in both. A copy of
+       the RTL whose bank request ignores the hold answers later and fails the case.
+   * - B3
+     - The load-to-macro path has no margin with 5% OCV once the added load on ``load_here`` is counted. The
+       figures are from placement.
+     - high
+     - Open. The path has to be timed on a routed revision B layout.
+     - Setup at SS with 5% OCV to every bank's address pin, before and after the ECO, in the ECO stage's timing
+       report and the revision B sign-off. Not run yet.
+   * - B4
+     - The commit read grant and its cancel fan-out to the picked flags are not budgeted, and there is no fallback.
+     - high
+     - Open. In the RTL patch the grant now also depends on ``load_here``, which leaves the load ports' candidate
+       and hold flops. A registered cancel would change the pick cadence and therefore the bound of B1.
+     - A path group from the bank grants to the picked flags and the write stage, on a trial run of revision B
+       through the flow. Not run yet.
+   * - B5
+     - A reserve of 26 by 3 sites cannot hold two scan flops and the counter logic.
+     - medium
+     - The plan's ECO reserve section now gives each reserve 40 sites by 4 rows, 320 sites a way against about 135
+       needed.
+     - Floorplan check of the reserves and the ECO stage's placement legality. Not run yet on revision B.
+   * - B6
+     - How cells count against the 250-cell ceiling is not defined.
+     - low
+     - Open. Added, resized, moved and replaced filler cells must each be counted.
+     - The ECO stage's cell count by category against 250. Not run yet.
+   * - B7
+     - The new counter flops load existing clock leaves, and the register skew cannot be closed once the tree is
+       frozen.
+     - medium
+     - Open. Register skew is already an open target of the revision A layout.
+     - Leaf transition, insertion delay and skew at SS and FF before and after the ECO. Not run yet.
+   * - B8
+     - Hold on the new scan hops, and the chains grow by two flops.
+     - medium
+     - Open. The scan targets and the chain check must take the longer chains.
+     - Hold in shift mode at SS and FF, and the scan shift simulation through every chain of the ECO netlist. Not
+       run yet.
+   * - B9
+     - The acceptance criteria of the plan fall short of the requirements.
+     - high
+     - Open. What has run is listed here: the patches apply without fuzz (``make eco-src``) and a changed base is
+       refused (``make eco-src-case``), the bench passes on the patched RTL, and the four-state check passes on it.
+     - ``make signoff`` from a clean checkout with the ECO configuration, SIGNOFF PASS for both revisions. Not run
+       yet.
+   * - B10
+     - Leaves, chains and coordinates are taken from run R4 before freeze, and "frozen" is not defined.
+     - medium
+     - Open. The ECO must find leaves, reserves and chains on the frozen database.
+     - The ECO stage from a clean checkout on the frozen database. Not run yet.
+   * - B11
+     - The counter table has a row for a commit read refused by a commit write, which cannot occur, and a scan load
+       can leave the counter at 3.
+     - low
+     - No defect. The counter counts only while its upper bit (``commit_first``) is clear, so it never passes 2.
+       At 3 the upper bit is set, the counter acts as 2 and the next won read clears it. The commit write term of
+       the refusal is the same as in revision A, and a read and a write never meet in one bank because the pick
+       never takes the bank of the pick before. No RTL change.
+     - Line and branch coverage and the mutant check on the patched RTL. Not run yet.
+   * - B12
+     - The share of a contested bank left to loads is not the worst case when other commits of the way lose to
+       loads.
+     - low
+     - The plan's Wait bound now states that the share falls to two cycles in four with one such loss for each
+       commit, and never below one in three.
+     - A sustained workload measuring each bank's load share. Not in the bench yet.
+   * - B13
+     - The interface, the reference model and the protocol model are not updated for revision B.
+     - medium
+     - The pipeline model has a revision B arbiter with the counter. The interface update is outside this table.
+     - ``make model`` (not run here) and ``make bench-b`` on the patched RTL (12 of 12 pass). The bench on the ECO
+       netlist has not run yet.
+   * - B14
+     - The new long nets run beside the fill bus in the most crowded channels, with no repeater sites or track
+       count.
+     - medium
+     - Open.
+     - Global-route overflow and SI delta delay on the new nets in the ECO stage. Not run yet.
+   * - B15
+     - The counter's reset style and the first access after each reset are not shown.
+     - low
+     - No defect. The counters clear synchronously on ``core_rst_n``, the synchronized core reset of every control
+       flop, and the register-port reset does not reach them. The core reset case now falls where it finds one
+       loss in the first way only, one in each way, or two in each (before, it never found two).
+     - ``test=core_reset`` (counts 1 and 0, 1 and 1, 2 and 2, then case ``+test=commit_reset_first``, a store and
+       loads in the first cycle after a reset at count 2), ``test=reg_reset`` (case ``+test=commit_reg_reset``),
+       ``make xcheck-rtl-b``. A copy of the RTL that clears the counter on the register-port reset fails
+       ``commit_reg_reset``.
+
+The register-port case holds the count at 2 with a fill pending behind the eviction of its line, because a refused
+commit is otherwise picked again at once. The commit loses two reads to the loads, the fill keeps the bank from the
+third read on, a register-port reset and a register read pass, and once the fill is written the commit must take
+the bank with its next read, ahead of the loads.
+
+The cases and their results on the patched RTL, and on the base RTL with the patched testbench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Case
+     - Run
+     - Revision B
+     - Base RTL
+   * - ``commit_wait``
+     - ``test=bank_conflict``
+     - pass, 257 edges from pick to won read
+     - fails, won at the first read
+   * - ``commit_hazard``
+     - ``test=bank_conflict``
+     - pass, held load answered after 8 edges
+     - fails, answered after 5 and 4 edges
+   * - ``commit_reset_first``
+     - ``test=core_reset``
+     - pass, two losses after the reset
+     - fails, no loss
+   * - ``commit_reg_reset``
+     - ``test=reg_reset``
+     - pass, the commit takes the bank with its first read after the fill
+     - fails, no loss before the fill
+
+``make bench-b`` passes all 12 runs and ``make bench-b-case`` still fails ``bank_conflict``, ``core_reset`` and
+``fill_evict`` on the base RTL. ``reg_reset`` also fails there now, but it is not in that target's list. The base
+bench (``make bench``) is unchanged and passes.

@@ -493,7 +493,7 @@ One commit starts per cycle. At edge p the commit unit picks the oldest entry th
 
 The picked commit reads its bank at edge p+1 if it wins the bank (see Bank arbitration), writes the merged word at
 edge p+2 and is committed after edge p+3. A commit whose read loses is cancelled, and its entry can be picked again
-at edge p+1. A write follows only a read that won.
+at edge p+2. A write follows only a read that won.
 
 A committed store is *unordered* while a store of an older epoch is still uncommitted. The head entry is released
 at an edge when it was committed after the previous edge, one release per cycle. Stores of one word reach the array
@@ -672,7 +672,8 @@ for a line being filled, so that case does not arise in normal operation.
 Bank arbitration
 ================
 
-Each bank serves one access per cycle. Its arbiter ranks the requests for the next edge as below.
+Each bank serves one access per cycle. Its arbiter ranks the requests for the next edge as below. A fill beat
+buffered for the bank also keeps commit reads and loads out of it (see Fills).
 
 .. list-table::
    :header-rows: 1
@@ -692,14 +693,33 @@ Each bank serves one access per cycle. Its arbiter ranks the requests for the ne
      - Fill beat
    * - 4
      - Commit read
-     - Load, unless the way's counter is 2 or more
+     - Commit read, while the way's counter is 2
    * - 5
      - Load, older first, port 0 on a tie
-     - Commit read
+     - Load, older first, port 0 on a tie
+   * - 6
+     - 
+     - Commit read, while the way's counter is 0 or 1
 
-In revision B each way has a two-bit saturating counter. It counts up when a commit read in one of the way's banks
-loses to a load and is cleared when a commit read in the way wins. While it is 2 or more, commit reads in that way
-rank above loads as in revision A. Everything else in this document holds for both revisions.
+In revision B each way has a counter with the values 0, 1 and 2, which is 0 after a core reset. At each edge:
+
+* A commit read to a bank of the way that wins its bank sets the counter to 0.
+* A commit read to a bank of the way that is refused only because a load took the bank adds one, up to 2.
+* A commit read refused by a commit write, eviction read or fill beat, or by a buffered fill beat, leaves the
+  counter as it is, and so does every edge without a commit read to the way.
+
+A refused commit is cancelled as under Commit, and its next read counts like any other. The counter is not
+visible at any port or register.
+
+With the counter at 0 or 1, a load that meets a commit read in its bank wins at that edge, and its response
+follows as if the commit were absent. With the counter at 2, the load waits for the commit's read and write and
+wins two edges later at the earliest, as in revision A. A load that meets a commit write waits one edge in both
+revisions. Commits delayed by loads stay in the queue longer, so ``st_ready`` can fall earlier under a load stream
+to the banks being committed, and a snoop held by such stores is answered later, within the same timeout. A commit
+picked at edge p with loads to its bank at every edge is committed after edge p+7 at the latest, provided it stays
+the oldest entry that may be picked, its bank sees no eviction read or fill beat, and no other commit read of its
+way wins meanwhile. The order in which stores of one word reach the array, the data that a load returns, the
+responses, notices and credits, and every other port are the same in both revisions.
 
 
 Fetch fill bus
@@ -748,8 +768,8 @@ yet. This keeps the retire and L2 inputs off the 32-bit incrementers.
    * - 0
      - ``ID``
      - RO
-     - 0x53540130
-     - [31:16] 0x5354, [15:8] interface version 0x01, [7:0] ``SQ_DEPTH`` (0x30 for 48)
+     - 0x53540140
+     - [31:16] 0x5354, [15:8] interface version 0x01, [7:0] ``SQ_DEPTH`` (0x40 for the built depth of 64)
    * - 1
      - ``CTRL``
      - RW
@@ -868,8 +888,11 @@ Requests meeting on one address or resource
 
    * - Meeting
      - Outcome
-   * - Load and commit in one bank, one cycle
-     - Revision A: the commit read or write wins and the load waits. Revision B: as given under Bank arbitration.
+   * - Load and commit read in one bank, one cycle
+     - Revision A, and revision B with the way's counter at 2: the commit reads and the load waits. Revision B with
+       the counter at 0 or 1: the load reads and the commit is cancelled.
+   * - Load and commit write in one bank, one cycle
+     - The write goes first and the load waits, in both revisions.
    * - Load and older store to one word
      - The load's read is discarded until the store has committed. The load then returns data that include it.
    * - Load and younger store to one word

@@ -4,10 +4,11 @@ Protocol models
 The ordering and replay rules of the store queue, the snoop slots and the
 acquire table are checked by two Murphi models before the RTL of
 ``store_queue``, ``commit_ctrl``, ``snoop_ctrl`` and ``acquire_table`` is
-written. Both run under ``make model`` (rumur, its C output compiled with
-``-O2 -mcx16``, four threads) and stay outside CI. ``make model-mutants``
-runs each model once with one rule removed, and every such run must report an
-error.
+written. The pipeline model is checked twice, with the bank arbiters of
+revision A and of revision B. All three runs go under ``make model``
+(rumur, its C output compiled with ``-O2 -mcx16``, four threads) and stay
+outside CI. ``make model-mutants`` runs each model once with one rule
+removed, and every such run must report an error.
 
 Message model
 -------------
@@ -47,18 +48,27 @@ Pipeline model
 ``model/pipeline.m`` is one block, one rule per clock cycle. The inputs of a
 cycle are a store, a load on each port, and one L2 or timer event. It holds
 the store queue, the commit pick and the two-cycle read-modify-write, the
-bank arbiters with the revision A priority, the cancellation of a commit
-whose read loses, the snoop slot (register, compare, decision) with hold,
-timeout, NACK and the no-early mark, the acquire table with reservation,
-release point and replay, the four-beat fill buffer reduced to the line's
-words, the eviction and snoop-data reads with their credits, and the two
-load ports.
+bank arbiters, the cancellation of a commit whose read loses, the snoop slot
+(register, compare, decision) with hold, timeout, NACK and the no-early
+mark, the acquire table with reservation, release point and replay, the
+four-beat fill buffer reduced to the line's words, the eviction and
+snoop-data reads with their credits, and the two load ports.
+
+The constant ``REVISION`` selects the arbiter. The make rule builds the
+revision B model from the same file with ``REVISION`` set to 1. It then adds
+the way's counter (the model's two banks are one way), ranks loads above a
+commit read while the counter is below 2, and holds a discarded load off the
+bank until the stores it found have committed, as the block does. The revision
+A model is the one checked before, with the same state count.
 
 The block holds one (set, way) whose line changes at every fill, so a bank
 word carries the version of the last store and the identity of the line it
 belongs to. Traffic of another set in the same way is an input that takes a
 bank at eviction or fill priority, because within one line the protocol
-keeps fills and eviction reads away from commits in flight.
+keeps fills and eviction reads away from commits in flight. The revision B
+model also takes loads of another set, which request a bank at load
+priority, so that a commit can meet a load stream in its bank without the
+store hazard holding the loads off.
 
 We check these properties:
 
@@ -76,6 +86,15 @@ We check these properties:
 - Deadlock. At any state the inputs may stop (the L2 still delivers the
   beats of a fill under way and returns eviction-data credits). The block
   must then go quiet within 16 cycles.
+- Ownership. Every uncommitted entry is on a line held modified. Order has
+  no check of its own, because a store written after a younger store to the
+  same word fails the data checks.
+- No commit read meets a commit write in one bank.
+- Commit wait (revision B). Each entry counts its reads lost to loads since
+  the last won commit read of the way, and the count never exceeds 2. Covers
+  show a commit read beating a load at counter 2, a commit winning after two
+  lost reads, and a load refused by the write of a won commit read. In the
+  revision A run these covers are always hit.
 
 Sizes and runs
 --------------
@@ -100,11 +119,17 @@ Sizes and runs
      - 2,581,426
      - 18,586,848
      - 186 s
+   * - pipeline, revision B
+     - as above, and loads of another set in the way as an input
+     - 5,533,890
+     - 52,135,408
+     - 486 s
 
 With three requests per core the message model reached 5,707,506 states in
 184 s, and it is kept at two to stay well inside five minutes on a loaded
-machine. Both results are from our runs on the shared project machine, where
-run times varied by about 10% with its load.
+machine. The revision B run took 486 s and 525 s in two runs, so make gives it and its
+mutants 15 minutes. The results are from our runs on the project's build
+machine, where run times varied by about 10% with its load.
 
 What the models leave out
 -------------------------
@@ -123,8 +148,20 @@ What the models leave out
 - The pipeline model picks the oldest eligible commit. Another pick order is
   not explored.
 - Early commit disabled in CTRL, the register port, resets and the link-down
-  sequence, the revision B arbiter and credits on the snoop and fill
-  channels are not modelled.
+  sequence, and credits on the snoop and fill channels are not modelled. So
+  the core reset that clears the revision B counters is not modelled either.
+- The pipeline model holds one way. Counters of several ways, and a commit
+  of another way picked between two attempts, are not modelled. With two
+  entries, at most one other commit of the way can win while a commit waits,
+  so the wait bound is checked in reads and only for that case.
+- A fill beat that waits for the eviction reads of its (set, way) does not
+  keep commit reads and loads out of its bank in the model, though it does
+  in the block. In revision B the model can therefore count a commit read
+  lost to a load where the block refuses both and leaves the counter alone.
+  That adds behaviour and does not hide any.
+- In the revision A model a discarded load arbitrates again at once. That
+  only takes the bank from the other port's load, and keeps the revision A
+  run as it was checked.
 - Data is one byte lane per word for stores and one for the fill's line.
   Byte masks are not modelled.
 
@@ -157,9 +194,21 @@ Rules decided while modelling
 Findings
 --------
 
-No run of the two models as written found an error. The counterexamples
-below come from the mutant runs, each with one rule removed, and each is a
-testbench case. Cycle numbers count clock edges from the first input.
+No run of the models as they stand found an error. The first run of the
+revision B model, which still let a discarded load arbitrate again at once,
+failed the drain check. Two stores to word 0 are accepted at edges 8 and 9,
+and a load to word 0 on port 1 at edge 9. The load's read is discarded each
+time it wins, but it beats each store's commit read twice, until the counter
+reaches 2, and the queue takes more than 16 cycles to drain. The block holds
+a discarded load off the bank until the stores it found have committed
+(*Swiftlet-STB interface*, section Loads), so such a load costs each store
+at most one lost read, and the model now does the same. Revision B depends
+on that hold. Without it, a load waiting for a store delays the store's
+commit by four cycles.
+
+The counterexamples below come from the mutant runs, each with one rule
+removed, and each is a testbench case. Cycle numbers count clock edges from
+the first input.
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +256,24 @@ testbench case. Cycle numbers count clock edges from the first input.
        beat for word 0 arrives at edge 5 and is written at edge 6, and the
        eviction read of word 0 at edge 7 reads the new line.
      - data (eviction reads another line)
+   * - the counter never gives the commit read precedence (pipeline,
+       revision B)
+     - Store to word 0 accepted at edge 2 and picked at edge 3. Loads of
+       another set to bank 0 arrive at edges 4, 6 and 8 and beat each of
+       its reads, the last one at counter 2.
+     - commit wait
+   * - a commit read refused by a higher rank clears the counter (pipeline,
+       revision B)
+     - Store to word 0 accepted at edge 2 and picked at edge 3. Its read
+       loses to a load of another set at edge 4, is refused by an eviction
+       read of another set at edge 6, and loses to loads again at edges 8
+       and 10. The counter should have reached 2 at edge 8, so that the read
+       at edge 10 wins.
+     - commit wait
 
 The fill wait matters only while eviction reads are throttled by their
 credits. Without that, eviction reads outrank fill beats in the same bank.
-A commit read loses its bank only to traffic of another set of the same
-way. The LSU's stop at ``st_inv`` is not needed for safety in the models,
+In revision A a commit read loses its bank only to traffic of another set
+of the same way. The LSU's stop at ``st_inv`` is not needed for safety in the models,
 because a store accepted later on the snooped line holds the snoop. It only
 bounds the hold.

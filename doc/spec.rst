@@ -142,9 +142,10 @@ Commit
 ------
 
 ``commit_ctrl`` picks one entry per cycle and holds its bank for the read at edge 1 and the write at edge 2. A
-picked commit whose read loses its bank (to an eviction read or a fill beat) is cancelled and returns to the pick,
-and a write follows only a read that won. Revision A already has this path for fills and eviction reads, so revision
-B changes only the arbiter priority and adds the per-way counters.
+picked commit whose read loses its bank is cancelled and returns to the pick, and a write follows only a read that
+won. In revision A the read loses only to an eviction read, a fill beat or a pending fill. Revision B lets loads
+beat it as well, under the per-way counter described under Revision B, and reuses the same cancel path. The
+cancelled entry clears its picked flag at edge 1, so it can be picked again at edge 2 and read at edge 3.
 
 Snoop
 -----
@@ -195,6 +196,138 @@ The snoop, commit and acquire rules were model-checked before the RTL of ``store
 ``snoop_ctrl`` and ``acquire_table`` was written. The models, their sizes, what they leave out and what they found
 are described in *Swiftlet-STB protocol models*.
 
+
+Revision B
+==========
+
+In revision A a commit read outranks loads in every bank. A run of stores to one bank then keeps loads out of it
+for as long as the run lasts, because each commit holds the bank for its read and its write and the next commit to
+that bank is picked two edges later. Revision B lets loads beat commit reads, and a two-bit counter per way bounds
+how long a commit can be kept out. The rest of the block is the same in both revisions.
+
+Arbitration
+-----------
+
+Each bank grants one request per cycle, in this order (highest first).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Rank
+     - Revision A
+     - Revision B
+   * - 1
+     - Commit write
+     - Commit write
+   * - 2
+     - Eviction or snoop-data read
+     - Eviction or snoop-data read
+   * - 3
+     - Fill beat. A pending fill in the bank blocks ranks 4 to 6.
+     - Fill beat. A pending fill in the bank blocks ranks 4 to 6.
+   * - 4
+     - Commit read
+     - Commit read, while ``commit_first[w]`` is set
+   * - 5
+     - Load, the older first (``load1_first``)
+     - Load, the older first (``load1_first``)
+   * - 6
+     - 
+     - Commit read, while ``commit_first[w]`` is clear
+
+Counter
+-------
+
+Way w owns banks 4w to 4w+3, because a bank's index is its way and word. Each way has a counter
+``commit_lost[w]`` of two bits with the values 0, 1 and 2, and ``commit_first[w]`` is set when the counter is 2.
+The counter changes only as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Event in way w
+     - ``commit_lost[w]`` after the edge
+   * - A commit read to a bank of the way wins its bank
+     - 0
+   * - A commit read to a bank of the way is refused only because a load took the bank (no commit write,
+       eviction read, fill beat or pending fill in that bank)
+     - incremented, saturating at 2
+   * - A commit read to a bank of the way is refused by a commit write, an eviction read, a fill beat or a pending
+       fill, whether or not a load was also present
+     - unchanged
+   * - No commit read to the way (loads, fill beats, eviction and snoop-data reads, commit writes alone)
+     - unchanged
+   * - Core reset, at every edge that the synchronized core reset holds the control flops (edges R+2 to Q+1 of
+       *Swiftlet-STB interface*, section Core reset)
+     - 0
+
+The register-port reset leaves the counters alone. Only one commit read runs per cycle, so at most one way's
+counter changes at an edge. A counted loss can only happen below 2, since at 2 the commit read outranks loads.
+
+A refused commit is cancelled and returns to the pick. Its next read is a new attempt and is counted like any
+other, whether the same entry or another one is picked. Losses in different banks of a way add up in the way's one
+counter, and a won commit read in any of its banks clears it. Two counted losses on a way with no won commit read
+of that way between them set ``commit_first[w]``, and the next commit read of the way then beats loads.
+
+Meetings in one bank
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests in one bank and cycle
+     - Outcome in revision B
+   * - Commit read and a load, counter 0 or 1
+     - The load reads. The commit is cancelled and the counter is incremented.
+   * - Commit read and a load, counter 2
+     - The commit reads and the counter is cleared. The load is refused and arbitrates again next cycle, when
+       the commit's write holds the bank.
+   * - Commit read and loads on both ports, counter 0 or 1
+     - The load that ``load1_first`` selects reads, the other waits. One loss is counted.
+   * - Commit read, a load and an eviction read, fill beat or pending fill
+     - The eviction read or fill beat takes the bank (nothing does for a pending fill). The commit read and the
+       load are both refused and the counter is unchanged.
+   * - Commit write and a load, the load arriving between a won commit read and its write
+     - The write takes the bank. The load is refused, arbitrates again next cycle, and the counter is unchanged.
+   * - Commit read and commit write
+     - Cannot occur. A commit is never picked for the bank of the commit picked at the edge before.
+   * - A load beats the commit read of an older store to the load's word
+     - The loss counts. The hazard compare discards the load's read, and the load stops arbitrating until that
+       entry has committed, so it does not take the bank again ahead of that store.
+   * - Commit read alone
+     - The commit reads and the counter is cleared.
+
+Wait bound
+----------
+
+Take a commit C to bank b of way w, picked at edge p, with a load requesting b at every edge and no eviction read,
+fill beat or pending fill in b. While C is the oldest eligible entry, a cancelled attempt is picked again two edges
+after the last pick, so C reads at edges p+1, p+3, p+5 and so on. In each cycle between them the pick can start one
+other commit, never to bank b.
+
+* With no other commit read of way w winning meanwhile, the counter (0 at worst at edge p+1) reaches 2 with C's
+  losses at edges p+1 and p+3, and C wins at edge p+5. It writes at edge p+6 and is committed after edge p+7, four
+  edges later than without the loads. With the counter at 1, C wins at edge p+3.
+* Every commit read of way w to another bank that wins between C's attempts clears the counter. Such a win costs C
+  most when it comes just after C's second loss, with the counter at 2, because C must then lose two more reads.
+  With N such wins C loses at most 2N+2 reads and wins at the latest at edge p+1+2(2N+2) = p+4N+5. Each win
+  completes a different entry, and entries younger than C cannot be released before it, so N is at most
+  2 x (``SQ_DEPTH`` - 1). Other commit reads of way w that lose to loads only bring the counter to 2 sooner.
+
+The block is built with ``SQ_DEPTH`` = 64, so N is at most 126, and C wins its bank by edge p+509 and is committed
+after edge p+511. With C at the head of the queue only younger entries can win, so N is at most 63 and C wins by
+edge p+257. Stores of way w to another bank accepted every fourth edge behind C reach that case.
+
+The loads keep most of a contested bank. With a commit to b picked at every chance, a load at every edge and no
+other commit of way w losing to loads, each six cycles give b to loads four times (the two lost commit reads and the
+two cycles between them) and to one commit twice, where revision A gives the loads none. Losses of other commits of
+way w in the cycles between bring the counter to 2 sooner, and the loads' share then falls, to two cycles in four
+(commit read, write, load, load) with one such loss for each commit to b. It never falls below one cycle in three.
+A won read leaves the counter at 0, and a commit read to b in the cycle after the write finds the counter at 1 at
+most, so a load takes that cycle. A load waits at most two cycles behind a commit that wins (its read and write).
 
 Clocks, resets and test
 =======================
@@ -294,10 +427,132 @@ banks have room for that, since the overflow of global routing lies on the horiz
 ECO reserve
 -----------
 
-Each way keeps about 150 free sites (0.054 x 0.27 um each), split between the way's north and south pin channels
-beside its bank arbiters and near a leaf of the register tree. One scan flop takes 25 sites, and revision B needs
-about 135 sites a way (two counter flops and their logic). A placement blockage holds the reserve until the ECO
-script removes it. The ECO adds or moves at most 250 cells, and its flops join existing clock leaves and chains.
+Each way keeps a reserve of 40 sites by 4 rows (2.16 x 1.08 um) in each of its two pin channels, centred in the
+channel beside the address and enable pins, 8 um from the core edge. That is 320 free sites a way, at 0.054 x
+0.27 um a site. A placement blockage holds the reserve until the ECO script removes it. The ECO adds or moves at
+most 250 cells, and its flops join existing leaves of the ``clk`` register tree and existing scan chains.
+
+Revision B change
+~~~~~~~~~~~~~~~~~
+
+Revision B adds the eight counter flops, the counters' next-state logic, and a few gates in each bank arbiter. The
+counter's upper bit is ``commit_first[w]`` itself, so the decision leaves a flop with no logic after it. Each bank
+returns a lost indication (its commit read is present and a load was granted) and a won indication (its commit read
+was granted) to its way's counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 14 16 30
+
+   * - Cells
+     - Count
+     - Sites
+     - Placed
+   * - Counter flops, two a way (scan flops)
+     - 8
+     - 25 each
+     - the counter's reserve (table below)
+   * - Next-state logic with clear and core reset, a way
+     - about 5
+     - about 25 a way
+     - the counter's reserve
+   * - Lost indication, commit-first terms of the load block and the commit read select, and the grant term, a bank
+     - about 3
+     - about 15 a bank
+     - the reserve of the bank's channel
+   * - Existing arbiter gates that take a new input, a bank
+     - about 2
+     - replaced in place
+     - 
+   * - Repeaters for ``commit_first[w]`` and the far pair's indications across the central channel (181 um
+       between a way's two reserves)
+     - about 16
+     - about 20 a way
+     - the far reserve and the central channel
+   * - Total
+     - about 150
+     - about 155 a way
+     - 
+
+That is about 105 of the 160 sites in the counter's reserve and 50 in the other, and it leaves about 100 of the
+250 cells for hold and repair buffers of the ECO. Within 10 um of each reserve, 2% to 35% of the occupied row width
+in the channel is logic and the rest is filler and decap, which the ECO can replace if a cell does not fit.
+
+Each counter flop hangs on a leaf of the ``clk`` register tree that drives only flops, never on a leaf behind a
+clock gate, because the counter must see every edge. It enters the scan chain of the nearest scan flop on ``clk``,
+right after it. On the base layout (run N5) the reserves sit among the gated leaves of the fill-bus stages and the
+queue entries, and the ungated leaves are far from all but one of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 34 14 18
+
+   * - Way
+     - Counter's reserve
+     - Leaf (flops on it)
+     - Distance
+     - Scan chain (nearest flop)
+   * - 0
+     - north, (93.9, 191.2)
+     - ``clkbuf_leaf_61_clk`` (6)
+     - 15 um
+     - 15 (1 um)
+   * - 1
+     - south, (148.4, 9.7)
+     - ``clkbuf_leaf_75_clk`` (6)
+     - 72 um
+     - 0 (6 um)
+   * - 2
+     - north, (202.9, 191.2)
+     - ``clkbuf_leaf_126_clk`` (2)
+     - 65 um
+     - 13 (31 um)
+   * - 3
+     - north, (257.4, 191.2)
+     - ``clkbuf_leaf_126_clk`` (2)
+     - 41 um
+     - 15 (10 um)
+
+Chain 15 grows by four flops and chains 0 and 13 by two each, from 547 or 548, and no chain mixes clocks. Leaves 61
+and 75 go from 6 to 8 sinks and leaf 126 from 2 to 6. The flops of ways 1 to 3 add 41 to 72 um of leaf wire,
+which we estimate makes them 10 to 25 ps later than the leaf's other sinks at SS. That delays the capture of the
+lost indications, which gains setup margin, and the launch of ``commit_first[w]``, whose margin is several hundred
+ps. It can widen the register skew, which is already open, so the skew must be measured again after the ECO.
+
+Timing of the change
+~~~~~~~~~~~~~~~~~~~~
+
+The load request to the macro has the least slack in the block. In the placement report of the base layout the
+worst such path reaches the address pin of bank 7 at 877.1 ps against 1,031 ps with ideal clocks, so about 104 ps
+remain once the macro clock leads by 50 ps. The load request arrives at the bank at 528 ps and passes five levels
+of the address mux. The change keeps the new decision off that path as follows.
+
+* ``commit_first[w]`` leaves a flop and reaches the arbiters at about 250 ps (clock to output, up to 181 um of wire
+  and one gate), long before the load requests. It only enters terms with ``commit_read_here``, which also comes
+  from a flop (``commit_ctrl``'s read stage), namely the load block term and the commit read leg of the address mux.
+* The commit read leg's select becomes ``commit_read_here && (commit_first[w] || !(load_here[0] || load_here[1]))``.
+  The load leg's select is already one gate from the same ``load_here`` terms, and the load address passes the load
+  leg before it meets the commit read leg, so the new select arrives with the data that it steers and the mux keeps
+  its depth. We estimate at most 20 ps from the added load on ``load_here``. The RTL must not choose the commit read
+  address behind the load legs from the load grant.
+* The macro enable is the same function in both revisions. A bank is enabled when a commit read or a load is
+  present and no higher rank takes it, whichever of the two wins, and it should stay written in that form rather
+  than through the new grants.
+* The load grant's block term becomes ``commit_read_here && commit_first[w]``, both from flops, so its arrival is
+  unchanged. Written through the commit read's own yield term it is the same function at the grant, but it then
+  waits for ``load_here`` and adds two gate levels ahead of the macro enable.
+
+Two paths end at flops, with (1,111 - 30 uncertainty - 35 setup) / 1.05 = 996 ps.
+
+* The commit read grant now waits for ``load_here``. It arrives as the load grant does and runs the same way back
+  to the west region, to ``commit_ctrl``'s write stage and, through the cancel, to the picked flags of the queue's
+  64 entries. The load grant already closes timing on that trip, but the cancel fan-out is new and must be checked.
+* The lost indication from a bank to its counter arrives at about 900 ps for the far pair: about 530 ps for the
+  load request, 100 ps for the bank compare and grant, 40 ps for the indication, 150 ps for 181 um with repeaters
+  and 80 ps of next-state logic. That leaves about 95 ps, and more for the near pair.
+
+These figures are estimates from the placed database and the cell library. The ECO's own placed and routed
+database must be timed (setup at SS in both modes, hold at FF) before it is accepted.
 
 Power grid
 ----------

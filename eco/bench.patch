@@ -54,7 +54,7 @@
          load_log.push_back(event_entry);
        end
        for (int i = 0; i < 4; i++)
-@@ -3396,6 +3398,325 @@
+@@ -3396,6 +3398,547 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -264,14 +264,18 @@
 +  endtask
 +
 +  // CORE RESET IN MID-COUNT
-+  // The reset falls one or two edges after the accept of a store to each of two ways, so that it finds one
-+  // or two losses counted in both. The first commits after the reset must lose COMMIT_LOSSES reads again.
++  // The reset falls one, two or four edges after the accept of a store to the first of two ways, and the
++  // second way's store follows one edge later. The reset then finds one loss counted in the first way alone,
++  // one in each or two in each. The first commits after the reset must lose COMMIT_LOSSES reads again.
 +  task automatic test_commit_reset();
 +    int unsigned start;
++    int phases [3] = '{1, 2, 4};
 +
 +    fill_sets(0, 32, 4'b1111);
 +    for (int pair = 0; pair < 2; pair++)
-+      for (int phase = 1; phase <= 2; phase++) begin
++      foreach (phases[i]) begin
++        int phase;
++        phase = phases[i];
 +        store_accept_log.delete();
 +        store_log_on = 1;
 +        start = now + 4;
@@ -376,11 +380,229 @@
 +    check_counters();
 +  endtask
 +
++  // LONGEST COMMIT WAIT
++  // A commit to a bank that loads keep busy loses two reads, and then a younger store of its way to another
++  // bank wins its read and clears the count, so the commit loses two more. A store accepted every fourth
++  // edge repeats this until the queue is full, and the commit wins only after the last of them. The
++  // commit's wait must come out at 4N + 5 edges for N such wins and stay within 4N + 5 for the greatest N,
++  // 2 x (SQ_DEPTH - 1).
++  task automatic test_commit_wait();
++    int unsigned start;
++    int unsigned others;
++    int unsigned expected;
++    int unsigned wait_edges;
++    int unsigned bound;
++
++    fill_sets(0, 32, 4'b0001);
++    others = sq_depth - 1;
++    load_log.delete();
++    load_log_on = 1;
++    store_accept_log.delete();
++    store_log_on = 1;
++    start = now + 4;
++    stream_loads(0, 4'd0, 2 * others + 60, 16, start);
++    stream_loads(1, 4'd0, 2 * others + 60, 16, start);
++    store_at(0, 0, 0, 0, start + 20);
++    for (int i = 0; i < others; i++)
++      store_at(i % 16, 0, 1, 0, start + 23 + 4 * i);
++    wait_idle();
++    load_log_on = 0;
++    store_log_on = 0;
++
++    // Each store at its edge, or the pattern is lost
++    if (store_accept_log.size() != others + 1) begin
++      fail($sformatf("longest wait: %0d stores accepted, expected %0d", store_accept_log.size(), others + 1));
++      return;
++    end
++    foreach (store_accept_log[i])
++      if (store_accept_log[i] != (i == 0 ? start + 20 : start + 23 + 4 * (i - 1)))
++        fail($sformatf("longest wait: store %0d accepted at %0d, expected %0d", i, store_accept_log[i],
++                       i == 0 ? start + 20 : start + 23 + 4 * (i - 1)));
++
++    // One hold in the load stream, the commit's
++    find_gaps(4'd0);
++    expected = 4 * others + 5;
++    bound = 4 * 2 * (sq_depth - 1) + 5;
++    if (gap_start.size() != 1 || gap_length[0] != 2) begin
++      fail($sformatf("longest wait: %0d holds in the load stream of bank 0, expected one of two edges", gap_start.size()));
++      return;
++    end
++    // The pick follows the accept at the next edge, and the hold shows LOAD_LATENCY - 1 edges after the won read
++    wait_edges = gap_start[0] - LOAD_LATENCY - store_accept_log[0];
++    if (wait_edges != expected)
++      fail($sformatf("longest wait: the commit won its read %0d edges after its pick, expected %0d for %0d wins of its way",
++                     wait_edges, expected, others));
++    if (wait_edges > bound)
++      fail($sformatf("longest wait: %0d edges from pick to won read, above the bound of %0d", wait_edges, bound));
++    $display("FIGURE commit_wait_edges %0d", wait_edges);
++
++    // Stored words read back
++    load_at(0, 0, 0, 0);
++    for (int i = 0; i < 16; i++)
++      load_at(1, i, 0, 1);
++    wait_idle();
++    drain();
++    check_counters();
++  endtask
++
++  // LOAD HELD BY ITS OLDER STORE
++  // A load to the word of an older queued store beats the store's first or second commit read. The hazard
++  // compare discards its read and holds it, and the held load must leave the bank to the commit, which
++  // then wins its next read. The load returns the stored data once the store has committed.
++  task automatic test_commit_hazard();
++    int unsigned start;
++    int index;
++    int unsigned held;
++
++    // The commit wins two edges after the load, writes, completes, and the load reads again one edge later
++    held = 5;
++
++    fill_sets(0, 32, 4'b0001);
++    for (int losses = 0; losses < 2; losses++) begin
++      load_log.delete();
++      load_log_on = 1;
++      store_accept_log.delete();
++      store_log_on = 1;
++      start = now + 4;
++      store_at(8 + losses, 0, 3, 0, start);
++      if (losses == 1)
++        load_at(1, 20, 0, 3, 0, start + 1);
++      load_at(0, 8 + losses, 0, 3, 0, start + 1 + 2 * losses);
++      wait_idle();
++      load_log_on = 0;
++      store_log_on = 0;
++      if (store_accept_log.size() != 1 || store_accept_log[0] != start)
++        fail($sformatf("held load after %0d losses: store not accepted at %0d", losses, start));
++      index = -1;
++      foreach (load_log[i])
++        if (load_log[i].port == 0)
++          index = i;
++      if (index < 0)
++        fail($sformatf("held load after %0d losses: not answered", losses));
++      else
++        expect_latency(index, start + 1 + 2 * losses, LOAD_LATENCY + held,
++                       $sformatf("held load after %0d losses", losses));
++    end
++    drain();
++    check_counters();
++  endtask
++
++  // REGISTER-PORT RESET AT A COUNT OF TWO
++  // A commit loses two reads to a load stream, and a fill held behind the eviction of its line then keeps
++  // the bank pending, so the count stays at two. A register-port reset and a register read come and go
++  // meanwhile. Once the fill is written, the commit's next read must beat the loads.
++  task automatic test_commit_reg_reset();
++    int unsigned start;
++    int unsigned pending_end;
++    int unsigned served;
++    fill_group group;
++    logic [31:0] value;
++
++    fill_sets(8, 24, 4'b0100);
++    banks_may_block = 1;
++    take_evd_credits();
++    snoop_at(30, 2, SNOOP_EVICT);
++    cycles(20);
++    load_log.delete();
++    load_log_on = 1;
++    store_accept_log.delete();
++    store_log_on = 1;
++    start = now + 4;
++    stream_loads(0, 4'd8, 40, 8, start);
++    stream_loads(1, 4'd8, 40, 8, start);
++    store_at(3, 2, 0, 0, start + 20);
++    // The first beat lands at the commit's second loss, so the bank is pending from its third read on
++    group = fill_line(30, 2, make_tag(30, 2, 5), start + 25);
++    for (int i = 0; i < 4; i++)
++      if (slot[i] != null && slot[i].request.addr == line_address(30, 2))
++        group.evict_snoop = slot[i];
++    while (now < start + 40)
++      @(posedge clk);
++
++    // Register-port reset during a read, then the first access after it
++    reg_reset_phase = 1;
++    reg_reset_length = 3;
++    reg_read(REG_ID, value);
++    while (reg_state != REG_IDLE || reg_reset_driven)
++      @(posedge reg_clk);
++    reg_expect(REG_ID, {ID_UPPER_VALUE[31:8], sq_depth[7:0]});
++    evd_credit_budget = EVD_CREDIT_LIMIT;
++    wait_idle();
++    load_log_on = 0;
++    store_log_on = 0;
++
++    // Two loads ahead of the pending fill, none or one after it
++    find_gaps(4'd8);
++    if (store_accept_log.size() != 1 || store_accept_log[0] != start + 20)
++      fail($sformatf("register-port reset: store not accepted at %0d", start + 20));
++    else if (gap_start.size() == 0 || gap_start[0] <= start + 20 + LOAD_LATENCY + 2 * COMMIT_LOSSES)
++      fail("register-port reset: the commit did not lose two reads before the fill");
++    else begin
++      pending_end = gap_start[0] + gap_length[0];
++      served = gap_start.size() > 1 ? gap_start[1] - pending_end : 0;
++      if (gap_start.size() > 2 || (gap_start.size() == 2 && (served > 1 || gap_length[1] != 2)) ||
++          (gap_start.size() == 1 && gap_length[0] < 2))
++        fail($sformatf("register-port reset: %0d loads ahead of the commit after the fill, expected none or one",
++                       gap_start.size() > 1 ? served : 0));
++    end
++    banks_may_block = 0;
++    drain();
++    check_counters();
++  endtask
++
++  // FIRST CYCLE AFTER A CORE RESET AT A COUNT OF TWO
++  // The reset clears the count that a commit has built against a load stream, and a store and loads to its
++  // bank in the first cycle after the reset must find the count at zero.
++  task automatic test_commit_reset_first();
++    int unsigned start;
++    int unsigned first_edge;
++    int unsigned accepts [$];
++
++    fill_sets(0, 32, 4'b0010);
++    store_accept_log.delete();
++    store_log_on = 1;
++    start = now + 4;
++    stream_loads(0, 4'd5, 40, 16, start);
++    stream_loads(1, 4'd5, 40, 16, start);
++    store_at(1, 1, 1, 0, start + 20);
++    // The reset clears the flops after the commit's second loss and before its third read
++    while (now < start + 22)
++      @(posedge clk);
++    if (store_accept_log.size() == 0 || store_accept_log[0] != start + 20)
++      fail($sformatf("store before the core reset not accepted at %0d", start + 20));
++    reset_assert_request = 1;
++    cycles(50);
++    reset_release_request = 1;
++    while (reset_q <= reset_r)
++      @(posedge clk);
++
++    first_edge = reset_q + 2;
++    load_log.delete();
++    load_log_on = 1;
++    store_accept_log.delete();
++    stream_loads(0, 4'd5, 40, 16, first_edge);
++    stream_loads(1, 4'd5, 40, 16, first_edge);
++    store_at(2, 1, 1, 0, first_edge);
++    while (!link_up)
++      @(posedge clk);
++    wait_idle();
++    load_log_on = 0;
++    store_log_on = 0;
++    if (store_accept_log.size() != 1 || store_accept_log[0] != first_edge)
++      fail($sformatf("no store accepted in the first cycle after the reset (edge %0d)", first_edge));
++    else begin
++      accepts.push_back(first_edge);
++      check_holds(4'd5, accepts, "first cycle after a core reset");
++    end
++    drain();
++    check_counters();
++  endtask
++
 +  // ------------------------------------------------------------------
    // MAIN
    // ------------------------------------------------------------------
  
-@@ -3418,13 +3739,29 @@
+@@ -3418,13 +3961,39 @@
        "latency":       test_latency();
        "snoop_hold":    test_snoop_hold();
        "acquire":       test_acquire();
@@ -395,14 +617,21 @@
 +        test_commit_stream();
 +        test_commit_ways();
 +        test_commit_hold();
++        test_commit_wait();
++        test_commit_hazard();
 +      end
        "full_queue":    test_full_queue();
 -      "core_reset":    test_core_reset();
+-      "reg_reset":     test_reg_reset();
 +      "core_reset": begin
 +        test_core_reset();
 +        test_commit_reset();
++        test_commit_reset_first();
 +      end
-       "reg_reset":     test_reg_reset();
++      "reg_reset": begin
++        test_reg_reset();
++        test_commit_reg_reset();
++      end
        "regs":          test_regs();
        "random":        test_random();
 +      "commit_stream": test_commit_stream();
@@ -410,6 +639,10 @@
 +      "commit_hold":   test_commit_hold();
 +      "commit_reset":  test_commit_reset();
 +      "commit_fill":   test_commit_fill();
++      "commit_wait":   test_commit_wait();
++      "commit_hazard": test_commit_hazard();
++      "commit_reg_reset": test_commit_reg_reset();
++      "commit_reset_first": test_commit_reset_first();
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();

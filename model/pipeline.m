@@ -1,4 +1,5 @@
 const
+  REVISION: 0;                          -- bank arbiter, 0 for revision A, 1 for revision B
   DEPTH: 2;                             -- store queue entries
   WORDS: 2;                             -- words of the line, one bank each
   STORES: 2;                            -- stores retired in a run
@@ -29,6 +30,7 @@ type
     version: Version;
     stage: Stage;
     readLine: boolean;                  -- line tag of the word read for the merge
+    lost: 0..3;                         -- reads lost to loads since the way's last won commit read
   end;
 
   Load: record
@@ -37,6 +39,7 @@ type
     line: boolean;                      -- line the tag pipeline looked up
     older: Version;                     -- newest store to the word accepted by then
     waited: boolean;
+    discarded: boolean;                 -- read discarded, holds off until the stores it found commit
   end;
 
   Bank: record
@@ -67,6 +70,7 @@ var
   creditStop: boolean;                  -- no eviction-data credit from the L2
 
   bank: array[Word] of Bank;
+  commitLost: 0..2;                     -- revision B counter of the way
   line: boolean;                        -- line now in the (set, way)
   permission: Permission;
   tagValid: boolean;
@@ -270,6 +274,7 @@ ruleset t: boolean do
       fillArrived[w] := false;
       fillBuffer[w] := false;
     end;
+    commitLost := 0;
     line := false;
     permission := Modified;
     tagValid := true;
@@ -286,8 +291,9 @@ end;
 -- acquires), and one more event (0 none, 1 INV, 2 READ, 3 EVICT, 4 fill beat,
 -- 5 write grant, 6 fill to Shared, 7 fill to Modified, 8 timeout reached,
 -- 9 + bank for an eviction read or fill beat of another set in the same way,
--- 11 the L2 stops or resumes eviction-data credits).
-ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
+-- 11 the L2 stops or resumes eviction-data credits, 12 + bank for a load of
+-- another set in the same way).
+ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..13 do
   rule "cycle"
     (drain = 0 | (st = 0 & ld0 = 0 & ld1 = 0 & (ev = 0 | ev = 4) & !quiet()))
     & (drain > 0 & filling & exists w: Word do !fillArrived[w] endexists -> ev = 4)
@@ -300,9 +306,10 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
     & (ev = 5 -> (snoopStage = Idle & permission != Invalid & !storeWrite & !filling))
     & (ev >= 6 & ev <= 7 -> (permission = Invalid & !filling & snoopStage != Captured & snoopStage != Compared))
     & (ev = 8 -> (timeoutOn & snoopStage = Compared & snoopHeld))
+    & (ev >= 12 -> REVISION = 1)
   ==>
   var
-    winner: array[Word] of 0..7;        -- 0 none, 1 commit write, 2 eviction read, 3 fill, 4 commit read, 5 load 0, 6 load 1, 7 other set
+    winner: array[Word] of 0..8;        -- 0 none, 1 commit write, 2 eviction read, 3 fill, 4 commit read, 5 load 0, 6 load 1, 7 other set, 8 other set's load
     wants: array[Port] of boolean;
     served: array[Port] of boolean;
     entry: array[Port] of boolean;
@@ -317,6 +324,10 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
     picked: 0..DEPTH;
     releaseNow: boolean;
     evicting: boolean;
+    commitHere: boolean;
+    loadHere: boolean;
+    commitWon: boolean;
+    commitRefused: boolean;
     w: Word;
     p: Port;
     sw: WordInput;
@@ -330,6 +341,7 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
     beat: boolean;
     l2: 0..3;
     other: 0..2;
+    otherLoad: 0..2;
   begin
     -- decode the inputs
     sw := (st = 0 ? WORDS : (st - 1) % WORDS);
@@ -343,6 +355,7 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
     l2 := (ev >= 5 & ev <= 7 ? ev - 4 : 0);
     tick := ev = 8;
     other := (ev >= 9 & ev <= 10 ? ev - 8 : 0);
+    otherLoad := (ev >= 12 ? ev - 11 : 0);
     if drain > 0 then
       assert drain < DRAIN "block does not drain";
       drain := drain + 1;
@@ -368,7 +381,7 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
       wants[p2] := false;
       served[p2] := false;
       if waiting[p2] > 0 then
-        wants[p2] := !skid[p2][0].acquire | acqFree() >= 2;
+        wants[p2] := (!skid[p2][0].acquire | acqFree() >= 2) & !(skid[p2][0].discarded & loadBlocked(p2));
       end;
     end;
     for b: Word do
@@ -387,13 +400,17 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
       if winner[b] = 0 & fillBuffer[b] & !evicting then
         winner[b] := 3;
       end;
-      if winner[b] = 0 then
-        for i: Slot do
-          if i < count & queue[i].word = b & queue[i].stage = Picked then
-            winner[b] := 4;
-          end;
-        end;
+      commitHere := exists i: Slot do i < count & queue[i].word = b & queue[i].stage = Picked endexists;
+      loadHere := (wants[0] & skid[0][0].word = b) | (wants[1] & skid[1][0].word = b) | otherLoad = b + 1;
+      assert !(winner[b] = 1 & commitHere) "commit read meets a commit write in one bank";
+      if winner[b] = 0 & commitHere & (REVISION = 0 | commitLost = 2 | !loadHere) then
+        winner[b] := 4;
       end;
+
+      -- revision B covers, always hit in revision A
+      cover REVISION = 0 | (winner[b] = 4 & loadHere) "commit read beats a load at counter 2";
+      cover REVISION = 0 | (winner[b] = 1 & loadHere) "load refused by the write of a won commit read";
+
       if winner[b] = 0 then
         if wants[0] & skid[0][0].word = b then
           winner[b] := 5;
@@ -403,6 +420,9 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
             winner[b] := 6;
           end;
         end;
+      end;
+      if winner[b] = 0 & otherLoad = b + 1 then
+        winner[b] := 8;
       end;
     end;
 
@@ -448,6 +468,11 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
         end;
       case 5, 6:
         p := winner[b] - 5;
+        -- Revision B holds a discarded load off the bank, as the block does. The revision A model lets it
+        -- arbitrate on, which only takes the bank from the other port, and is kept as it was checked.
+        if loadBlocked(p) & REVISION = 1 then
+          skid[p][0].discarded := true;
+        end;
         if !loadBlocked(p) then
           assert bank[b].line = skid[p][0].line "load reads another line";
           assert bank[b].version >= skid[p][0].older "load misses an older store";
@@ -459,6 +484,34 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
           skid[p2][0].waited := true;
         end;
       end;
+    end;
+
+    -- way counter and the wait of each commit behind loads
+    commitWon := false;
+    commitRefused := false;
+    for b: Word do
+      for i: Slot do
+        if i < count & queue[i].word = b & queue[i].stage = Picked then
+          if winner[b] >= 5 & winner[b] != 7 then
+            commitRefused := true;
+            queue[i].lost := queue[i].lost + 1;
+          end;
+        end;
+        if i < count & queue[i].word = b & queue[i].stage = Read & winner[b] = 4 then
+          commitWon := true;
+          cover REVISION = 0 | queue[i].lost = 2 "commit wins after two reads lost to loads";
+          for j: Slot do
+            if j < count then
+              queue[j].lost := 0;
+            end;
+          end;
+        end;
+      end;
+    end;
+    if commitWon then
+      commitLost := 0;
+    elsif commitRefused & commitLost < 2 then
+      commitLost := commitLost + 1;
     end;
 
     -- a picked commit whose read lost its bank returns to the pick
@@ -577,6 +630,7 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
       queue[count].version := retired;
       queue[count].stage := Waiting;
       undefine queue[count].readLine;
+      queue[count].lost := 0;
       count := count + 1;
       accepted[sw] := retired;
     end;
@@ -599,6 +653,7 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
       skid[0][waiting[0]].line := line;
       skid[0][waiting[0]].older := accepted[w];
       skid[0][waiting[0]].waited := false;
+      skid[0][waiting[0]].discarded := false;
       waiting[0] := waiting[0] + 1;
     end;
     if lw1 < WORDS then
@@ -608,6 +663,7 @@ ruleset st: 0..4; ld0: 0..4; ld1: 0..2; ev: 0..11 do
       skid[1][waiting[1]].line := line;
       skid[1][waiting[1]].older := accepted[w];
       skid[1][waiting[1]].waited := false;
+      skid[1][waiting[1]].discarded := false;
       waiting[1] := waiting[1] + 1;
     end;
 
@@ -660,6 +716,11 @@ endrule;
 invariant "stores only to a held line"
   forall i: Slot do
     (i < count & queue[i].stage != Committed) -> permission = Modified
+  endforall;
+
+invariant "commit loses at most two reads running to loads"
+  forall i: Slot do
+    i < count -> queue[i].lost <= 2
   endforall;
 
 invariant "fill waits for eviction reads"

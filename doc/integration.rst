@@ -93,6 +93,20 @@ BUFx2 delay. The macros' timing comes from typical-only views derated by 10%, so
 through them is an estimate.
 
 
+Power
+=====
+
+The block has one supply, VDD and VSS at 0.7 V. Its supply pins are the M7 straps, each net every 10.8 um across
+the whole die, and the abstract shows them. We assume that the chip's grid feeds the block from M8 straps that
+cross it every 21.6 um for each net, VDD and VSS in turn, with vias onto every M7 strap of their net at each
+crossing. Sign-off reads those 495 crossings (``signoff/swiftlet_stb_supply.toml``) as ideal supply points, and
+the static drop inside the block is then 2.47% of the supply (run IR2), against the 3% limit. A sparser chip grid
+leaves less for the chip's own drop: with M8 straps every 43.2 um an earlier grid of the block dropped 2.72%.
+
+Power at the signed-off period is about 85 mW, of which the macros take about 67 mW. The macros' figures come
+from their typical-only views with the added macro power that the limits state, so power and drop are estimates.
+
+
 Resets
 ======
 

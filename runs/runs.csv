@@ -19,6 +19,7 @@ R3,8242a01 (clean checkout),whole sign-off run (make signoff),17.9 (sign-off; fu
 R3r,8242a01 (the R3 build),whole sign-off run with --record,17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0,0 beyond stock classes,57.5%,72213,wrote runs/signoff.csv; SIGNOFF PASS with record not applicable
 R4,29767e1 (clean checkout),whole sign-off run (make signoff),17.9 (sign-off; functional SS),0,9.2 (sign-off; FF),0 (73559 tracks at the first global route),0 beyond stock classes (126 of 630 windows); 0 router markers,57.5% (cells 10021 um2; macros 22940 um2),72213,SIGNOFF PASS with the record check; own misses: utilization and register skew
 N1a,after 3f60312 (scratch folder),global route (stopped),0.7 (clock stage),0,9.5 (clock stage),133655 (first routes),not routed,34121 um2 design area at the tree,92390,hold delay cells freed for all repair: setup repair added 30064 buffers; not kept
+P2,before 14ee5b6 with the R4 floorplan (scratch folder),place,-84.2,-0.242,not judged (no clock tree),44 (placement route),not routed,,,written pin order on the R4 floorplan: commit mask and store-data address drawn apart; kept with the 65 um west region of N1b
 N1b,after 14ee5b6 (scratch folder),final,40.4 (router's extraction),0,14.2 (router's extraction),37305 (first routes); 92 in round 1,0 router markers,56.8% own check,73462,LVT tree; east region 10.8 um; M6 straps 10.8 um; fill-bus rule; pin order; macro pins out of window (24.1 ps at SS)
 S1,placed database of N1b (probes V1 V2 P1 P2),clock tree,-96.8 before repair,-4.437 before repair,not judged,not routed,not routed,,,scan chains ordered by clock leaf: hold cells 1356 to 632 but setup TNS -1.681 to -4.437 ns before repair; not kept
 IR1,R4 build,power and IR drop only,,,,,,,,chip grid fed every 43.2 um on each net: 2.72% static drop (R4 grid)

@@ -2,16 +2,16 @@ name,figure,value
 swiftlet_stb,bench_cycles,3401
 swiftlet_stb,bench_loads_per_kcycle,2000
 swiftlet_stb,bench_stores_per_kcycle,1000
-swiftlet_stb,cell_area_um2,10021
+swiftlet_stb,cell_area_um2,9662.62
 swiftlet_stb,core_area_um2,57741.5
 swiftlet_stb,die_area_um2,59878.3
 swiftlet_stb,excepted_endpoints,348
 swiftlet_stb,exceptions,14
-swiftlet_stb,hold_slack_ns,0.009237
+swiftlet_stb,hold_slack_ns,0.01034
 swiftlet_stb,max_delays_ns,6.222
 swiftlet_stb,period_ns,1.111
-swiftlet_stb,power_mw,86.1698
-swiftlet_stb,setup_slack_ns,0.017896
+swiftlet_stb,power_mw,83.2004
+swiftlet_stb,setup_slack_ns,0.031639
 swiftlet_stb,synth_cells,48533
 swiftlet_stb,timed_endpoints,41706
-swiftlet_stb,wire_length_um,1.363e+06
+swiftlet_stb,wire_length_um,1.05557e+06

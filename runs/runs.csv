@@ -30,3 +30,5 @@ N3,after 14ee5b6 with insertion 60 ps and hold margin 5 ps (scratch folder),fina
 N4,N3 with ECO reserves of 40 x 4 sites (scratch folder),final,14.5 (router's extraction),0,7.6 (router's extraction),28244 (first routes),0 router markers,56.6% own check,64722,store-data macro 75.9 ps ahead at SS (window 30 to 70)
 T45,placed database of N4,clock tree (probe),-35.0 before repair,-0.137 before repair,,,,,,macro insertion 60 ps for banks and 45 ps for store data: leads 38.6 to 63.0 ps on estimates
 N5,6d4a2b7 layout (scratch folder),final,35.8 (router's extraction),0,10.6 (router's extraction),30084 (first routes); 51 in round 1,0 router markers,56.9% own check (cells 9663 um2),73409,all own checks pass: skew 22.2/20.1 ps; insertion 326.4 ps; hold cells 4508 (295 um2)
+R5,6f99b79 (clean checkout),whole sign-off run (make signoff),31.6 (sign-off; functional SS),0,10.3 (sign-off; FF),30084 (first routes); 0 at the end,0 beyond stock classes (71116 stock markers); 0 router markers,56.9% (cells 9663 um2; macros 22940 um2),73409,sign-off passed 28 checks and failed only record; every own check passed
+R5r,6f99b79 (the R5 build),sign-off with --record on the figure checks,31.6,0,10.3,,,,,wrote runs/signoff.csv again

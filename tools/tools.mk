@@ -21,6 +21,7 @@ EQUIV_RUN = $(PYTHON) tools/eqcheck.py --synth "$(SYNTH)" --equiv "$(EQUIV)"
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export POST_ROUTE_TCL ?= $(TOOLS_DIR)/post_route.tcl
 export PRE_GLOBAL_ROUTE_TCL ?= $(TOOLS_DIR)/pre_global_route.tcl
+export ECO_POST_ROUTE_TCL ?= $(TOOLS_DIR)/eco_post_route.tcl
 
 # FOLDERS
 TOP ?= swiftlet_stb

@@ -8,6 +8,7 @@ include flow/checks.mk
 include flow/reports.mk
 include tb/bench.mk
 include eco/eco.mk
+include flow/eco.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
@@ -15,7 +16,7 @@ SIGNOFF_CONFIG = signoff/swiftlet_stb.toml
 # The DRC deck runs on about 120 windows of the die, one job each.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help ci signoff signoff-run signoff-function signoff-early check-flow
+.PHONY: help ci signoff signoff-run signoff-run-b signoff-function signoff-early check-flow
 
 help:
 	@echo "make ci          lock, design and bench checks, the flow through placement, equivalence, early sign-off"
@@ -45,6 +46,11 @@ signoff:
 
 signoff-run: $(FINAL_GDS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+# Revision B, the ECO on the frozen base, with its own configuration.
+SIGNOFF_CONFIG_B = signoff/swiftlet_stb_eco.toml
+signoff-run-b: $(ECO_GDS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --out build/signoff/revision_b
 
 # FLOW CHECKS ON THE PLACED DATABASE
 # Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, in both modes.

@@ -19,7 +19,7 @@
    logic         load_blocked;
    logic         macro_enable;
    logic         macro_write;
-@@ -70,10 +74,18 @@
+@@ -70,10 +74,17 @@
    // FIXED PRIORITY
    assign evict_grant = evict_here && !commit_write_here;
    assign fill_grant = fill_here && !commit_write_here && !evict_here;
@@ -35,12 +35,11 @@
  
    // LOAD ARBITRATION
 -  assign load_blocked = commit_write_here || evict_here || fill_here || commit_read_here || fill_pending;
-+  // The block term takes only flopped inputs, so the load grant arrives as in the base.
-+  assign load_blocked = bank_held || (commit_read_here && commit_first);
++  assign load_blocked = bank_held || (commit_read_here && !commit_read_yields);
    assign load_grant[0] = load_here[0] && !load_blocked && !(load_here[1] && load1_first);
    assign load_grant[1] = load_here[1] && !load_blocked && !(load_here[0] && !load1_first);
  
-@@ -92,7 +104,7 @@
+@@ -92,7 +103,7 @@
        macro_address = evict_set;
      end else if (fill_here) begin
        macro_address = fill_set;

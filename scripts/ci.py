@@ -52,6 +52,19 @@ SUITES = {
             ("supply-points", "make check-supply-points", ["layout"]),
             ("signoff", "make signoff-run", ["layout"]),
         ],
+        [
+            ("revision-b-source", "make eco-src", []),
+            ("revision-b-bench", "make bench-b", ["revision-b-source"]),
+            ("revision-b-layout", "make eco-views", ["layout", "revision-b-source"]),
+            ("revision-b-count", "make eco-count eco-count-cases", ["revision-b-layout"]),
+            ("revision-b-equivalence", "make eco-equiv", ["revision-b-layout"]),
+            ("revision-b-scan-shift", "make eco-scan-shift", ["revision-b-layout"]),
+            ("revision-b-xcheck-netlist", "make xcheck-netlist XCHECK_NETLIST=build/eco/flow/final/swiftlet_stb.v "
+             "XCHECK_DIR=build/eco/xcheck", ["revision-b-layout"]),
+            ("revision-b-clock-checks", "make check-clock CLOCK_DB=build/eco/flow/final.odb "
+             "LAYOUT_CHECK_DIR=build/eco/layoutcheck", ["revision-b-layout"]),
+            ("revision-b-signoff", "make signoff-run-b", ["revision-b-layout", "layout"]),
+        ],
     ],
 }
 

@@ -196,60 +196,70 @@ sign-off, which do not exist yet.
      - The load-to-macro path has no margin with 5% OCV once the added load on ``load_here`` is counted. The
        figures are from placement.
      - high
-     - Open. The path has to be timed on a routed revision B layout.
-     - Setup at SS with 5% OCV to every bank's address pin, before and after the ECO, in the ECO stage's timing
-       report and the revision B sign-off. Not run yet.
+     - Confirmed. Revision B misses setup by 83 ps at SS, worst at bank 15's address pins (52 of the 188 failing
+       endpoints), where the load request now also steers the yield of the commit read. Open in the pending list, and
+       revision B is not signed off.
+     - Revision B's sign-off of the ECO layout (run E4, slack check). The base's worst setup slack is +31.6 ps
+       (run R5).
    * - B4
      - The commit read grant and its cancel fan-out to the picked flags are not budgeted, and there is no fallback.
      - high
-     - Open. In the RTL patch the grant now also depends on ``load_here``, which leaves the load ports' candidate
-       and hold flops. A registered cancel would change the pick cadence and therefore the bound of B1.
-     - A path group from the bank grants to the picked flags and the write stage, on a trial run of revision B
-       through the flow. Not run yet.
+     - Confirmed. The cancel path misses too: 42 of the queue's picked flags fail setup in run E4. No registered
+       cancel was tried, because it changes the pick cadence and the bound of B1. Open in the pending list.
+     - Revision B's sign-off of the ECO layout (run E4, slack check).
    * - B5
      - A reserve of 26 by 3 sites cannot hold two scan flops and the counter logic.
      - medium
-     - The plan's ECO reserve section now gives each reserve 40 sites by 4 rows, 320 sites a way against about 135
-       needed.
-     - Floorplan check of the reserves and the ECO stage's placement legality. Not run yet on revision B.
+     - The plan's ECO reserve section gives each reserve 40 sites by 4 rows, 320 sites a way, and the floorplan check
+       holds the base to it (free sites per way 320, 320, 320, 320). The ECO stage frees the reserves and places the
+       new cells beside their neighbours.
+     - ``make check-floorplan`` on the base; placement check of revision B's sign-off (4 of 4 items, run E4).
    * - B6
      - How cells count against the 250-cell ceiling is not defined.
      - low
-     - Open. Added, resized, moved and replaced filler cells must each be counted.
-     - The ECO stage's cell count by category against 250. Not run yet.
+     - ``make eco-count`` counts cells added, removed, moved and resized against the base (fill, decap and taps
+       apart), and fails above 250; a copy with 251 moved cells is refused. Run E4 changes 1,252 cells (589 added,
+       456 removed, 59 moved, 148 resized), far over the limit. Open in the pending list.
+     - ``make eco-count`` and ``make eco-count-cases`` (run E4).
    * - B7
      - The new counter flops load existing clock leaves, and the register skew cannot be closed once the tree is
        frozen.
      - medium
-     - Open. Register skew is already an open target of the revision A layout.
-     - Leaf transition, insertion delay and skew at SS and FF before and after the ECO. Not run yet.
+     - The ECO stage hangs each counter flop on the nearest leaf of the clk register tree. After the ECO the register
+       skew is 22.1 ps at SS and 20.1 ps at FF (22.2 and 20.1 in the base), insertion 327.4 ps at SS, and every macro
+       pin stays in its lead window.
+     - ``make check-clock`` on the ECO database (run E4).
    * - B8
      - Hold on the new scan hops, and the chains grow by two flops.
      - medium
-     - Open. The scan targets and the chain check must take the longer chains.
-     - Hold in shift mode at SS and FF, and the scan shift simulation through every chain of the ECO netlist. Not
-       run yet.
+     - The flops go into the nearest scan chain (chain 14 grows by eight flops). The shift passes through all 17
+       chains of the ECO netlist and a cut chain fails, and hold passes in both modes at every corner in revision B's
+       sign-off.
+     - ``make eco-scan-shift``; slack check of revision B's sign-off (run E4).
    * - B9
      - The acceptance criteria of the plan fall short of the requirements.
      - high
-     - Open. What has run is listed here: the patches apply without fuzz (``make eco-src``) and a changed base is
-       refused (``make eco-src-case``), the bench passes on the patched RTL, and the four-state check passes on it.
-     - ``make signoff`` from a clean checkout with the ECO configuration, SIGNOFF PASS for both revisions. Not run
-       yet.
+     - ``signoff/swiftlet_stb_eco.toml`` includes the locked revision B limits, freezes ports, pins, pin order,
+       outline and clock tree against the base in a [frozen] table, and bounds added and moved cells at 250. ``make
+       signoff`` builds both revisions and runs the whole command and the own checks on each. Revision B's setup and
+       cell count miss (B3, B4, B6).
+     - ``make signoff`` from a clean checkout (run R6).
    * - B10
      - Leaves, chains and coordinates are taken from run R4 before freeze, and "frozen" is not defined.
      - medium
-     - Open. The ECO must find leaves, reserves and chains on the frozen database.
-     - The ECO stage from a clean checkout on the frozen database. Not run yet.
+     - The ECO stage finds the leaves, reserves and chains by query on the frozen database. The [frozen] table
+       compares ports, pins, their order, the outline and the clock tree with the base's DEF; only the eight new
+       clock sinks are excepted.
+     - Frozen check of revision B's sign-off (6 of 6 items, run E4).
    * - B11
      - The counter table has a row for a commit read refused by a commit write, which cannot occur, and a scan load
        can leave the counter at 3.
      - low
-     - No defect. The counter counts only while its upper bit (``commit_first``) is clear, so it never passes 2.
-       At 3 the upper bit is set, the counter acts as 2 and the next won read clears it. The commit write term of
-       the refusal is the same as in revision A, and a read and a write never meet in one bank because the pick
-       never takes the bank of the pick before. No RTL change.
-     - Line and branch coverage and the mutant check on the patched RTL. Not run yet.
+     - No defect. The counter counts only while its upper bit (``commit_first``) is clear, so it never passes 2. At 3
+       the upper bit is set, the counter acts as 2 and the next won read clears it. No RTL change.
+     - Coverage and mutants on revision B's RTL: 99.7% of lines, 99.3% of branches, 30 of 30 and 19 of 20 mutants
+       caught in a scratch configuration before the ECO configuration existed; the whole revision B sign-off runs
+       them again (run R6).
    * - B12
      - The share of a contested bank left to loads is not the worst case when other commits of the way lose to
        loads.
@@ -260,15 +270,17 @@ sign-off, which do not exist yet.
    * - B13
      - The interface, the reference model and the protocol model are not updated for revision B.
      - medium
-     - The pipeline model has a revision B arbiter with the counter. The interface update is outside this table.
-     - ``make model`` (not run here) and ``make bench-b`` on the patched RTL (12 of 12 pass). The bench on the ECO
-       netlist has not run yet.
+     - The pipeline model has a revision B arbiter with the counter, and *Swiftlet-STB interface* states what the LSU
+       and L2 can observe.
+     - ``make model`` (revision B: 5,533,890 states, no error, every cover hit; its two mutants caught) and ``make
+       bench-b`` (12 of 12). Gate simulation of the ECO netlist runs in revision B's sign-off (run R6).
    * - B14
      - The new long nets run beside the fill bus in the most crowded channels, with no repeater sites or track
        count.
      - medium
-     - Open.
-     - Global-route overflow and SI delta delay on the new nets in the ECO stage. Not run yet.
+     - The ECO routes the touched nets incrementally with the fill-bus rule in place, and the router leaves no
+       marker. SI delta delay is not judged by sign-off and was not measured.
+     - Routing check of revision B's sign-off (5 of 5 items, run E4).
    * - B15
      - The counter's reset style and the first access after each reset are not shown.
      - low

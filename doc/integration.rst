@@ -107,6 +107,20 @@ Power at the signed-off period is about 85 mW, of which the macros take about 67
 from their typical-only views with the added macro power that the limits state, so power and drop are estimates.
 
 
+Revision B
+==========
+
+Revision B has the same ports, pin order, outline, supply pins, clocks, resets and register map as the base.
+Only the bank arbitration differs: a load beats a commit read to its bank unless the commits to that way's banks
+have lost twice running, so under bank conflicts loads answer sooner and stores commit later, within the bound of
+*Swiftlet-STB specification*, section Revision B. *Swiftlet-STB interface* gives what the LSU can observe.
+
+``make eco-views`` builds revision B as an ECO on the frozen base and leaves its views in ``build/eco/flow/final``,
+with the same file names as the base's. Its routed layout keeps the base's macros, pins, grid and clock tree, so the
+LSU and L2 owners can place either revision in the same slot. Where revision B's figures miss a target, the
+README's results table says so.
+
+
 Resets
 ======
 

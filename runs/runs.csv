@@ -32,3 +32,9 @@ T45,placed database of N4,clock tree (probe),-35.0 before repair,-0.137 before r
 N5,6d4a2b7 layout (scratch folder),final,35.8 (router's extraction),0,10.6 (router's extraction),30084 (first routes); 51 in round 1,0 router markers,56.9% own check (cells 9663 um2),73409,all own checks pass: skew 22.2/20.1 ps; insertion 326.4 ps; hold cells 4508 (295 um2)
 R5,6f99b79 (clean checkout),whole sign-off run (make signoff),31.6 (sign-off; functional SS),0,10.3 (sign-off; FF),30084 (first routes); 0 at the end,0 beyond stock classes (71116 stock markers); 0 router markers,56.9% (cells 9663 um2; macros 22940 um2),73409,sign-off passed 28 checks and failed only record; every own check passed
 R5r,6f99b79 (the R5 build),sign-off with --record on the figure checks,31.6,0,10.3,,,,,wrote runs/signoff.csv again
+E1,R4-like base (scratch folder),ECO to GDS,-1016.1 (router's extraction),-185.074,10.0 (router's extraction),,0 router markers,,,ECO cells in the reserves: 610 added 395 removed 1 moved; proven equal to the patched RTL
+E2,6f99b79 base (scratch folder),ECO logic patch,,,,,,,,patch with the load block term from flops: three load-pipe endpoints differ; stopped
+E3,6f99b79 base (scratch folder),ECO routing (stopped),,,,,,,,commit read gated ahead of the base priority: 620 gates and 8 flops added 615 removed
+E4,e4c1d35 (6f99b79 base),ECO to GDS and views,-91.3 (router's extraction); -83.2 (sign-off),-12.065,10.6 (router's extraction),,0 router markers,,,589 added 456 removed 59 moved 148 resized; equal to the patched RTL; frozen 6 of 6; setup misses on the load request to the bank address
+E5,as E4,ECO to GDS,-91.3 (router's extraction),-12.065,10.6,,0 router markers,,,router's extra repair rounds: no gain
+E6,6f99b79 base (scratch folder),ECO routing (stopped),,,,,,,,loads ahead of the yielding commit read in the address mux: 1519 gates and 8 flops added; stopped

@@ -9,81 +9,84 @@ programmable timeout. A 16-entry acquire table replays load-acquires whose lines
 fill bus crosses the block with its two pipeline stages. The block is built flat on ASAP7 for 900 MHz at SS,
 0.63 V, 100 C.
 
-![Routed block, runs R3 and R4](doc/layout.png)
+Two revisions are delivered. In revision A (the base) a store commit beats a load to the same bank. Revision B
+lets the load win unless the commits to that way's banks have lost twice running, which a two-bit counter per way
+tracks. Revision B is built as an ECO on the frozen base layout, from patches in `eco/` that make applies to a copy
+of the RTL and testbench.
 
-The routed block of runs R3 and R4 (the same layout), drawn by `make picture`, scaled to 900 pixels and reduced to 32 colours: the banks in two rows
-with their read pins toward the central channel, the store-data macros at the west edge, the logic in the west
-region and the central channel, and the signal and clock wires over all of it.
+![Routed block of revision A, runs N5 and R5](doc/layout.png)
+
+The routed base of runs N5 and R5 (the same layout), drawn by `make picture`, scaled to 900 pixels and reduced to 32
+colours: the banks in two rows with their read pins toward the central channel, the store-data macros at the west
+edge, the logic in the west region and the central channel, and the signal and clock wires over all of it.
 
 ## Targets and results
 
-Figures are from run R4, `make signoff` on a clean checkout of commit 29767e1, unless a row names another run.
-Its layout is identical to that of run R3 (8242a01), since every stage runs at a fixed thread count. Figures on
-paths through the macros rest on the kit's typical-only macro views, derated by 10%, and are estimates. The
-sign-off command's verdict of R4 is **SIGNOFF PASS** (29 checks passed, 5 had nothing to judge). Two targets
-that the project's own checks measure are missed, register skew and utilization after routing, so those two
-stay open in `signoff/pending`.
+Revision A's figures are from run R6, `make signoff` on a clean checkout of the release commit, and equal those of
+run R5 (6f99b79), since every stage runs at a fixed thread count. Revision B's figures are from the same run. Figures
+on paths through the macros rest on the kit's typical-only macro views, derated by 10%, and are estimates.
 
-| Target | Limit | Measured | Run | State |
+| Target | Limit | Revision A (base) | Revision B (ECO) | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +17.9 ps (functional, SS); +263.7 ps in shift | R4 | met |
-| Hold at every corner | uncertainty 8 ps | WNS +9.2 ps at FF, both modes | R4 | met |
-| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained 19 of 19, clocks 16 of 16 items | R4 | met |
-| Stores per kcycle | at least 990 | 1000 | R4 (bench) | met |
-| Loads per kcycle | at least 1980 | 2000 | R4 (bench) | met |
-| Load data latency | within 4 cycles | 4 (sampled 3 edges after capture) | R4 (bench, `test=latency`) | met |
-| Snoop response latency | within 4 cycles unless held | 4 | R4 (bench, `test=latency`) | met |
-| Cells | about 48,000 | 48,533 synthesized (sign-off's count; 48,551 by synthesis); 72,213 placed with scan, clock tree, hold and repair buffers | R4 | met |
-| Outline | rectangle 1.5:1, 52% utilization | core 293.76 x 196.56 um (1.494:1), 51.5% for the frozen netlist; 57.5% after routing | R4 | met at freeze; the routed bound is open |
-| Macro area | at least 22,939 um2 | 22,939.8 um2 (16 banks, 2 store-data macros) | R4 (goals) | met |
-| Pin sides and macro orientation | LSU west, L2 and register port east, fill bus north to south; pins facing their channels | 1,613 of 1,613 pins on their edge, all 18 macros as planned | R4 (own check) | met |
-| Signal layers | M1 to M7 | no signal or clock wire above M7 (routing check, top layer M7) | R4 | met |
-| Routing | no marker, open or short | routing 5 of 5 items, 0 router markers | R4 | met |
-| DRC | no rule class beyond a stock block's | none beyond the stock classes, on 126 of the die's 630 windows | R4 | met |
-| LVS | every pin and port on its net | lvs 7 of 7 items (metal traced to cell pins, macros as black boxes) | R4 | met |
-| Static IR drop | 3% per rail, 3.5 mW a bank, 1.5 mW a store-data macro | 1.08% (7.6 mV), fed at the M7 pins | R4 | met (estimate: macro power) |
-| Power | reported | 86.2 mW on the workload at 900 MHz, 66.8 mW of it in the macros | R4 | estimate |
-| Vt mix | SLVT at most 35% of cells | SLVT 0.2%, LVT 35.2%, RVT 64.6% | R4 (own check) | met |
-| Clock tree | macros about 50 ps early, bounded skew, own tree for `reg_clk` | macros lead by 38.7 to 59.5 ps at SS and 11.5 to 35.0 ps at FF; register skew 59.8 ps at SS and 44.2 ps at FF against 40 ps; `reg_clk` skew 3.9 ps | R4 (own check) | skew open |
-| Scan | 17 chains, none mixing clocks | 16 chains of 547 or 548 flops on `clk`, one of 34 on `reg_clk`; a shift through every chain passes and a cut chain fails | R4 (own check) | met |
-| Equivalence | final netlist equal to the RTL | equiv 6 of 6 and rtl 6 of 6 items, with `scan_en` low | R4 | met |
-| Crossings | every crossing listed and built as listed | 10 of 10 items | R4 | met |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95% of mutants; gate simulation 24 of 24 items | R4 | met |
-| Reset state | no control output unknown after reset | four-state check passes on the RTL and on the final netlist | R4 (own check) | met |
+| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +31.6 ps (functional SS), +204.3 ps in shift | -83.2 ps on 188 endpoints (functional SS): load request to bank address, cancel to the picked flags | A met; B missed, pending |
+| Hold at every corner | uncertainty 8 ps | WNS +10.3 ps at FF, both modes | WNS +10.3 ps at FF, both modes | met |
+| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks passed; port skew 14 ps | as A | met |
+| Stores per kcycle | at least 990 | 1000 | 1000 | met |
+| Loads per kcycle | at least 1980 | 2000 | 2000 | met |
+| Load data and snoop latency | within 4 cycles | 4 | 4 | met |
+| Cells | about 48,000 | 48,533 synthesized; 73,409 placed with scan, clock tree, hold and repair buffers | 48,865 synthesized (patched RTL, sign-off's count) | met |
+| ECO size | at most 250 cells added or moved | | 679 added and moved by the sign-off's count; 589 added, 456 removed, 59 moved, 148 resized by the own count | missed, pending |
+| Outline | die at most 59,879 um2, 1.5:1, 52% at RTL freeze | die 298.08 x 200.88 um (59,878 um2), core 293.76 x 196.56 um | same outline (frozen) | met |
+| Routed utilization (own check) | at most 57.2% (52% and the 10% growth allowance) | 56.9% | not judged | met |
+| Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | met |
+| Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | met |
+| Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,116 stock markers) | (run R6) | met for A |
+| LVS | every pin and port on its net | 7 of 7 items | (run R6) | met for A |
+| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.47% VDD, 2.28% VSS | (run R6) | met for A (estimate: macro power) |
+| Power | reported | 83.2 mW on the workload at 900 MHz, 66.6 mW in the macros | (run R6) | estimate |
+| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 22.2 / 20.1 ps, insertion 326 ps at SS, macro leads 40.5 to 66.8 ps (SS) and 22.3 to 40.3 ps (FF) | skew 22.1 / 20.1 ps, insertion 327 ps, leads 40.7 to 67.0 ps and 22.5 to 40.5 ps | met |
+| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 17.3% | | met |
+| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 547 or 548 flops on clk, one of 34 on reg_clk; shift passes, a cut chain fails | chain 14 grows by the 8 counter flops; shift passes | met |
+| Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 (8,805 registers) | ECO netlist proven equal to the patched RTL (make eco-equiv) | met |
+| Frozen base | ports, pins, pin order, outline, clock tree | | frozen 6 of 6 items (8 new clock sinks excepted) | met |
+| Crossings | every crossing listed and built as listed | 10 of 10 items | (run R6) | met for A |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95%; gate simulation 24 of 24 | 12 of 12 runs with the new cases; 99.7% lines, 99.3% branches; 30 of 30 and 19 of 20 mutants (scratch configuration) | met |
+| Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL | met |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and review table (doc/), the two protocol models, the
-full RTL at full size, the self-checking testbench with its twelve runs, constraints for both modes, and the
-flow from synthesis through scan, floorplan, grid, placement, clock tree, global and detailed routing, fill and
-the GDS merge, with the hand-off views. `make signoff` rebuilds all of it from a clean checkout and runs the own
-checks and the whole sign-off command in both modes.
+Closed: the specification with revision B, the interface, the integration notes, the pin order table and the
+review table (doc/), the protocol models in both revisions, the full RTL and its revision B patch, the
+self-checking testbench with its twelve runs in both revisions, constraints for both modes, and the flow from
+synthesis through scan, floorplan, grid, placement, clock tree, global and detailed routing, fill and the GDS merge,
+with the hand-off views, and the ECO stage that builds revision B on the frozen base. `make signoff` rebuilds both
+revisions from a clean checkout and runs the own checks and the whole sign-off command on each.
 
-Run R3, the first whole sign-off run on a clean checkout (8242a01), passed 28 of the command's checks and failed
-only the record check, because `runs/signoff.csv` did not exist yet. A run with `--record` on the same build
-wrote it. Run R4 repeated `make signoff` on a clean checkout of 29767e1 and ended with SIGNOFF PASS, and the
-suite closed with `signoff: 8 passed, 2 failed`, the two being the own misses below. The run records are in
-`runs/`.
+The base closure (runs N1a to N5, R5) took the own misses of run R4 to their causes. Hold repair now uses the kit's
+delay cells, the clock tree is built of LVT buffers with the macro lead given per macro type, the east region is
+narrowed to what its pins need, the M6 straps over the banks are halved, the fill bus keeps to M5 to M7 at twice
+the spacing, and the pins follow a written order. Routed utilization fell from 57.5% to 56.9%, register skew from
+59.8 / 44.2 ps to 22.2 / 20.1 ps (SS / FF), insertion delay from 461 to 326 ps, hold buffers from 7,867 to 4,508,
+and the first congestion round of global routing from 3,518 to 51 tracks. Static drop is now judged with the chip
+grid's feed points (2.47%) rather than whole fed straps (1.08%). Run R5 passed every check of the sign-off command
+but the record, which a run with `--record` renewed from the same build.
 
-The block is built flat as one level, so there is no flat timing across a hierarchy to check. The kit's
-technology LEF states no antenna rules, so the antenna check and the router's antenna step have nothing to
-judge, and the platform has no metal density rules, so fill means filler and decap cells in the rows.
+The block is built flat as one level, so there is no flat timing across a hierarchy to check. The kit's technology
+LEF states no antenna rules, so the antenna check and the router's antenna step have nothing to judge, and the
+platform has no metal density rules, so fill means filler and decap cells in the rows. The mutant check leaves one
+control survivor, `new_valid` stuck at 1 in the queue's `new_onehot`, which no port can show.
 
-The mutant check leaves one control survivor, `new_valid` stuck at 1 in the queue's `new_onehot`. It only
-writes the fields of the free tail entry in cycles without an accept, and the accept clears them, so no port
-can show it.
+Open, each with its figure and cause in `signoff/pending`:
 
-Open, each with its figure in `signoff/pending`:
-
-- Register skew after routing is 59.8 ps at SS and 44.2 ps at FF, above the 40 ps that the tree is built to.
-  The tree meets 32.4 ps on placement estimates. Routing adds the rest in the store queue, and a tighter bound
-  made it worse (run K3).
-- Utilization after routing is 57.5% of the core, above the 57.2% that the 52% outline and its 10% growth
-  allowance give. About 7,900 hold buffers and the repair buffers added 3,200 um2 to synthesis's 6,789 um2.
-- The plan's east region is left to the placer, which pulls its units west (run P1e).
-- Global routing starts from about 74,000 tracks of overflow over the banks and ends with none, after detours.
-  Small changes upstream can tip it: one rebuild started from 141,000 tracks and ended 38 ps short of setup
-  after routing (run R2). The margin over the banks is thin.
+- Revision B is not signed off. Its ECO layout misses setup by 83 ps at SS on 188 endpoints, on the load request
+  to the bank address and the cancel to the queue's picked flags, which the design review had flagged (findings B3
+  and B4). Four placements and patch forms were tried (runs E1 to E6).
+- Revision B's ECO changes 1,252 cells against the 250 that the plan allows, because the logic patch rebuilds the
+  bank arbitration and address multiplexers from a new synthesis. A patch made on purpose at the base's select nets
+  was not built.
+- The first routes of global routing still overflow by 30,084 tracks (41% of run R4's), though the congestion
+  rounds remove it in six rounds instead of 33.
 - The shift mode's crossings are not searched by the sign-off command (it notes that shift only shifts the
   chains), so its reset entry judges nothing.
 
@@ -104,22 +107,30 @@ Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 29
 netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
 above.
 
+## Netlist freeze
+
+The base netlist and layout are frozen at commit 6f99b79 (run R5): revision B's ECO starts from the base database
+that make builds from it. Later changes to the base need a reason from a report, a review or a failing test. The
+commits after it leave the RTL, the constraints and the flow of the base unchanged.
+
 ## Building
 
 Everything is rebuilt from the checkout by make. `build/` holds every result and is never committed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs |
-| `make signoff` | the routed block and its views, the scan shift simulation, the four-state reset check, the layout and clock-tree checks with their bad inputs, and the whole sign-off run in both modes (about an hour on 15 cores) |
-| `make views` | synthesis and the whole flow to GDS, with the hand-off views in `build/flow/final` |
-| `make bench` | the twelve testbench runs on the RTL |
-| `make model` | the two protocol models (needs Debian's `rumur`; outside CI) |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs |
+| `make signoff` | both revisions from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree and supply-point checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base, its views, cell count, equivalence, scan shift, reset and clock checks and its own whole sign-off run |
+| `make views` | synthesis and the whole flow of the base to GDS, with the hand-off views in `build/flow/final` |
+| `make eco-views` | revision B by ECO on the base, with its hand-off views in `build/eco/flow/final` |
+| `make bench`, `make bench-b` | the twelve testbench runs on the base RTL, and on revision B's patched RTL |
+| `make model` | the protocol models, the pipeline model in both revisions (needs Debian's `rumur`; outside CI) |
 | `make synth`, `make place`, `make cts`, `make route` | the flow up to a stage; each stage restarts from the saved database of the one before when its inputs change |
+| `make report-growth`, `make report-congestion` | cell growth by class, and global-route congestion by area, layer and bus, of a finished build |
 | `make picture` | pictures of the placed and the routed block |
 
 The project needs the `signoff` command for sign-off, Verilator, OpenROAD, KLayout's Python module, ImageMagick's
-`convert`, the ASAP7 platform of OpenROAD-flow-scripts, Python 3, and the four design tools named in
+`convert`, the ASAP7 platform of OpenROAD-flow-scripts, Python 3, `patch`, and the four design tools named in
 [tools/README.rst](tools/README.rst), which lists their versions and which one runs each step. The protocol
 models need `rumur` (`apt-get install rumur`).
 
@@ -131,10 +142,11 @@ models need `rumur` (`apt-get install rumur`).
 | `tb/` | the testbench, its reference model and the four-state reset testbench |
 | `model/` | the Murphi message and pipeline models |
 | `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the layout scripts (setup, floorplan, grid, placement, scan, clock tree, routing, views, checks) and their make includes |
+| `flow/` | the layout scripts (setup, floorplan, pins, grid, placement, scan, clock tree, fill-bus rule, routing, views, the ECO stage, reports, checks) and their make includes |
 | `tools/` | everything that names the design tools |
-| `scripts/` | own checks (floorplan, layout, flow, scan shift, reset check), the GDS merge and the CI and sign-off driver |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `doc/` | specification, interface, integration notes, protocol models, design review, layout picture |
+| `scripts/` | own checks (floorplan, layout, flow, scan shift, reset check, ECO cell count), generators (pin order, supply points), report tables, the GDS merge and the CI and sign-off driver |
+| `signoff/` | sign-off configurations of both revisions, locked limits, the chip grid's supply points, pending items |
+| `eco/` | revision B's RTL and testbench patches and their make include |
+| `doc/` | specification, interface, integration notes, pin order table, protocol models, design review, layout picture |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the own checks must reject |

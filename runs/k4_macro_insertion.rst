@@ -46,8 +46,7 @@ the flow to the end with the settings kept (N3, N4, N5).
      - 21.2 ps
      - -35.0 ps
 
-The builder's own message suggested a looser bound (``A limit of about 56 ps leaves room``), but that spread the
-macros further (T56). With 60 ps for every macro, a small change of the placement (the ECO reserves of N4) put a
+The tree builder's own report suggested a looser bound of about 56 ps, but that spread the macros further (T56). With 60 ps for every macro, a small change of the placement (the ECO reserves of N4) put a
 store-data macro 76 ps ahead, over the 70 ps window. The store-data macros lead more than the banks under every
 setting, and their read address comes from the commit pick, whose path to ``raddr_in`` was the worst before repair.
 With 45 ps for them and 60 ps for the banks (N5), every macro pin is in its window at both corners (SS 40.5 to

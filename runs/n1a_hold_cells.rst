@@ -7,13 +7,8 @@ for the small fractional sizes, ``*xp*``, also bars the kit's hold delay cells H
 was mended with chains of plain buffers, 1.98 a chain. 4,465 of them sat on scan shift hops.
 
 The first try removed the delay cells from the don't-use list for every step. Hold repair after the tree then
-added 2,166 cells instead of 3,949. But setup repair after the tree took the delay cells as small buffers too:
-
-::
-
-       2b? |     194 |   41310 |    30064 |      0 |   230 |    +7.5% |   -6.104 |     -420.0 |     69 | ...
-   [INFO RSZ-0040] Inserted 30064 buffers.
-
+added 2,166 cells instead of 3,949. But setup repair after the tree took the delay cells as small buffers too, in
+a step that inserted 30,064 buffers for +7.5% of cell area (``[INFO RSZ-0040] Inserted 30064 buffers.``).
 Its cell count went from 66,650 to 92,390 (5,495 HB1xp67 by the end of the stage), and the first global route
 overflowed by 133,655 tracks. The run was stopped at global route.
 

@@ -517,7 +517,14 @@ Chain 15 grows by four flops and chains 0 and 13 by two each, from 547 or 548, a
 and 75 go from 6 to 8 sinks and leaf 126 from 2 to 6. The flops of ways 1 to 3 add 41 to 72 um of leaf wire,
 which we estimate makes them 10 to 25 ps later than the leaf's other sinks at SS. That delays the capture of the
 lost indications, which gains setup margin, and the launch of ``commit_first[w]``, whose margin is several hundred
-ps. It can widen the register skew, which is already open, so the skew must be measured again after the ECO.
+ps. It can widen the register skew, so the skew must be measured again after the ECO.
+
+The ECO stage as built (run E4) departs from this plan. It places each new cell beside the cells it connects to,
+since cells in the reserves left paths of over a nanosecond (run E1), so the eight counter flops sit beside the
+commit control, on leaves 33 and 15, and chain 14 grows by all eight. The register skew after the ECO is 22.1 ps at
+SS and 20.1 ps at FF. The logic patch rebuilds the arbitration and address multiplexers, about 600 cells, not the
+150 of the table above, and the load request to the bank address misses setup by 83 ps, as the timing plan below
+feared (design review findings B3 and B4).
 
 Timing of the change
 ~~~~~~~~~~~~~~~~~~~~

@@ -56,7 +56,8 @@ SUITES = {
             ("revision-b-source", "make eco-src", []),
             ("revision-b-bench", "make bench-b", ["revision-b-source"]),
             ("revision-b-layout", "make eco-views", ["layout", "revision-b-source"]),
-            ("revision-b-count", "make eco-count eco-count-cases", ["revision-b-layout"]),
+            ("revision-b-count", "make eco-count", ["revision-b-layout"]),
+            ("revision-b-count-cases", "make eco-count-cases", ["revision-b-layout"]),
             ("revision-b-equivalence", "make eco-equiv", ["revision-b-layout"]),
             ("revision-b-scan-shift", "make eco-scan-shift", ["revision-b-layout"]),
             ("revision-b-xcheck-netlist", "make xcheck-netlist XCHECK_NETLIST=build/eco/flow/final/swiftlet_stb.v "

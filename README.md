@@ -22,36 +22,37 @@ edge, the logic in the west region and the central channel, and the signal and c
 
 ## Targets and results
 
-Revision A's figures are from run R6, `make signoff` on a clean checkout of the release commit, and equal those of
-run R5 (6f99b79), since every stage runs at a fixed thread count. Revision B's figures are from the same run. Figures
+All figures are from run R6, `make signoff` on a clean checkout of commit c9d8c08 (the release commit), unless a
+row names another source. Revision A's layout and figures equal those of run R5 (6f99b79), since every stage runs at
+a fixed thread count, and revision B's equal those of run E4. Figures
 on paths through the macros rest on the kit's typical-only macro views, derated by 10%, and are estimates.
 
 | Target | Limit | Revision A (base) | Revision B (ECO) | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +31.6 ps (functional SS), +204.3 ps in shift | -83.2 ps on 188 endpoints (functional SS): load request to bank address, cancel to the picked flags | A met; B missed, pending |
+| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +31.6 ps (functional SS), +204.3 ps in shift | -83.2 ps on 188 of 20,066 endpoints (functional SS): load request to bank address, cancel to the picked flags; +204.2 ps in shift | A met; B missed, pending |
 | Hold at every corner | uncertainty 8 ps | WNS +10.3 ps at FF, both modes | WNS +10.3 ps at FF, both modes | met |
 | Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks passed; port skew 14 ps | as A | met |
 | Stores per kcycle | at least 990 | 1000 | 1000 | met |
 | Loads per kcycle | at least 1980 | 2000 | 2000 | met |
 | Load data and snoop latency | within 4 cycles | 4 | 4 | met |
-| Cells | about 48,000 | 48,533 synthesized; 73,409 placed with scan, clock tree, hold and repair buffers | 48,865 synthesized (patched RTL, sign-off's count) | met |
-| ECO size | at most 250 cells added or moved | | 679 added and moved by the sign-off's count; 589 added, 456 removed, 59 moved, 148 resized by the own count | missed, pending |
+| Cells | about 48,000 | 48,533 synthesized; 73,409 placed with scan, clock tree, hold and repair buffers | 48,865 synthesized (patched RTL); 73,542 placed | met |
+| ECO size | at most 250 cells added or moved | | 679 added and moved by the sign-off's count (589 added, 90 moved); 589 added, 456 removed, 59 moved, 148 resized by the own count | missed, pending |
 | Outline | die at most 59,879 um2, 1.5:1, 52% at RTL freeze | die 298.08 x 200.88 um (59,878 um2), core 293.76 x 196.56 um | same outline (frozen) | met |
-| Routed utilization (own check) | at most 57.2% (52% and the 10% growth allowance) | 56.9% | not judged | met |
+| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 57.0% (sign-off's figure) | met |
 | Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | met |
 | Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | met |
 | Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
-| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,116 stock markers) | (run R6) | met for A |
-| LVS | every pin and port on its net | 7 of 7 items | (run R6) | met for A |
-| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.47% VDD, 2.28% VSS | (run R6) | met for A (estimate: macro power) |
-| Power | reported | 83.2 mW on the workload at 900 MHz, 66.6 mW in the macros | (run R6) | estimate |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,116 stock markers) | none beyond the stock classes (74,424 stock markers) | met |
+| LVS | every pin and port on its net | 7 of 7 items | 7 of 7 items | met |
+| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.47% VDD, 2.28% VSS | 2.47% | met (estimate: macro power) |
+| Power | reported | 83.2 mW on the workload at 900 MHz, 66.6 mW in the macros | 83.3 mW, 66.6 mW in the macros | estimate |
 | Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 22.2 / 20.1 ps, insertion 326 ps at SS, macro leads 40.5 to 66.8 ps (SS) and 22.3 to 40.3 ps (FF) | skew 22.1 / 20.1 ps, insertion 327 ps, leads 40.7 to 67.0 ps and 22.5 to 40.5 ps | met |
 | Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 17.3% | | met |
 | Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 547 or 548 flops on clk, one of 34 on reg_clk; shift passes, a cut chain fails | chain 14 grows by the 8 counter flops; shift passes | met |
 | Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 (8,805 registers) | ECO netlist proven equal to the patched RTL (make eco-equiv) | met |
 | Frozen base | ports, pins, pin order, outline, clock tree | | frozen 6 of 6 items (8 new clock sinks excepted) | met |
-| Crossings | every crossing listed and built as listed | 10 of 10 items | (run R6) | met for A |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95%; gate simulation 24 of 24 | 12 of 12 runs with the new cases; 99.7% lines, 99.3% branches; 30 of 30 and 19 of 20 mutants (scratch configuration) | met |
+| Crossings | every crossing listed and built as listed | 10 of 10 items | 10 of 10 items | met |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95%; gate simulation 24 of 24 | 16 of 16 bench items with the new cases; 99.7% lines, 99.3% branches; 100% and 95% of mutants; gate simulation of the ECO netlist 24 of 24 | met |
 | Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL | met |
 
 ## What is closed and what is open
@@ -106,6 +107,21 @@ scan flops that replace plain ones after synthesis:
 Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 292.8 x 195.2 um. The frozen
 netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
 above.
+
+## Release 1.0
+
+Release 1.0 is declared at commit c9d8c08. Run R6, `make signoff` on a clean checkout of that commit (63 minutes on
+15 cores), ended with:
+
+- revision A: **SIGNOFF PASS** (29 checks passed, the record among them; 5 had nothing to judge), and every own check
+  passed. Revision A is signed off.
+- revision B: **SIGNOFF OPEN** (28 checks passed; slack and goals open, both on the pending list), with every own
+  check passed but the ECO cell count, which is listed too. Revision B is not signed off: it misses setup by 83 ps
+  and changes more cells than the ECO plan allows.
+
+The suite closed with `signoff: 19 passed, 1 failed`, the failure being revision B's cell count. Its bad input (251
+moved cells) was run by hand on the same build and refused; it is a step of its own since b2913c5. The commits
+after c9d8c08 change documents, run records and that step of the suite only.
 
 ## Netlist freeze
 

@@ -23,7 +23,7 @@ sign-off command on each, the two sign-off runs side by side.
      - -83.2 ps on 188 endpoints / +204.2 ps
    * - hold WNS, FF
      - +10.3 ps
-     - +10.4 ps
+     - +10.3 ps
    * - placed cells, cell area
      - 73,409, 9,662.6 um2
      - 73,542, 9,682.2 um2

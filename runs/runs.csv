@@ -38,4 +38,4 @@ E3,6f99b79 base (scratch folder),ECO routing (stopped),,,,,,,,commit read gated 
 E4,e4c1d35 (6f99b79 base),ECO to GDS and views,-91.3 (router's extraction); -83.2 (sign-off),-12.065,10.6 (router's extraction),,0 router markers,,,589 added 456 removed 59 moved 148 resized; equal to the patched RTL; frozen 6 of 6; setup misses on the load request to the bank address
 E5,as E4,ECO to GDS,-91.3 (router's extraction),-12.065,10.6,,0 router markers,,,router's extra repair rounds: no gain
 E6,6f99b79 base (scratch folder),ECO routing (stopped),,,,,,,,loads ahead of the yielding commit read in the address mux: 1519 gates and 8 flops added; stopped
-R6,c9d8c08 (clean checkout; release 1.0),whole sign-off run of both revisions (make signoff),31.6 (revision A) / -83.2 (revision B; sign-off; functional SS),0 / -8.354,10.3 / 10.4 (sign-off; FF),30084 (first routes of revision A),0 beyond stock classes in both; 0 router markers,56.9% / 57.0%,73409 / 73542,revision A SIGNOFF PASS; revision B SIGNOFF OPEN (slack and ECO cell goal pending); suite 19 passed 1 failed (revision B cell count)
+R6,c9d8c08 (clean checkout; release 1.0),whole sign-off run of both revisions (make signoff),31.6 (revision A) / -83.2 (revision B; sign-off; functional SS),0 / -8.354,10.3 / 10.3 (sign-off; FF),30084 (first routes of revision A),0 beyond stock classes in both; 0 router markers,56.9% / 57.0%,73409 / 73542,revision A SIGNOFF PASS; revision B SIGNOFF OPEN (slack and ECO cell goal pending); suite 19 passed 1 failed (revision B cell count)

@@ -1,7 +1,8 @@
 # REVISION B ON THE FROZEN BASE
-# The patched RTL is synthesized again and brought into the routed base database by flow/eco.tcl.
-# Everything lands under build/eco. The base comes from the flow's own targets, so it is built
-# first where it is missing.
+# scripts/eco_plan.py finds the nets that the change touches in the base netlist and writes the edit
+# list, which flow/eco.tcl applies to the routed base database. The patched RTL is synthesized only
+# for the equivalence proof and the sign-off's netlist. Everything lands under build/eco. The base
+# comes from the flow's own targets, so it is built first where it is missing.
 ECO_DIR        ?= $(FLOW_ROOT)/build/eco
 ECO_RESULTS    ?= $(ECO_DIR)/flow
 ECO_FINAL_DIR   = $(ECO_RESULTS)/final
@@ -17,6 +18,8 @@ ECO_CELL_LIMIT ?= 250
 # A new cell starts in the nearest ECO reserve when its neighbours lie within this many microns of it.
 export ECO_RESERVE_REACH ?= 40
 
+ECO_PLAN        = $(ECO_RESULTS)/eco_plan.tsv
+
 # SYNTHESIS OF THE PATCHED RTL
 # The synthesis target runs again with the copy's file list, and reruns only when its inputs change.
 # The inner make synthesizes with its own rule, so this one stands only outside it.
@@ -25,11 +28,21 @@ $(ECO_NETLIST): $(ECO_DESIGN) FORCE
 	@$(MAKE) --no-print-directory synth RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR)
 endif
 
+# EDIT LIST
+$(ECO_RESULTS)/eco_plan.sha256: $(ECO_BASE)/final.odb FORCE
+	@mkdir -p $(ECO_RESULTS)
+	@$(call stamp,) $@ $(ECO_BASE)/final.v $(FLOW_ROOT)/scripts/eco_plan.py
+
+$(ECO_PLAN): $(ECO_RESULTS)/eco_plan.sha256
+	$(PYTHON) $(FLOW_ROOT)/scripts/eco_plan.py --netlist $(ECO_BASE)/final.v --lib-dir $(PLATFORM_DIR)/lib \
+	  --out $@.new > $(ECO_RESULTS)/eco_plan.log 2>&1 || (cat $(ECO_RESULTS)/eco_plan.log; rm -f $@.new; exit 1)
+	@cat $(ECO_RESULTS)/eco_plan.log
+	@mv $@.new $@
+
 # ECO STAGE
 ECO_STAGE_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS ECO_RESERVE_REACH
-ECO_STAGE_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.tsv $(ECO_BASE_NETLIST) $(ECO_NETLIST) \
-               $(SDC_FILE) $(FLOW_SCRIPTS) \
-               $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/eco_logic.tcl $(ECO_POST_ROUTE_TCL)
+ECO_STAGE_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.tsv $(ECO_PLAN) \
+               $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/eco.tcl $(ECO_POST_ROUTE_TCL)
 
 $(ECO_RESULTS)/final.sha256: $(ECO_STAGE_INPUTS) FORCE
 	@$(call stamp,$(ECO_STAGE_SETTINGS)) $@ $(ECO_STAGE_INPUTS)
@@ -38,7 +51,7 @@ $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.sha256
 	@echo "flow: eco"
 	@mkdir -p $(ECO_FINAL_DIR)
 	@cd $(FLOW_ROOT) && FLOW_INPUT_DB=$(ECO_BASE)/final.odb RESULTS_DIR=$(ECO_RESULTS) \
-	  ECO_NETLIST=$(ECO_NETLIST) ECO_BASE_NETLIST=$(ECO_BASE_NETLIST) ECO_BASE_CHAINS=$(ECO_BASE)/scan_chains.tsv \
+	  ECO_PLAN=$(ECO_PLAN) ECO_BASE_CHAINS=$(ECO_BASE)/scan_chains.tsv \
 	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.tsv \
 	  $(PNR_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1 \
 	  || (tail -n 30 $(ECO_RESULTS)/eco.log; rm -f $@; exit 1)

@@ -23,6 +23,25 @@ proc timing_summary {tag} {
   report_tns -min -digits 1
 }
 
+# Worst setup slack at the endpoints that the change reaches: each bank's address pins, the queue's
+# picked flags and the load pipes.
+proc group_slack {tag} {
+  set groups [list picked {u_store_queue.entry_picked*/D} load_pipes {u_load_pipe_*/D} commit {u_commit_ctrl.*/D}]
+  for {set bank 0} {$bank < 16} {incr bank} {
+    lappend groups "bank$bank" "g_bank\\\[$bank\\\].u_bank_slice.u_bank.u_macro/addr_in*"
+  }
+  set line "eco slack $tag:"
+  foreach {label pattern} $groups {
+    set worst ""
+    foreach pin [get_pins $pattern] {
+      set slack [get_property $pin slack_max]
+      if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    append line [format " %s %.1f" $label $worst]
+  }
+  puts $line
+}
+
 # BASE TIMING
 # Timing reads extracted wires only once they are written and read back as SPEF.
 step extraction
@@ -41,11 +60,104 @@ remove_fillers
 global_route -start_incremental
 
 # LOGIC PATCH
-source [file join [file dirname [info script]] eco_logic.tcl]
-::eco::patch $::env(ECO_NETLIST) $::env(ECO_BASE_NETLIST)
+# The edit list comes from the base netlist: each new cell with its group and pins, and each base pin
+# that moves to a new net. Names of the base are plain in the list, and the database escapes brackets.
+namespace eval ::eco {
+  variable created_cells {}
+  variable created_flops {}
+  variable swapped_cells {}
+  variable touched [dict create]
+  variable groups [dict create]
+  proc escape {name} { string map {[ \\[ ] \\]} $name }
+  proc plain {name} { string map {\\ {}} $name }
+  proc net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $name] }
+    return $net
+  }
+  proc connect {inst pin name} {
+    variable touched
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+      dict set touched [$old getName] 1
+      $iterm disconnect
+    }
+    set net [net $name]
+    $iterm connect $net
+    dict set touched [$net getName] 1
+  }
+}
+
+set plan [open $::env(ECO_PLAN)]
+set moved 0
+while {[gets $plan line] >= 0} {
+  if {[string match "#*" $line] || $line eq ""} continue
+  set fields [split $line "\t"]
+  switch [lindex $fields 0] {
+    cell {
+      lassign $fields - name master group
+      set lib_master [[ord::get_db] findMaster $master]
+      if {$lib_master eq "NULL"} { error "eco: no master $master" }
+      set inst [odb::dbInst_create $block $lib_master [::eco::escape $name]]
+      if {$inst eq "NULL"} { error "eco: $name exists already" }
+      dict lappend ::eco::groups $group [$inst getName]
+      if {[$lib_master isSequential]} {
+        lappend ::eco::created_flops [$inst getName]
+      } else {
+        lappend ::eco::created_cells [$inst getName]
+      }
+      foreach connection [lrange $fields 4 end] {
+        regexp {^([^=]+)=(.*)$} $connection -> pin net
+        ::eco::connect $inst $pin [::eco::escape $net]
+      }
+    }
+    move {
+      lassign $fields - name pin net
+      set inst [$block findInst [::eco::escape $name]]
+      if {$inst eq "NULL"} { error "eco: the base has no cell $name" }
+      ::eco::connect $inst $pin [::eco::escape $net]
+      incr moved
+    }
+    swap {
+      # A base gate that takes one more input is replaced in place by a wider cell of the same name.
+      lassign $fields - name master group extra
+      set old [$block findInst [::eco::escape $name]]
+      if {$old eq "NULL"} { error "eco: the base has no cell $name" }
+      set lib_master [[ord::get_db] findMaster $master]
+      if {$lib_master eq "NULL"} { error "eco: no master $master" }
+      set connections [list Y [[$old findITerm Y] getNet]]
+      foreach rename [lrange $fields 5 end] {
+        regexp {^([^>]+)>(.*)$} $rename -> old_pin new_pin
+        lappend connections $new_pin [[$old findITerm $old_pin] getNet]
+      }
+      lassign [$old getLocation] x y
+      set orient [$old getOrient]
+      set old_name [$old getName]
+      odb::dbInst_destroy $old
+      set inst [odb::dbInst_create $block $lib_master $old_name]
+      foreach {pin net} $connections {
+        [$inst findITerm $pin] connect $net
+        dict set ::eco::touched [$net getName] 1
+      }
+      regexp {^([^=]+)=(.*)$} $extra -> pin net
+      ::eco::connect $inst $pin [::eco::escape $net]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict lappend ::eco::groups $group $old_name
+      lappend ::eco::swapped_cells $old_name
+    }
+    default { error "eco: unknown edit: $line" }
+  }
+}
+close $plan
 set new_cells [concat $::eco::created_cells $::eco::created_flops]
+dict for {group names} $::eco::groups { puts [format "eco: %-8s %3d cells" $group [llength $names]] }
 puts "eco: [llength $::eco::created_cells] gates and [llength $::eco::created_flops] flops added,\
-      [llength $::eco::removed_cells] cells removed, $::eco::rewired_pins pins moved"
+      [llength $::eco::swapped_cells] gates replaced by wider ones, $moved base pins moved"
 
 # ECO RESERVES
 # The hard blockages beside the bank pins were kept free for this change. They go, and a new cell
@@ -115,6 +227,17 @@ foreach name $new_cells {
   $inst setPlacementStatus PLACED
 }
 
+# Repair may size and buffer only the given cells and their nets.
+proc hold_base {free} {
+  global block
+  foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
+  foreach name $free { [$block findInst $name] setDoNotTouch 0 }
+}
+proc release_base {} {
+  global block
+  foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+}
+
 # Unchanged cells are locked, so that legalisation moves only the new ones.
 proc lock_base {new_cells} {
   global block locked
@@ -135,7 +258,7 @@ proc unlock_base {} {
   foreach {inst status} $locked { $inst setPlacementStatus $status }
   set locked {}
 }
-lock_base $new_cells
+lock_base [concat $new_cells $::eco::swapped_cells]
 detailed_placement
 unlock_base
 check_placement -verbose
@@ -235,12 +358,17 @@ step repair
 global_connect
 set masters_before [dict create]
 foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
-set_dont_touch [get_cells *]
-unset_dont_touch [get_cells $new_cells]
+hold_base [concat $new_cells $::eco::swapped_cells]
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+group_slack placed
+repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffering
 repair_design
-repair_timing -hold -hold_margin 0
-unset_dont_touch [get_cells *]
+repair_timing -setup -setup_margin 0 -skip_cell_moves
+repair_timing -hold -hold_margin -1 -hold_missed_only
+group_slack repaired
+set_case_analysis 0 [get_ports scan_en]
+release_base
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -253,7 +381,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: repair added or resized [llength $repaired] cells"
-lock_base [concat $new_cells $repaired]
+lock_base [concat $new_cells $::eco::swapped_cells $repaired]
 detailed_placement
 unlock_base
 check_placement -verbose
@@ -276,12 +404,24 @@ global_route -end_incremental -congestion_report_file $results_dir/eco_congestio
 detailed_route -output_drc $results_dir/eco_route_drc.rpt -verbose 1
 
 # ROUTED REPAIR
-# As in the route stage, the routed design is repaired on extracted wires and the router clears its
-# last markers, with the scan enable left free so that its tree is repaired too.
-set_extraction_rules_file $rc_rules
+# Only where the routed ECO misses, and only on its own cells, so that no base cell changes for margin
+# alone. The scan enable is left free, so that the new flops' shift paths count too.
+step routed_repair
 unset_case_analysis [get_ports scan_en]
-if {$::env(ECO_POST_ROUTE_TCL) ne ""} {
+extract_parasitics -ext_model_file $rc_rules
+write_spef $results_dir/eco_routed.spef
+read_spef $results_dir/eco_routed.spef
+set routed_setup [worst_slack -max]
+set routed_hold [worst_slack -min]
+puts "eco: routed slack $routed_setup setup, $routed_hold hold"
+group_slack routed
+if {($routed_setup < 0 || $routed_hold < 0) && $::env(ECO_POST_ROUTE_TCL) ne ""} {
+  set_extraction_rules_file $rc_rules
+  hold_base [concat $new_cells $::eco::swapped_cells $repaired]
+  set ::env(SETUP_SLACK_MARGIN) 0
+  set ::env(HOLD_SLACK_MARGIN) -1
   source $::env(ECO_POST_ROUTE_TCL)
+  release_base
 }
 set_case_analysis 0 [get_ports scan_en]
 drt::check_drc -output_file $results_dir/eco_route_check.rpt
@@ -306,6 +446,7 @@ write_spef $final_dir/$design_name.spef
 read_spef $final_dir/$design_name.spef
 read_sdc $::env(SDC_FILE)
 timing_summary after
+group_slack after
 report_checks -path_delay max -scenes ss -group_path_count 5 -fields {slew cap fanout} -digits 1 \
   > $results_dir/eco_setup.rpt
 report_checks -path_delay min -scenes ff -group_path_count 5 -fields {slew cap fanout} -digits 1 \

@@ -16,7 +16,7 @@ SIGNOFF_CONFIG = signoff/swiftlet_stb.toml
 # The DRC deck runs on about 120 windows of the die, one job each.
 SIGNOFF_JOBS ?= 8
 
-.PHONY: help ci signoff signoff-run signoff-run-b signoff-function signoff-early check-flow
+.PHONY: help ci ci-verdict-cases signoff signoff-run signoff-run-b signoff-function signoff-early check-flow
 
 help:
 	@echo "make ci          lock, design and bench checks, the flow through placement, equivalence, early sign-off"
@@ -38,6 +38,17 @@ signoff-early: $(RESULTS_DIR)/place.odb
 # CI
 ci:
 	$(PYTHON) scripts/ci.py
+
+# The suite's judgement of a sign-off log must refuse a log without a verdict, an open run and a partial
+# run with a failed check, and pass a signed-off one.
+ci-verdict-cases:
+	@status=0; \
+	for case in no_verdict:full open:full partial_failed:partial; do \
+	  log=tests/cases/signoff_log_$${case%%:*}.log; \
+	  if $(PYTHON) scripts/ci.py --judge $$log --kind $${case##*:}; then echo "$$log: passed, must not"; status=1; fi; \
+	done; \
+	$(PYTHON) scripts/ci.py --judge tests/cases/signoff_log_pass.log --kind full || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # Every check runs, whatever an earlier one found, and the closing count says how many failed.

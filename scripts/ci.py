@@ -15,13 +15,14 @@ SUITES = {
     # reset check of the RTL has a lane of its own, and its bad inputs follow the placement.
     "ci": [
         [
-            ("function", "make signoff-function", []),
+            ("function", "make signoff-function", [], "partial"),
         ],
         [
             ("place", "make place", []),
             ("flow-checks", "make check-flow", ["place"]),
             ("equivalence", "make equiv EQUIV_NETLIST=build/flow/place.v", ["place"]),
-            ("early", "make signoff-early", ["place"]),
+            ("early", "make signoff-early", ["place"], "partial"),
+            ("verdict-cases", "make ci-verdict-cases", []),
             ("floorplan", "make check-floorplan", ["place"]),
             ("floorplan-cases", "make check-floorplan-cases", ["place"]),
             ("xcheck-cases", "make xcheck-cases", ["place"]),
@@ -50,7 +51,7 @@ SUITES = {
             ("clock-checks", "make check-clock", ["layout"]),
             ("layout-cases", "make check-layout-cases", ["layout"]),
             ("supply-points", "make check-supply-points", ["layout"]),
-            ("signoff", "make signoff-run", ["layout"]),
+            ("signoff", "make signoff-run", ["layout"], "full"),
         ],
         [
             ("revision-b-source", "make eco-src", []),
@@ -64,7 +65,7 @@ SUITES = {
              "XCHECK_DIR=build/eco/xcheck", ["revision-b-layout"]),
             ("revision-b-clock-checks", "make check-clock CLOCK_DB=build/eco/flow/final.odb "
              "LAYOUT_CHECK_DIR=build/eco/layoutcheck", ["revision-b-layout"]),
-            ("revision-b-signoff", "make signoff-run-b", ["revision-b-layout", "layout"]),
+            ("revision-b-signoff", "make signoff-run-b", ["revision-b-layout", "layout"], "full"),
         ],
     ],
 }
@@ -72,11 +73,23 @@ SUITES = {
 LOGS = pathlib.Path("build/ci")
 
 
-def verdict_failed(log_text):
+# SIGN-OFF VERDICT
+# A sign-off step passes on the command's own verdict line: PASS for a whole run, PARTIAL with nothing
+# failed or open for a run of some checks. OPEN is not a pass, and the open items are those on the pending
+# list. A log without a verdict line fails.
+def judge(log_text, kind):
     lines = [line for line in log_text.splitlines() if line.startswith("SIGNOFF ")]
     if not lines:
-        return False
-    return lines[-1].split()[1] in ("FAIL", "ERROR")
+        return "FAIL", "no SIGNOFF verdict line in the log"
+    line = lines[-1]
+    word = line.split()[1]
+    if word == "OPEN" or (word == "PARTIAL" and "; open:" in line):
+        return "OPEN", line
+    if kind == "full" and word == "PASS":
+        return "PASS", line
+    if kind == "partial" and word in ("PASS", "PARTIAL") and "; failed:" not in line:
+        return "PASS", line
+    return "FAIL", line
 
 
 class Runner:
@@ -86,63 +99,79 @@ class Runner:
         self.done = {}
         self.lock = threading.Lock()
 
-    def report(self, name, ok, text):
+    def report(self, name, state, text):
         with self.lock:
             print(text, flush=True)
-            self.results[name] = ok
+            self.results[name] = state
         self.done.setdefault(name, threading.Event()).set()
 
-    def run_step(self, name, command, needs):
+    def run_step(self, name, command, needs, kind=None):
         for need in needs:
             self.done.setdefault(need, threading.Event()).wait()
-        failed = [need for need in needs if not self.results.get(need)]
+        failed = [need for need in needs if self.results.get(need) != "PASS"]
         if failed:
-            self.report(name, False, f"FAIL {name}: not run, because {', '.join(failed)} failed")
+            self.report(name, "FAIL", f"FAIL {name}: not run, because {', '.join(failed)} did not pass")
             return
         start = time.time()
         log = self.logs / f"{name}.log"
         with log.open("w") as out:
             status = subprocess.run(command, shell=True, stdout=out, stderr=subprocess.STDOUT).returncode
         text = log.read_text(errors="replace")
-        ok = status == 0 and not verdict_failed(text)
-        line = f"{'PASS' if ok else 'FAIL'} {name} ({time.time() - start:.0f} s): {command}"
-        if not ok:
+        state, verdict = ("PASS" if status == 0 else "FAIL"), ""
+        if kind:
+            state, verdict = judge(text, kind)
+            if state == "PASS" and status != 0:
+                state = "FAIL"
+        line = f"{state} {name} ({time.time() - start:.0f} s): {command}"
+        if verdict:
+            line += f"\n    {verdict}"
+        if state == "OPEN":
+            line += "\n    open items are listed in signoff/pending"
+        if state == "FAIL":
             line += "\n" + "\n".join("    " + row for row in text.splitlines()[-40:])
-        self.report(name, ok, line)
+        self.report(name, state, line)
 
     def run_lane(self, steps):
-        for name, command, needs in steps:
-            self.run_step(name, command, needs)
+        for name, command, needs, *kind in steps:
+            self.run_step(name, command, needs, *kind)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--suite", choices=sorted(SUITES), default="ci")
     parser.add_argument("--only", nargs="*", help="step names to run")
+    parser.add_argument("--judge", type=pathlib.Path, help="judge a sign-off log and exit")
+    parser.add_argument("--kind", choices=("full", "partial"), default="full")
     args = parser.parse_args()
+
+    if args.judge:
+        state, verdict = judge(args.judge.read_text(errors="replace"), args.kind)
+        print(f"{state} {args.judge.name}: {verdict}")
+        sys.exit(0 if state == "PASS" else 1)
 
     logs = LOGS if args.suite == "ci" else LOGS.parent / args.suite
     logs.mkdir(parents=True, exist_ok=True)
     runner = Runner(logs)
     runner.run_step("tools", "make tools-present", [])
-    if not runner.results["tools"]:
+    if runner.results["tools"] != "PASS":
         print(f"{args.suite}: 0 passed, 1 failed")
         sys.exit(1)
 
     lanes = []
     for steps in SUITES[args.suite]:
-        chosen = [(name, command, needs if not args.only else [need for need in needs if need in args.only])
-                  for name, command, needs in steps if not args.only or name in args.only]
+        chosen = [(name, command, needs if not args.only else [need for need in needs if need in args.only], *kind)
+                  for name, command, needs, *kind in steps if not args.only or name in args.only]
         lanes.append(threading.Thread(target=runner.run_lane, args=(chosen,)))
     for lane in lanes:
         lane.start()
     for lane in lanes:
         lane.join()
 
-    passed = sum(1 for ok in runner.results.values() if ok)
-    failed = len(runner.results) - passed
-    print(f"{args.suite}: {passed} passed, {failed} failed")
-    sys.exit(1 if failed else 0)
+    states = list(runner.results.values())
+    passed, opened = states.count("PASS"), states.count("OPEN")
+    failed = len(states) - passed - opened
+    print(f"{args.suite}: {passed} passed, {opened} open (pending), {failed} failed")
+    sys.exit(1 if failed or opened else 0)
 
 
 if __name__ == "__main__":

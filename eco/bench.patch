@@ -54,7 +54,7 @@
          load_log.push_back(event_entry);
        end
        for (int i = 0; i < 4; i++)
-@@ -3396,6 +3398,547 @@
+@@ -3396,6 +3398,666 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -598,11 +598,130 @@
 +    check_counters();
 +  endtask
 +
++  // LOAD SHARE OF CONTESTED BANKS
++  // The LSU offers a store to one way at every edge, so the queue fills and a commit to each stored bank of
++  // the way is picked at every chance, and each load port offers a load at every edge to a bank of that way.
++  // A bank serves one load a cycle while a load waits for it, so the cycles that a contested bank gave the
++  // loads in a window are the edges of their responses there, and every other cycle of the window went to a
++  // commit read or write. Everything is measured at the ports, from the load responses and the bench's own
++  // offers, with no probe into the RTL. The plan's Wait bound leaves the loads at least one cycle in three of
++  // each contested bank, and four in six with no other commit of the way losing to loads.
++  localparam int SHARE_WARMUP = 200;    // edges from the first offer to the window; the queue fills meanwhile
++  localparam int SHARE_WINDOW = 600;    // a multiple of 3, 4 and 6, so each figure of the plan comes out whole
++
++  // One stream. The stores walk store_words in turn over sets 0 to 15 and the loads read sets 16 to 31, so no
++  // load meets a queued store to its word. Returns the loads' cycles in each bank of the way in the window.
++  task automatic share_stream(logic [1:0] way, logic [1:0] store_words [$], logic [1:0] load_words [2], string what,
++                              output int unsigned served [4]);
++    int unsigned start;
++    int unsigned window_start;
++    int unsigned window_end;
++    int unsigned store_index;
++    int unsigned load_index;
++    int unsigned offer_gaps;
++    int unsigned full_edge;
++    bit          seen [4][int unsigned];
++
++    load_log.delete();
++    load_log_on = 1;
++    store_index = 0;
++    load_index = 0;
++    offer_gaps = 0;
++    full_edge = 0;
++    start = now + 2;
++    window_start = start + SHARE_WARMUP;
++    window_end = window_start + SHARE_WINDOW;
++    while (now < window_end) begin
++      while (store_plan.size() < 4) begin
++        store_at((store_index / store_words.size()) % 16, way, store_words[store_index % store_words.size()], 0,
++                 start);
++        store_index++;
++      end
++      for (int p = 0; p < 2; p++)
++        while (load_plan[p].size() < 4) begin
++          load_at(p, 16 + (load_index + 7 * p) % 16, way, load_words[p], 0, start);
++          load_index++;
++        end
++      // Both streams stand at every edge, and the stores back up into a full queue before the window
++      if (now > start + 4) begin
++        if (st_valid !== 1'b1 || ld_req_valid !== 2'b11)
++          offer_gaps++;
++        if (st_valid === 1'b1 && st_ready !== 1'b1 && full_edge == 0)
++          full_edge = now;
++      end
++      @(posedge clk);
++    end
++    wait_idle();
++    load_log_on = 0;
++    if (offer_gaps != 0)
++      fail($sformatf("%s: the LSU missed a store or load offer at %0d edges of the stream", what, offer_gaps));
++    if (full_edge == 0 || full_edge >= window_start)
++      fail($sformatf("%s: the stores did not fill the queue before the window at edge %0d, so a commit may not have waited at every chance",
++                     what, window_start));
++
++    foreach (load_log[i])
++      if (load_log[i].way == way && load_log[i].response_edge >= window_start &&
++          load_log[i].response_edge < window_end)
++        seen[load_log[i].addr[5:4]][load_log[i].response_edge] = 1;
++    for (int word = 0; word < 4; word++)
++      served[word] = seen[word].num();
++    note($sformatf("%s: stores to way %0d from edge %0d, queue full at %0d, window of %0d edges from %0d", what, way,
++                   start, full_edge, SHARE_WINDOW, window_start));
++  endtask
++
++  // Three streams, each on a way of its own. One bank: the stores and both ports on bank 5, so no other commit
++  // of the way loses to loads, the plan's case of four cycles in six. Two banks: stores to banks 8 and 9 in
++  // turn and one port on each, so commits to the other bank lose to loads between a commit's attempts, and
++  // win there too. Four banks: stores to banks 12 to 15 in turn and the ports on banks 12 and 13, so the
++  // commits to the two banks without loads win between the attempts as well.
++  task automatic test_load_share();
++    int unsigned served [4];
++    bit          contested [4];
++    string       cases [3] = '{"one bank", "two banks", "four banks"};
++    logic [1:0]  ways [3] = '{2'd1, 2'd2, 2'd3};
++    logic [1:0]  store_words [3][$];
++    logic [1:0]  load_words [3][2];
++
++    store_words[0] = '{2'd1};
++    store_words[1] = '{2'd0, 2'd1};
++    store_words[2] = '{2'd0, 2'd1, 2'd2, 2'd3};
++    load_words[0] = '{2'd1, 2'd1};
++    load_words[1] = '{2'd0, 2'd1};
++    load_words[2] = '{2'd0, 2'd1};
++
++    fill_sets(0, 32, 4'b1110);
++    foreach (cases[c]) begin
++      share_stream(ways[c], store_words[c], load_words[c], cases[c], served);
++      contested = '{default: 0};
++      contested[load_words[c][0]] = 1;
++      contested[load_words[c][1]] = 1;
++      for (int word = 0; word < 4; word++) begin
++        int unsigned bank;
++        int unsigned permille;
++        string       figure;
++        if (!contested[word])
++          continue;
++        bank = 4 * ways[c] + word;
++        figure = "";
++        if (c == 0)
++          figure = 6 * served[word] >= 4 * SHARE_WINDOW ? ", reaches 4 of 6" : ", short of 4 of 6";
++        permille = (1000 * served[word] + SHARE_WINDOW / 2) / SHARE_WINDOW;
++        $display("LOAD SHARE bank %0d: %0d of %0d (%s, %0d.%0d%%%s)", bank, served[word], SHARE_WINDOW, cases[c],
++                 permille / 10, permille % 10, figure);
++        if (3 * served[word] < SHARE_WINDOW)
++          fail($sformatf("%s: bank %0d served loads in %0d of %0d cycles, below the bound of one in three (%0d)",
++                         cases[c], bank, served[word], SHARE_WINDOW, SHARE_WINDOW / 3));
++      end
++      drain();
++    end
++    check_counters();
++  endtask
++
 +  // ------------------------------------------------------------------
    // MAIN
    // ------------------------------------------------------------------
  
-@@ -3418,13 +3961,39 @@
+@@ -3418,13 +4080,41 @@
        "latency":       test_latency();
        "snoop_hold":    test_snoop_hold();
        "acquire":       test_acquire();
@@ -619,6 +738,7 @@
 +        test_commit_hold();
 +        test_commit_wait();
 +        test_commit_hazard();
++        test_load_share();
 +      end
        "full_queue":    test_full_queue();
 -      "core_reset":    test_core_reset();
@@ -643,6 +763,7 @@
 +      "commit_hazard": test_commit_hazard();
 +      "commit_reg_reset": test_commit_reg_reset();
 +      "commit_reset_first": test_commit_reset_first();
++      "load_share":    test_load_share();
        default:         fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();

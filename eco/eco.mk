@@ -77,7 +77,7 @@ bench-b: $(ECO_BENCH_BIN)
 # The runs that check the commit priority must fail on the base RTL, where a commit read always beats
 # the loads.
 ECO_CASE_DIR ?= build/eco/bench-case
-ECO_CASE_RUNS = bank_conflict core_reset reg_reset fill_evict
+ECO_CASE_RUNS = bank_conflict core_reset reg_reset fill_evict load_share
 
 bench-b-case: $(ECO_DESIGN)
 	mkdir -p $(ECO_CASE_DIR)/runs

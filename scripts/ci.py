@@ -63,6 +63,8 @@ SUITES = {
             ("revision-b-scan-shift", "make eco-scan-shift", ["revision-b-layout"]),
             ("revision-b-xcheck-netlist", "make xcheck-netlist XCHECK_NETLIST=build/eco/flow/final/swiftlet_stb.v "
              "XCHECK_DIR=build/eco/xcheck", ["revision-b-layout"]),
+            ("revision-b-layout-checks", "make check-layout LAYOUT_DEF=build/eco/flow/final/swiftlet_stb.def",
+             ["revision-b-layout"]),
             ("revision-b-clock-checks", "make check-clock CLOCK_DB=build/eco/flow/final.odb "
              "LAYOUT_CHECK_DIR=build/eco/layoutcheck", ["revision-b-layout"]),
             ("revision-b-signoff", "make signoff-run-b", ["revision-b-layout", "layout"], "full"),

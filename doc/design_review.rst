@@ -196,17 +196,20 @@ sign-off, which do not exist yet.
      - The load-to-macro path has no margin with 5% OCV once the added load on ``load_here`` is counted. The
        figures are from placement.
      - high
-     - Confirmed. Revision B misses setup by 83 ps at SS, worst at bank 15's address pins (52 of the 188 failing
-       endpoints), where the load request now also steers the yield of the commit read. Open in the pending list, and
-       revision B is not signed off.
-     - Revision B's sign-off of the ECO layout (run E4, slack check). The base's worst setup slack is +31.6 ps
-       (run R5).
+     - Confirmed for the first ECO, which missed setup by 83 ps at SS (run E4). The directed ECO takes the yield out
+       of the banks: each bank's address select takes the load requests at the gate where the commit read enters,
+       often as one more input of that gate, and the copies of the requests nearest their logic. The worst address
+       path keeps 46 ps at the router's extraction (bank 3, run E15).
+     - Revision B's sign-off of the ECO layout in the release run (run R7, slack check), and the ECO stage's report
+       by endpoint group (run E15).
    * - B4
      - The commit read grant and its cancel fan-out to the picked flags are not budgeted, and there is no fallback.
      - high
-     - Confirmed. The cancel path misses too: 42 of the queue's picked flags fail setup in run E4. No registered
-       cancel was tried, because it changes the pick cadence and the bound of B1. Open in the pending list.
-     - Revision B's sign-off of the ECO layout (run E4, slack check).
+     - Confirmed for the first ECO (42 picked flags failed in run E4). The yield is now computed once beside the
+       commit control from registers, the grant OR is masked by one gate, and the cancel is the base's cancel or the
+       yield, which does not wait for the grant OR. The picked flags keep 44 ps (run E15). The pick cadence and the
+       bound of B1 are unchanged.
+     - Revision B's sign-off of the ECO layout in the release run (run R7, slack check).
    * - B5
      - A reserve of 26 by 3 sites cannot hold two scan flops and the counter logic.
      - medium
@@ -218,9 +221,10 @@ sign-off, which do not exist yet.
      - How cells count against the 250-cell ceiling is not defined.
      - low
      - ``make eco-count`` counts cells added, removed, moved and resized against the base (fill, decap and taps
-       apart), and fails above 250; a copy with 251 moved cells is refused. Run E4 changes 1,252 cells (589 added,
-       456 removed, 59 moved, 148 resized), far over the limit. Open in the pending list.
-     - ``make eco-count`` and ``make eco-count-cases`` (run E4).
+       apart), and fails above 250; a copy with 251 moved cells is refused. The sign-off's goal counts cells added
+       and moved. The directed ECO changes 239 cells (202 added, 37 replaced in place and counted as resized, none
+       moved or removed; run E15), where run E4 changed 1,252.
+     - ``make eco-count`` and ``make eco-count-cases``, and the sign-off's ``eco_cells`` goal (run R7).
    * - B7
      - The new counter flops load existing clock leaves, and the register skew cannot be closed once the tree is
        frozen.
@@ -241,9 +245,9 @@ sign-off, which do not exist yet.
      - high
      - ``signoff/swiftlet_stb_eco.toml`` includes the locked revision B limits, freezes ports, pins, pin order,
        outline and clock tree against the base in a [frozen] table, and bounds added and moved cells at 250. ``make
-       signoff`` builds both revisions and runs the whole command and the own checks on each. Revision B's setup and
-       cell count miss (B3, B4, B6).
-     - ``make signoff`` from a clean checkout (run R6).
+       signoff`` builds both revisions and runs the whole command and the own checks on each. A sign-off step of
+       the suite passes only on the command's own verdict, and SIGNOFF OPEN counts as not passed.
+     - ``make signoff`` from a clean checkout of the release commit (run R7).
    * - B10
      - Leaves, chains and coordinates are taken from run R4 before freeze, and "frozen" is not defined.
      - medium
@@ -266,7 +270,12 @@ sign-off, which do not exist yet.
      - low
      - The plan's Wait bound now states that the share falls to two cycles in four with one such loss for each
        commit, and never below one in three.
-     - A sustained workload measuring each bank's load share. Not in the bench yet.
+     - ``test=bank_conflict`` case ``load_share`` of ``make bench-b``: stores to one way and both load ports on
+       its banks at every edge, the load responses of each contested bank counted over 600 cycles at the ports. The
+       loads get 400 of 600 with all commits on one bank (the plan's four in six), 400 of 600 in each of two banks
+       with the stores alternating, and 480 of 600 with stores to four banks and loads on two. The case fails below
+       one in three (200 of 600), and on the base RTL (0 of 600). The two-in-four case of the plan is not reached
+       by this stimulus.
    * - B13
      - The interface, the reference model and the protocol model are not updated for revision B.
      - medium
@@ -315,6 +324,10 @@ The cases and their results on the patched RTL, and on the base RTL with the pat
      - ``test=bank_conflict``
      - pass, held load answered after 8 edges
      - fails, answered after 5 and 4 edges
+   * - ``load_share``
+     - ``test=bank_conflict``
+     - pass, loads take 400, 400 and 480 of 600 cycles of their banks
+     - fails, 0 of 600 in the one- and two-bank streams
    * - ``commit_reset_first``
      - ``test=core_reset``
      - pass, two losses after the reset
@@ -324,6 +337,6 @@ The cases and their results on the patched RTL, and on the base RTL with the pat
      - pass, the commit takes the bank with its first read after the fill
      - fails, no loss before the fill
 
-``make bench-b`` passes all 12 runs and ``make bench-b-case`` still fails ``bank_conflict``, ``core_reset`` and
-``fill_evict`` on the base RTL. ``reg_reset`` also fails there now, but it is not in that target's list. The base
+``make bench-b`` passes all 12 runs and ``make bench-b-case`` fails ``bank_conflict``, ``core_reset``,
+``reg_reset``, ``fill_evict`` and ``load_share`` on the base RTL, as it must. The base
 bench (``make bench``) is unchanged and passes.

@@ -435,48 +435,56 @@ most 250 cells, and its flops join existing leaves of the ``clk`` register tree 
 Revision B change
 ~~~~~~~~~~~~~~~~~
 
-Revision B adds the eight counter flops, the counters' next-state logic, and a few gates in each bank arbiter. The
-counter's upper bit is ``commit_first[w]`` itself, so the decision leaves a flop with no logic after it. Each bank
-returns a lost indication (its commit read is present and a load was granted) and a won indication (its commit read
-was granted) to its way's counter.
+Revision B adds the eight counter flops, the counters' next-state logic, the yield beside the commit control, and a
+few gates in each bank arbiter. The counter's upper bit is ``commit_first[w]`` itself, so the decision leaves a flop
+with no logic after it. Each bank keeps its own commit read grant as revision A builds it. The yield (a load port
+asks for the read's bank, and the read's way has not lost twice running) is computed once from registers and masks
+the banks' grant OR. The masked grant clears the way's counter, and the grant OR with the yield counts a loss. In
+each bank the load block takes the commit read with ``commit_first[w]`` alone, and the address select keeps the
+commit read's set while ``commit_first[w]`` is set or no load asks for the bank.
+
+The ECO stage builds this from an edit list that ``scripts/eco_plan.py`` writes against the base netlist. The
+arbitration's nets have no names there, so the script finds them by function on random patterns of the registers
+and ports. A base gate that takes the new term is replaced in place by a library cell with one more input where
+one exists, and a gate that feeds the address select and the load grant at once is copied for the address side.
+The cells as counted on the layout of run E15:
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 14 16 30
+   :widths: 44 14 14 28
 
-   * - Cells
-     - Count
-     - Sites
+   * - Group
+     - Added
+     - Replaced
      - Placed
-   * - Counter flops, two a way (scan flops)
-     - 8
-     - 25 each
-     - the counter's reserve (table below)
-   * - Next-state logic with clear and core reset, a way
-     - about 5
-     - about 25 a way
-     - the counter's reserve
-   * - Lost indication, commit-first terms of the load block and the commit read select, and the grant term, a bank
-     - about 3
-     - about 15 a bank
-     - the reserve of the bank's channel
-   * - Existing arbiter gates that take a new input, a bank
-     - about 2
-     - replaced in place
+   * - Counter: eight scan flops and their next-state logic with clear and core reset
+     - 32
      - 
-   * - Repeaters for ``commit_first[w]`` and the far pair's indications across the central channel (181 um
-       between a way's two reserves)
-     - about 16
-     - about 20 a way
-     - the far reserve and the central channel
+     - beside the commit control
+   * - Yield: both load ports' bank compare, ``commit_first`` of the read's way, the mask on the grant and on
+       the cancel
+     - 20
+     - 2
+     - beside the commit control
+   * - Banks: the term of the load block and of the address select, copies for the address side, a bank
+       request built where the base has none
+     - 74
+     - 35
+     - beside the cells they drive
+   * - Repair of the new cells and nets before routing: buffers for slew and load, buffers and two rebuilt gates
+       for setup
+     - 76
+     - 
+     - beside the cells they drive
    * - Total
-     - about 150
-     - about 155 a way
+     - 202
+     - 37
      - 
 
-That is about 105 of the 160 sites in the counter's reserve and 50 in the other, and it leaves about 100 of the
-250 cells for hold and repair buffers of the ECO. Within 10 um of each reserve, 2% to 35% of the occupied row width
-in the channel is logic and the rest is filler and decap, which the ECO can replace if a cell does not fit.
+A replaced gate keeps its name and counts as resized, so the ECO changes 239 cells of the base, within the limit
+of 250. No base cell moves. The plan had foreseen about 150 cells, most of them in the ECO reserves. Cells in the
+reserves left paths of over a nanosecond (run E1), so new cells start beside the cells they connect to, and a
+reserve takes one only where it lies within ``ECO_RESERVE_REACH`` of that place.
 
 Each counter flop hangs on a leaf of the ``clk`` register tree that drives only flops, never on a leaf behind a
 clock gate, because the counter must see every edge. It enters the scan chain of the nearest scan flop on ``clk``,
@@ -516,15 +524,12 @@ queue entries, and the ungated leaves are far from all but one of them:
 Chain 15 grows by four flops and chains 0 and 13 by two each, from 547 or 548, and no chain mixes clocks. Leaves 61
 and 75 go from 6 to 8 sinks and leaf 126 from 2 to 6. The flops of ways 1 to 3 add 41 to 72 um of leaf wire,
 which we estimate makes them 10 to 25 ps later than the leaf's other sinks at SS. That delays the capture of the
-lost indications, which gains setup margin, and the launch of ``commit_first[w]``, whose margin is several hundred
+losses, which gains setup margin, and the launch of ``commit_first[w]``, whose margin is several hundred
 ps. It can widen the register skew, so the skew must be measured again after the ECO.
 
-The ECO stage as built (run E4) departs from this plan. It places each new cell beside the cells it connects to,
-since cells in the reserves left paths of over a nanosecond (run E1), so the eight counter flops sit beside the
-commit control, on leaves 33 and 15, and chain 14 grows by all eight. The register skew after the ECO is 22.1 ps at
-SS and 20.1 ps at FF. The logic patch rebuilds the arbitration and address multiplexers, about 600 cells, not the
-150 of the table above, and the load request to the bank address misses setup by 83 ps, as the timing plan below
-feared (design review findings B3 and B4).
+The ECO stage as built departs from this plan in placement. The eight counter flops sit beside the commit control,
+on the ungated leaves 83, 87, 89 and 91, and all of them join scan chain 9. The register skew is measured again
+after the ECO by the clock check of the sign-off suite.
 
 Timing of the change
 ~~~~~~~~~~~~~~~~~~~~
@@ -551,12 +556,15 @@ of the address mux. The change keeps the new decision off that path as follows.
 
 Two paths end at flops, with (1,111 - 30 uncertainty - 35 setup) / 1.05 = 996 ps.
 
-* The commit read grant now waits for ``load_here``. It arrives as the load grant does and runs the same way back
-  to the west region, to ``commit_ctrl``'s write stage and, through the cancel, to the picked flags of the queue's
-  64 entries. The load grant already closes timing on that trip, but the cancel fan-out is new and must be checked.
-* The lost indication from a bank to its counter arrives at about 900 ps for the far pair: about 530 ps for the
-  load request, 100 ps for the bank compare and grant, 40 ps for the indication, 150 ps for 181 um with repeaters
-  and 80 ps of next-state logic. That leaves about 95 ps, and more for the near pair.
+* The commit read grant keeps the base's path through the sixteen banks' grant OR, and one gate masks it with the
+  yield. The yield compares both load ports' bank index with the read stage's bank beside the commit control, so
+  the load request reaches it without passing a bank. The cancel to the picked flags of the queue's 64 entries is
+  the base's cancel or the yield, which holds only with a read, so it does not wait for the grant OR.
+* The counter's next state takes the grant OR and the yield beside the commit control, so no indication crosses
+  the central channel.
+
+After the ECO (run E15) the picked flags keep 44 ps, the load pipes 48 ps and the worst bank address 46 ps at the
+router's extraction.
 
 These figures are estimates from the placed database and the cell library. The ECO's own placed and routed
 database must be timed (setup at SS in both modes, hold at FF) before it is accepted.

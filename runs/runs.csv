@@ -39,3 +39,12 @@ E4,e4c1d35 (6f99b79 base),ECO to GDS and views,-91.3 (router's extraction); -83.
 E5,as E4,ECO to GDS,-91.3 (router's extraction),-12.065,10.6,,0 router markers,,,router's extra repair rounds: no gain
 E6,6f99b79 base (scratch folder),ECO routing (stopped),,,,,,,,loads ahead of the yielding commit read in the address mux: 1519 gates and 8 flops added; stopped
 R6,c9d8c08 (clean checkout; release 1.0),whole sign-off run of both revisions (make signoff),31.6 (revision A) / -83.2 (revision B; sign-off; functional SS),0 / -8.354,10.3 / 10.3 (sign-off; FF),30084 (first routes of revision A),0 beyond stock classes in both; 0 router markers,56.9% / 57.0%,73409 / 73542,revision A SIGNOFF PASS; revision B SIGNOFF OPEN (slack and ECO cell goal pending); suite 19 passed 1 failed (revision B cell count)
+E7,after ff7a10f (6f99b79 base),ECO to GDS,+22.2 (router's extraction),0,10.6 (router's extraction),,0 router markers,,,first directed edit list (148 cells) with the route stage's routed repair on the whole design: 529 added 524 moved 685 resized
+E8,as E7,ECO to GDS,-143.2 (router's extraction; -194.9 before repair),,10.6,,0 router markers,,,routed repair only on the ECO's cells and only on a miss: 267 added; the load term reaches the load grant
+E9,as E7,ECO to GDS,-109.5 (router's extraction; -188.4 before repair),,10.6,,0 router markers,,,gates feeding address and load grant copied for the address side: 300 added
+E10,as E7,ECO to GDS,-55.7 (router's extraction; -92.0 before repair),-3.360,10.6,,0 router markers,,,yield with the read valid; cancel without the grant OR; request copies nearest their logic; LVT: 307 added 2 moved
+E11,as E7,ECO to GDS,+16.9 (router's extraction; -50.2 before repair),0,10.6,,0 router markers,,,37 base gates replaced by wider cells; counter in 33 cells: 292 added 100 moved 37 resized
+E12,as E7,ECO to GDS,+32.7 (router's extraction; routed repair skipped),0,10.6,,0 router markers,,,setup repair of the new cells before routing: 211 added 37 resized (248 of 250)
+E13,as E7,ECO to GDS,+32.1 (router's extraction; routed repair skipped),0,10.6,,0 router markers,,,sizing before buffering: 211 added 37 resized
+E14,as E7,ECO to GDS,+5.0 (router's extraction; -46.4 before repair),0,10.6,,0 router markers,,,sizing alone before routing: 218 added 92 moved 37 resized; rejected
+E15,75d4510 (6f99b79 base),ECO to GDS,+28.7 (router's extraction; routed repair skipped),0,10.6 (router's extraction),,0 router markers,57.0%,73611,both load requests of a bank in one polarity: 202 added 37 resized (239 of 250); proven equal to the patched RTL

@@ -60,7 +60,7 @@ signoff-run: $(FINAL_GDS)
 
 # Revision B, the ECO on the frozen base, with its own configuration.
 SIGNOFF_CONFIG_B = signoff/swiftlet_stb_eco.toml
-signoff-run-b: $(ECO_GDS)
+signoff-run-b: $(ECO_GDS) $(ECO_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --out build/signoff/revision_b
 
 # FLOW CHECKS ON THE PLACED DATABASE

@@ -85,11 +85,12 @@ $(ECO_FINAL_DIR)/$(DESIGN_NAME).shift.sdc: $(ECO_RESULTS)/final.odb $(FLOW_ROOT)
 	$(call eco_view_run,SDC_FILE=$(FLOW_ROOT)/constraints/$(DESIGN_NAME).shift.sdc VIEW_MODE=shift VIEW_CORNER=,shift)
 
 eco-views: $(ECO_GDS) $(ECO_FINAL_DIR)/$(DESIGN_NAME)_ss.lib $(ECO_FINAL_DIR)/$(DESIGN_NAME)_ff.lib \
-           $(ECO_FINAL_DIR)/$(DESIGN_NAME).shift.sdc
+           $(ECO_FINAL_DIR)/$(DESIGN_NAME).shift.sdc $(ECO_NETLIST)
 
 # EQUIVALENCE
-# The routed ECO netlist against the patched RTL, through the equivalence target.
-eco-equiv: $(ECO_RESULTS)/final.odb
+# The routed ECO netlist against the patched RTL, through the equivalence target, with the patched RTL's
+# synthesis stages as the checker's hints.
+eco-equiv: $(ECO_RESULTS)/final.odb $(ECO_NETLIST)
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v \
 	  RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/eq
 

@@ -223,7 +223,9 @@ sign-off, which do not exist yet.
      - ``make eco-count`` counts cells added, removed, moved and resized against the base (fill, decap and taps
        apart), and fails above 250; a copy with 251 moved cells is refused. The sign-off's goal counts cells added
        and moved. The directed ECO changes 239 cells (202 added, 37 replaced in place and counted as resized, none
-       moved or removed; run E15), where run E4 changed 1,252.
+       removed; run E15), where run E4 changed 1,252. 25 of the replaced gates leave their site to fit the wider
+       cell; the own count lists them apart and still counts each once, and the sign-off's goal counts 202 added
+       and 25 moved, 227 (run R7).
      - ``make eco-count`` and ``make eco-count-cases``, and the sign-off's ``eco_cells`` goal (run R7).
    * - B7
      - The new counter flops load existing clock leaves, and the register skew cannot be closed once the tree is

@@ -481,8 +481,9 @@ The cells as counted on the layout of run E15:
      - 37
      - 
 
-A replaced gate keeps its name and counts as resized, so the ECO changes 239 cells of the base, within the limit
-of 250. No base cell moves. The plan had foreseen about 150 cells, most of them in the ECO reserves. Cells in the
+A replaced gate keeps its name and counts once, as resized, so the ECO changes 239 cells of the base by the own
+count, within the limit of 250. No other base cell moves, but 25 of the replaced gates leave their site to fit
+the wider cell, and the sign-off's count takes them as moved: 202 added and 25 moved, 227 of 250 (run R7). The plan had foreseen about 150 cells, most of them in the ECO reserves. Cells in the
 reserves left paths of over a nanosecond (run E1), so new cells start beside the cells they connect to, and a
 reserve takes one only where it lies within ``ECO_RESERVE_REACH`` of that place.
 

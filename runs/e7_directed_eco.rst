@@ -74,7 +74,9 @@ keeps the load grant with ``commit_first`` alone. The remaining misses were the 
 which waited for the grant OR. E10 and E11 took those gates out of the paths: the cancel now takes the yield
 directly (the cancel is the base's or a yield, which holds only with a read), and 37 base gates take the new term
 as one more input. From E12 the new cells are sized and buffered against the placement estimate before routing,
-and the routed ECO meets setup with no routed repair, so no base cell moves.
+and the routed ECO meets setup with no routed repair, so no base cell moves but the replaced gates that the
+legalizer shifts to fit their wider cell (25 of the 37 in E15). The own count lists such a gate once, as resized;
+the sign-off's count takes it as moved as well (run R7).
 
 The worst groups of E15 after routing, in ps:
 

@@ -73,6 +73,8 @@ def main():
 
     changes = {"added": [], "removed": [], "moved": [], "resized": []}
     physical = {"added": 0, "removed": 0, "moved": 0, "resized": 0}
+    # A resized cell that also left its place is counted once, as resized, and listed apart as moved too.
+    resized_moved = []
     for name in sorted(set(base) | set(eco)):
         masters = [entry[0] for entry in (base.get(name), eco.get(name)) if entry]
         if name not in base:
@@ -81,6 +83,8 @@ def main():
             kind = "removed"
         elif base[name][0] != eco[name][0]:
             kind = "resized"
+            if base[name][1] != eco[name][1] and not any(PHYSICAL.match(master) for master in masters):
+                resized_moved.append(name)
         elif base[name][1] != eco[name][1]:
             kind = "moved"
         else:
@@ -93,6 +97,7 @@ def main():
     total = sum(len(names) for names in changes.values())
     for kind, names in changes.items():
         print(f"cells {kind}: {len(names)}")
+    print(f"resized cells that also moved (counted once, as resized): {len(resized_moved)}")
     print(f"fill, decap and tap cells (not counted): {physical['added']} added, {physical['removed']} removed, "
           f"{physical['moved']} moved, {physical['resized']} changed type")
     if options.report:
@@ -100,6 +105,8 @@ def main():
             for kind, names in changes.items():
                 for name in names:
                     handle.write(f"{kind}\t{name}\n")
+            for name in resized_moved:
+                handle.write(f"resized and moved\t{name}\n")
     if total > options.limit:
         print(f"FAIL eco_count: {total} cells changed, above the limit of {options.limit}")
         return 1

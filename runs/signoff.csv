@@ -19,17 +19,17 @@ swiftlet_stb_eco,bench_commit_wait_edges,257
 swiftlet_stb_eco,bench_cycles,3401
 swiftlet_stb_eco,bench_loads_per_kcycle,2000
 swiftlet_stb_eco,bench_stores_per_kcycle,1000
-swiftlet_stb_eco,cell_area_um2,9682.16
+swiftlet_stb_eco,cell_area_um2,9685.81
 swiftlet_stb_eco,core_area_um2,57741.5
 swiftlet_stb_eco,die_area_um2,59878.3
-swiftlet_stb_eco,eco_cells,679
+swiftlet_stb_eco,eco_cells,227
 swiftlet_stb_eco,excepted_endpoints,348
 swiftlet_stb_eco,exceptions,14
-swiftlet_stb_eco,hold_slack_ns,0.01035
+swiftlet_stb_eco,hold_slack_ns,0.010348
 swiftlet_stb_eco,max_delays_ns,6.222
 swiftlet_stb_eco,period_ns,1.111
-swiftlet_stb_eco,power_mw,83.336
-swiftlet_stb_eco,setup_slack_ns,-0.083154
-swiftlet_stb_eco,synth_cells,48865
+swiftlet_stb_eco,power_mw,83.2588
+swiftlet_stb_eco,setup_slack_ns,0.030866
+swiftlet_stb_eco,synth_cells,49123
 swiftlet_stb_eco,timed_endpoints,41738
-swiftlet_stb_eco,wire_length_um,1.07092e+06
+swiftlet_stb_eco,wire_length_um,1.05848e+06

@@ -200,7 +200,7 @@ sign-off, which do not exist yet.
        of the banks: each bank's address select takes the load requests at the gate where the commit read enters,
        often as one more input of that gate, and the copies of the requests nearest their logic. The worst address
        path keeps 46 ps at the router's extraction (bank 3, run E15).
-     - Revision B's sign-off of the ECO layout in the release run (run R7, slack check), and the ECO stage's report
+     - Revision B's sign-off of the ECO layout in the release run (run R8, slack check), and the ECO stage's report
        by endpoint group (run E15).
    * - B4
      - The commit read grant and its cancel fan-out to the picked flags are not budgeted, and there is no fallback.
@@ -209,14 +209,14 @@ sign-off, which do not exist yet.
        commit control from registers, the grant OR is masked by one gate, and the cancel is the base's cancel or the
        yield, which does not wait for the grant OR. The picked flags keep 44 ps (run E15). The pick cadence and the
        bound of B1 are unchanged.
-     - Revision B's sign-off of the ECO layout in the release run (run R7, slack check).
+     - Revision B's sign-off of the ECO layout in the release run (run R8, slack check).
    * - B5
      - A reserve of 26 by 3 sites cannot hold two scan flops and the counter logic.
      - medium
      - The plan's ECO reserve section gives each reserve 40 sites by 4 rows, 320 sites a way, and the floorplan check
        holds the base to it (free sites per way 320, 320, 320, 320). The ECO stage frees the reserves and places the
        new cells beside their neighbours.
-     - ``make check-floorplan`` on the base; placement check of revision B's sign-off (4 of 4 items, run E4).
+     - ``make check-floorplan`` on the base; placement check of revision B's sign-off (4 of 4 items, run R8).
    * - B6
      - How cells count against the 250-cell ceiling is not defined.
      - low
@@ -226,22 +226,22 @@ sign-off, which do not exist yet.
        removed; run E15), where run E4 changed 1,252. 25 of the replaced gates leave their site to fit the wider
        cell; the own count lists them apart and still counts each once, and the sign-off's goal counts 202 added
        and 25 moved, 227 (run R7).
-     - ``make eco-count`` and ``make eco-count-cases``, and the sign-off's ``eco_cells`` goal (run R7).
+     - ``make eco-count`` and ``make eco-count-cases``, and the sign-off's ``eco_cells`` goal (run R8).
    * - B7
      - The new counter flops load existing clock leaves, and the register skew cannot be closed once the tree is
        frozen.
      - medium
-     - The ECO stage hangs each counter flop on the nearest leaf of the clk register tree. After the ECO the register
-       skew is 22.1 ps at SS and 20.1 ps at FF (22.2 and 20.1 in the base), insertion 327.4 ps at SS, and every macro
-       pin stays in its lead window.
-     - ``make check-clock`` on the ECO database (run E4).
+     - The ECO stage hangs each counter flop on an ungated leaf of the clk register tree near the commit control
+       (leaves 83, 87, 89 and 91). After the ECO the register skew is 22.3 ps at SS and 20.1 ps at FF (22.2 and
+       20.1 in the base), mean insertion 326.5 ps at SS, and every macro pin stays in its lead window.
+     - ``make check-clock`` on the ECO database (run R8).
    * - B8
      - Hold on the new scan hops, and the chains grow by two flops.
      - medium
-     - The flops go into the nearest scan chain (chain 14 grows by eight flops). The shift passes through all 17
+     - The flops go into the nearest scan chain (chain 9 grows by eight flops). The shift passes through all 17
        chains of the ECO netlist and a cut chain fails, and hold passes in both modes at every corner in revision B's
        sign-off.
-     - ``make eco-scan-shift``; slack check of revision B's sign-off (run E4).
+     - ``make eco-scan-shift``; slack check of revision B's sign-off (run R8).
    * - B9
      - The acceptance criteria of the plan fall short of the requirements.
      - high
@@ -249,14 +249,14 @@ sign-off, which do not exist yet.
        outline and clock tree against the base in a [frozen] table, and bounds added and moved cells at 250. ``make
        signoff`` builds both revisions and runs the whole command and the own checks on each. A sign-off step of
        the suite passes only on the command's own verdict, and SIGNOFF OPEN counts as not passed.
-     - ``make signoff`` from a clean checkout of the release commit (run R7).
+     - ``make signoff`` from a clean checkout of the release commit (run R8).
    * - B10
      - Leaves, chains and coordinates are taken from run R4 before freeze, and "frozen" is not defined.
      - medium
      - The ECO stage finds the leaves, reserves and chains by query on the frozen database. The [frozen] table
        compares ports, pins, their order, the outline and the clock tree with the base's DEF; only the eight new
        clock sinks are excepted.
-     - Frozen check of revision B's sign-off (6 of 6 items, run E4).
+     - Frozen check of revision B's sign-off (6 of 6 items, run R8).
    * - B11
      - The counter table has a row for a commit read refused by a commit write, which cannot occur, and a scan load
        can leave the counter at 3.

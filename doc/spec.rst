@@ -565,10 +565,11 @@ Two paths end at flops, with (1,111 - 30 uncertainty - 35 setup) / 1.05 = 996 ps
   the central channel.
 
 After the ECO (run E15) the picked flags keep 44 ps, the load pipes 48 ps and the worst bank address 46 ps at the
-router's extraction.
+router's extraction. Revision B's sign-off reads +30.9 ps of setup at SS, on the base's own worst path from a load
+port to the snoop control, and +10.3 ps of hold at FF (run R8).
 
-These figures are estimates from the placed database and the cell library. The ECO's own placed and routed
-database must be timed (setup at SS in both modes, hold at FF) before it is accepted.
+The figures ahead of the ECO in this section are estimates from the placed base database and the cell library.
+The ECO's routed database is timed by revision B's own sign-off run (setup at SS in both modes, hold at FF).
 
 Power grid
 ----------

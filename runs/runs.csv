@@ -48,3 +48,6 @@ E12,as E7,ECO to GDS,+32.7 (router's extraction; routed repair skipped),0,10.6,,
 E13,as E7,ECO to GDS,+32.1 (router's extraction; routed repair skipped),0,10.6,,0 router markers,,,sizing before buffering: 211 added 37 resized
 E14,as E7,ECO to GDS,+5.0 (router's extraction; -46.4 before repair),0,10.6,,0 router markers,,,sizing alone before routing: 218 added 92 moved 37 resized; rejected
 E15,75d4510 (6f99b79 base),ECO to GDS,+28.7 (router's extraction; routed repair skipped),0,10.6 (router's extraction),,0 router markers,57.0%,73611,both load requests of a bank in one polarity: 202 added 37 resized (239 of 250); proven equal to the patched RTL
+R7,c307420 (clean checkout),whole sign-off run of both revisions (make signoff),31.6 (revision A) / 30.9 (revision B; sign-off; functional SS),0 / 0,10.3 / 10.3 (sign-off; FF),30084 (first routes of revision A),0 beyond stock classes in both; 0 router markers,56.9% / 57.0%,73409 / 73611,revision A SIGNOFF PASS; revision B SIGNOFF FAIL (gatesim size equiv: no synthesis of the patched RTL in a clean build; record: run E4's figures); suite 20 passed 2 failed
+R7r,b31ecde (build from an empty folder),revision B's whole sign-off run with --record,30.9 (sign-off; functional SS),0,10.3 (sign-off; FF),,0 beyond stock classes,57.0%,73611,revision B SIGNOFF PASS; wrote revision B's 18 figures to runs/signoff.csv
+R8,310613b (clean checkout; release 1.1),whole sign-off run of both revisions (make signoff),31.6 (revision A) / 30.9 (revision B; sign-off; functional SS),0 / 0,10.3 / 10.3 (sign-off; FF),30084 (first routes of revision A),0 beyond stock classes in both (71116 / 71474 stock markers); 0 router markers,56.9% / 57.0%,73409 / 73611,both revisions SIGNOFF PASS; every own check passed (ECO 239 of 250 by the own count; 227 by the sign-off's); suite 22 passed 0 failed

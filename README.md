@@ -22,38 +22,38 @@ edge, the logic in the west region and the central channel, and the signal and c
 
 ## Targets and results
 
-All figures are from run R6, `make signoff` on a clean checkout of commit c9d8c08 (the release commit), unless a
-row names another source. Revision A's layout and figures equal those of run R5 (6f99b79), since every stage runs at
-a fixed thread count, and revision B's equal those of run E4. Figures
+All figures are from run R8, `make signoff` on a clean checkout of commit 310613b (the release commit of release
+1.1), unless a row names another source. Revision A's layout and figures equal those of runs R5 (6f99b79) and R6, since
+every stage runs at a fixed thread count, and revision B's layout is that of the ECO stage's run E15. Figures
 on paths through the macros rest on the kit's typical-only macro views, derated by 10%, and are estimates.
 
 | Target | Limit | Revision A (base) | Revision B (ECO) | State |
 |---|---|---|---|---|
-| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +31.6 ps (functional SS), +204.3 ps in shift | -83.2 ps on 188 of 20,066 endpoints (functional SS): load request to bank address, cancel to the picked flags; +204.2 ps in shift | A met; B missed, pending |
+| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +31.6 ps (functional SS), +204.3 ps in shift | setup WNS +30.9 ps (functional SS, the same base path as A), +204.3 ps in shift | met |
 | Hold at every corner | uncertainty 8 ps | WNS +10.3 ps at FF, both modes | WNS +10.3 ps at FF, both modes | met |
 | Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks passed; port skew 14 ps | as A | met |
 | Stores per kcycle | at least 990 | 1000 | 1000 | met |
 | Loads per kcycle | at least 1980 | 2000 | 2000 | met |
 | Load data and snoop latency | within 4 cycles | 4 | 4 | met |
-| Cells | about 48,000 | 48,533 synthesized; 73,409 placed with scan, clock tree, hold and repair buffers | 48,865 synthesized (patched RTL); 73,542 placed | met |
-| ECO size | at most 250 cells added or moved | | 679 added and moved by the sign-off's count (589 added, 90 moved); 589 added, 456 removed, 59 moved, 148 resized by the own count | missed, pending |
+| Cells | about 48,000 | 48,533 synthesized; 73,409 placed with scan, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proof and the sign-off's netlist); 73,611 placed | met |
+| ECO size | at most 250 cells added or moved | | 227 by the sign-off's count (202 added, 25 moved); 239 by the own count (202 added, 37 resized, of which 25 also moved; none removed) | met |
 | Outline | die at most 59,879 um2, 1.5:1, 52% at RTL freeze | die 298.08 x 200.88 um (59,878 um2), core 293.76 x 196.56 um | same outline (frozen) | met |
-| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 57.0% (sign-off's figure) | met |
+| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 57.0% (own check) | met |
 | Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | met |
 | Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | met |
 | Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
-| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,116 stock markers) | none beyond the stock classes (74,424 stock markers) | met |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,116 stock markers) | none beyond the stock classes (71,474 stock markers) | met |
 | LVS | every pin and port on its net | 7 of 7 items | 7 of 7 items | met |
-| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.47% VDD, 2.28% VSS | 2.47% | met (estimate: macro power) |
-| Power | reported | 83.2 mW on the workload at 900 MHz, 66.6 mW in the macros | 83.3 mW, 66.6 mW in the macros | estimate |
-| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 22.2 / 20.1 ps, insertion 326 ps at SS, macro leads 40.5 to 66.8 ps (SS) and 22.3 to 40.3 ps (FF) | skew 22.1 / 20.1 ps, insertion 327 ps, leads 40.7 to 67.0 ps and 22.5 to 40.5 ps | met |
-| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 17.3% | | met |
-| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 547 or 548 flops on clk, one of 34 on reg_clk; shift passes, a cut chain fails | chain 14 grows by the 8 counter flops; shift passes | met |
+| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.47% VDD, 2.28% VSS | 2.47% VDD, 2.28% VSS | met (estimate: macro power) |
+| Power | reported | 83.2 mW on the workload at 900 MHz, 66.6 mW in the macros | 83.3 mW | estimate |
+| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 22.2 / 20.1 ps, insertion 326 ps at SS, macro leads 40.5 to 66.8 ps (SS) and 22.3 to 40.3 ps (FF) | skew 22.3 / 20.1 ps, insertion 326.5 ps, leads 40.6 to 66.8 ps and 22.3 to 40.4 ps | met |
+| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 17.3% | SLVT 0.2%, LVT 17.3% | met |
+| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 547 or 548 flops on clk, one of 34 on reg_clk; shift passes, a cut chain fails | chain 9 grows by the 8 counter flops; shift passes, a cut chain fails | met |
 | Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 (8,805 registers) | ECO netlist proven equal to the patched RTL (make eco-equiv) | met |
 | Frozen base | ports, pins, pin order, outline, clock tree | | frozen 6 of 6 items (8 new clock sinks excepted) | met |
 | Crossings | every crossing listed and built as listed | 10 of 10 items | 10 of 10 items | met |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95%; gate simulation 24 of 24 | 16 of 16 bench items with the new cases; 99.7% lines, 99.3% branches; 100% and 95% of mutants; gate simulation of the ECO netlist 24 of 24 | met |
-| Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL | met |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95%; gate simulation 24 of 24 | 16 of 16 bench items with the new cases; 99.7% lines, 99.3% branches; 100% and 100% of mutants; gate simulation of the ECO netlist 24 of 24 | met |
+| Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | met |
 
 ## What is closed and what is open
 
@@ -75,17 +75,21 @@ but the record, which a run with `--record` renewed from the same build.
 
 The block is built flat as one level, so there is no flat timing across a hierarchy to check. The kit's technology
 LEF states no antenna rules, so the antenna check and the router's antenna step have nothing to judge, and the
-platform has no metal density rules, so fill means filler and decap cells in the rows. The mutant check leaves one
-control survivor, `new_valid` stuck at 1 in the queue's `new_onehot`, which no port can show.
+platform has no metal density rules, so fill means filler and decap cells in the rows. The mutant check of
+revision A leaves one control survivor, `new_valid` stuck at 1 in the queue's `new_onehot`, which no port can show; the
+command draws revision B's mutants from the patched RTL, and none of its 20 control mutants survives.
 
-Open, each with its figure and cause in `signoff/pending`:
+Revision B is built as a directed ECO (runs E7 to E15): `scripts/eco_plan.py` finds the arbitration's nets in the
+base netlist by function and writes an edit list, and the ECO stage adds the counter, the yield beside the commit
+control and a few gates in each bank on the routed base, replaces 37 base gates by wider cells in place, repairs
+the new cells before routing and routes the touched nets again. The ECO netlist is proven equal to the patched
+RTL. Run R6's two misses of revision B are closed: setup went from -83.2 ps to +30.9 ps at SS, where the worst
+path is now the base's own, and the change from 1,252 cells to 239 by the own count (227 by the sign-off's). The
+sign-off steps of `make signoff` and `make ci` pass only on the command's own verdict: a log that ends with
+SIGNOFF OPEN counts as not passed, and one with no verdict line fails (`make ci-verdict-cases` shows both).
 
-- Revision B is not signed off. Its ECO layout misses setup by 83 ps at SS on 188 endpoints, on the load request
-  to the bank address and the cancel to the queue's picked flags, which the design review had flagged (findings B3
-  and B4). Four placements and patch forms were tried (runs E1 to E6).
-- Revision B's ECO changes 1,252 cells against the 250 that the plan allows, because the logic patch rebuilds the
-  bank arbitration and address multiplexers from a new synthesis. A patch made on purpose at the base's select nets
-  was not built.
+`signoff/pending` is empty. Still open, with their figures:
+
 - The first routes of global routing still overflow by 30,084 tracks (41% of run R4's), though the congestion
   rounds remove it in six rounds instead of 33.
 - The shift mode's crossings are not searched by the sign-off command (it notes that shift only shifts the
@@ -107,6 +111,25 @@ scan flops that replace plain ones after synthesis:
 Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 292.8 x 195.2 um. The frozen
 netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
 above.
+
+## Release 1.1
+
+Release 1.1 is declared at commit 310613b. Run R8, `make signoff` on a clean checkout of that commit (46 minutes on
+15 cores), ended with:
+
+- revision A: **SIGNOFF PASS** (29 checks passed, the record among them; 5 had nothing to judge), and every own
+  check passed. Its figures equal those of release 1.0.
+- revision B: **SIGNOFF PASS** (30 checks passed, the record, the frozen check and the ECO goal of 227 of 250
+  among them; 4 had nothing to judge), and every own check passed, the ECO cell count among them (239 of 250).
+  Revision B is signed off.
+
+The suite closed with `signoff: 22 passed, 0 open (pending), 0 failed`. What changed from release 1.0: revision
+B's RTL patch keeps each bank's grant and takes the yield from registers beside the commit control; the ECO stage
+applies an edit list on the base's own nets instead of splicing a new synthesis; the bench measures each contested
+bank's load share (`+test=load_share`); the suite judges each sign-off step by the command's verdict; and the own
+ECO count lists resized cells that also moved. Revision A's RTL, constraints, flow and layout are those of release
+1.0. The commits after 310613b change documents and run records only. The runs that led there are recorded in
+`runs/e7_directed_eco.rst` (E7 to E15) and `runs/r7_release.rst` (R7, R7r, R8).
 
 ## Release 1.0
 
@@ -160,7 +183,7 @@ models need `rumur` (`apt-get install rumur`).
 | `constraints/` | SDC for the functional and scan-shift modes |
 | `flow/` | the layout scripts (setup, floorplan, pins, grid, placement, scan, clock tree, fill-bus rule, routing, views, the ECO stage, reports, checks) and their make includes |
 | `tools/` | everything that names the design tools |
-| `scripts/` | own checks (floorplan, layout, flow, scan shift, reset check, ECO cell count), generators (pin order, supply points), report tables, the GDS merge and the CI and sign-off driver |
+| `scripts/` | own checks (floorplan, layout, flow, scan shift, reset check, ECO cell count), generators (pin order, supply points, revision B's ECO edit list), report tables, the GDS merge and the CI and sign-off driver |
 | `signoff/` | sign-off configurations of both revisions, locked limits, the chip grid's supply points, pending items |
 | `eco/` | revision B's RTL and testbench patches and their make include |
 | `doc/` | specification, interface, integration notes, pin order table, protocol models, design review, layout picture |

@@ -9,7 +9,9 @@ import subprocess
 import sys
 
 TOOLS = os.path.dirname(os.path.abspath(__file__))
-PLATFORM = "/opt/orfs/flow/platforms/asap7"
+if "FLOW_HOME" not in os.environ:
+    sys.exit("eqcheck: FLOW_HOME is not set")
+PLATFORM = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
 
 def libraries():

@@ -1,6 +1,10 @@
 lassign $argv source_list output_dir
 set top swiftlet_stb
-set platform /opt/orfs/flow/platforms/asap7
+# The platform comes from the flow's install, and the constraints from the make include (the block's
+# functional SDC, or a speed grade's).
+if {![info exists ::env(FLOW_HOME)]} { error "FLOW_HOME is not set" }
+set platform $::env(FLOW_HOME)/platforms/asap7
+set sdc [expr {[info exists ::env(SYNTH_SDC)] ? $::env(SYNTH_SDC) : "constraints/$top.func.sdc"}]
 set_thread_count 4
 
 # LIBRARIES
@@ -44,7 +48,7 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/$top.func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 # The clock gates come from the clock_gate wrapper and stay as written, even where an enable looks constant.
 set_dont_touch [get_cells -hierarchical *u_icg]
 

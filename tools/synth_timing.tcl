@@ -2,7 +2,9 @@ set netlist $::env(TIMING_NETLIST)
 set mode $::env(TIMING_MODE)
 set output $::env(TIMING_OUTPUT)
 set top swiftlet_stb
-set platform /opt/orfs/flow/platforms/asap7
+if {![info exists ::env(FLOW_HOME)]} { error "FLOW_HOME is not set" }
+set platform $::env(FLOW_HOME)/platforms/asap7
+set sdc_prefix [expr {[info exists ::env(TIMING_SDC_PREFIX)] ? $::env(TIMING_SDC_PREFIX) : "constraints/$top"}]
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -20,7 +22,7 @@ read_liberty $platform/lib/NLDM/fakeregfile_64x64.lib
 # DESIGN
 read_verilog $netlist
 link_design $top
-read_sdc constraints/$top.$mode.sdc
+read_sdc $sdc_prefix.$mode.sdc
 
 # CHECKS
 # Unplaced, so every net counts its pins alone.

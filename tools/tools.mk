@@ -33,7 +33,10 @@ SYNTH_NETLIST = $(abspath $(SYNTH_DIR))/$(TOP).synth.v
 
 # SYNTHESIS
 # The stamp holds a hash of the inputs and changes only with their content.
-SYNTH_INPUTS = $(RTL_FILES) $(shell cat $(RTL_FILES)) constraints/$(TOP).func.sdc tools/synth.tcl
+# A speed grade names its own functional constraints.
+export SYNTH_SDC ?= constraints/$(TOP).func.sdc
+export TIMING_SDC_PREFIX ?= constraints/$(TOP)
+SYNTH_INPUTS = $(RTL_FILES) $(shell cat $(RTL_FILES)) $(SYNTH_SDC) tools/synth.tcl
 $(SYNTH_DIR)/synth.sha256: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(SYNTH_INPUTS)
 

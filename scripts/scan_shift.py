@@ -7,7 +7,9 @@ import shlex
 import subprocess
 import sys
 
-CELL_MODELS = "/opt/orfs/flow/platforms/asap7/verilog/stdcell"
+if "FLOW_HOME" not in os.environ:
+    sys.exit("scan shift: FLOW_HOME is not set")
+CELL_MODELS = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "verilog", "stdcell")
 FLAVORS = ("R", "L", "SL")
 TOP = "swiftlet_stb"
 MARGIN = 40

@@ -2,6 +2,13 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
+# SPEED GRADES
+# GRADE=1ghz builds the 1 GHz grade with the same targets, from flow/grade_1ghz.mk.
+GRADE ?=
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
 include tools/tools.mk
 include flow/flow.mk
 include flow/checks.mk
@@ -12,7 +19,9 @@ include flow/eco.mk
 include model/model.mk
 
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG = signoff/swiftlet_stb.toml
+SIGNOFF_CONFIG ?= signoff/swiftlet_stb.toml
+SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_EARLY_OUT ?= build/signoff/early
 # The DRC deck runs on about 120 windows of the die, one job each.
 SIGNOFF_JOBS ?= 8
 
@@ -33,7 +42,7 @@ signoff-function:
 
 # EARLY TIMING AND TAPS ON THE PLACED DEF
 signoff-early: $(RESULTS_DIR)/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --early $(RESULTS_DIR)/place.def --out build/signoff/early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j 6 --early $(RESULTS_DIR)/place.def --out $(SIGNOFF_EARLY_OUT)
 
 # CI
 ci:
@@ -56,18 +65,23 @@ signoff:
 	$(PYTHON) scripts/ci.py --suite signoff
 
 signoff-run: $(FINAL_GDS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
 
 # Revision B, the ECO on the frozen base, with its own configuration.
 SIGNOFF_CONFIG_B = signoff/swiftlet_stb_eco.toml
 signoff-run-b: $(ECO_GDS) $(ECO_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_B) -j $(SIGNOFF_JOBS) --out build/signoff/revision_b
 
+# THE 1 GHZ GRADE
+# make grade-TARGET runs TARGET on the grade, for example grade-place, grade-views or grade-signoff-run.
+grade-%:
+	@$(MAKE) --no-print-directory GRADE=1ghz $*
+
 # FLOW CHECKS ON THE PLACED DATABASE
 # Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, in both modes.
 check-flow: $(RESULTS_DIR)/place.odb
 	for mode in func shift; do \
-	  FLOW_INPUT_DB=$(RESULTS_DIR)/place.odb SDC_FILE=$(CURDIR)/constraints/swiftlet_stb.$$mode.sdc \
+	  FLOW_INPUT_DB=$(RESULTS_DIR)/place.odb SDC_FILE=$(SDC_PREFIX).$$mode.sdc \
 	    $(PNR_RUN) flow/check_flow.tcl > $(RESULTS_DIR)/check_flow.$$mode.log 2>&1; \
 	  $(PYTHON) scripts/check_flow_log.py $(RESULTS_DIR)/check_flow.$$mode.log || exit 1; \
 	done

@@ -43,6 +43,12 @@ set core_area [expr {($macro_area + $cell_area * $::env(CELL_AREA_GROWTH)) \
                      / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_height [snap [expr {sqrt($core_area * $::env(CORE_ASPECT_RATIO))}] $outline_step]
 set core_width  [snap [expr {$core_height / $::env(CORE_ASPECT_RATIO)}] $outline_step]
+# A speed grade keeps the outline of release 1.1 as fixed figures (CORE_OUTLINE, width and height of the
+# core), so that a larger netlist does not round the core up and move every pin.
+if {[info exists ::env(CORE_OUTLINE)] && $::env(CORE_OUTLINE) ne ""} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+  puts [format "outline from the given core %.3f x %.3f um" $core_width $core_height]
+}
 set core_llx $margin
 set core_lly $margin
 set core_urx [expr {$margin + $core_width}]

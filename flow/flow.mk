@@ -9,7 +9,9 @@ export DESIGN_NAME         = swiftlet_stb
 export PLATFORM_DIR       ?= $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR        ?= $(FLOW_ROOT)/build/flow
 export SYNTH_NETLIST_FILES ?= $(or $(SYNTH_NETLIST),$(RESULTS_DIR)/synth/$(DESIGN_NAME).synth.v)
-export SDC_FILE           ?= $(FLOW_ROOT)/constraints/$(DESIGN_NAME).func.sdc
+# A speed grade names its own constraints: SDC_PREFIX.func.sdc and SDC_PREFIX.shift.sdc.
+export SDC_PREFIX         ?= $(FLOW_ROOT)/constraints/$(DESIGN_NAME)
+export SDC_FILE           ?= $(SDC_PREFIX).func.sdc
 export NUM_CORES          ?= 8
 
 # FLOORPLAN
@@ -18,6 +20,7 @@ export CORE_UTILIZATION    = 52
 export CORE_ASPECT_RATIO   = 0.6667
 export CORE_MARGIN         = 2.16
 export CORE_CELL_AREA     ?=
+export CORE_OUTLINE       ?=
 export CELL_AREA_GROWTH    = 1.10
 export MACRO_HALO          = 2
 export PIN_CHANNEL_WIDTH   = 20
@@ -80,7 +83,7 @@ export SCAN_STITCH_TCL ?= $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS     ?= $(RESULTS_DIR)/scan_chains.tsv
 
 COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NUM_CORES MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
-FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_CELL_AREA CELL_AREA_GROWTH \
+FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_CELL_AREA CORE_OUTLINE CELL_AREA_GROWTH \
                      MACRO_HALO PIN_CHANNEL_WIDTH PIN_CHANNEL_DENSITY EAST_REGION_WIDTH EAST_REGION_UNITS
 PLACE_SETTINGS     = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT SCAN_SWAP_TCL SCAN_STITCH_TCL
 CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY CTS_MACRO_INSERTION HOLD_SLACK_MARGIN
@@ -158,7 +161,7 @@ $(FINAL_DIR)/$(DESIGN_NAME)_ff.lib: $(FINAL_DIR)/$(DESIGN_NAME)_ss.lib
 	$(call view_run,VIEW_MODE=func VIEW_CORNER=ff,ff)
 
 $(FINAL_DIR)/$(DESIGN_NAME).shift.sdc: $(RESULTS_DIR)/final.odb $(FLOW_ROOT)/flow/views.tcl
-	$(call view_run,SDC_FILE=$(FLOW_ROOT)/constraints/$(DESIGN_NAME).shift.sdc VIEW_MODE=shift VIEW_CORNER=,shift)
+	$(call view_run,SDC_FILE=$(SDC_PREFIX).shift.sdc VIEW_MODE=shift VIEW_CORNER=,shift)
 
 .PHONY: views
 views: $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME)_ss.lib $(FINAL_DIR)/$(DESIGN_NAME)_ff.lib \
@@ -200,15 +203,15 @@ check-floorplan-cases: $(RESULTS_DIR)/place.odb
 picture: $(RESULTS_DIR)/layout.png $(RESULTS_DIR)/layout_routed.png
 
 picture_run = cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(1) FLOW_PICTURE_FILE=$(2) \
-  FLOW_PICTURE_WIRES=$(3) $(VIEWER) $(FLOW_ROOT)/flow/picture.tcl > $(2:.png=.log) 2>&1 \
+  $(VIEWER) $(FLOW_ROOT)/flow/picture.tcl > $(2:.png=.log) 2>&1 \
   || (tail -n 20 $(2:.png=.log); exit 1)
 
 $(RESULTS_DIR)/layout.png: $(RESULTS_DIR)/place.odb $(FLOW_ROOT)/flow/picture.tcl
-	$(call picture_run,$(RESULTS_DIR)/place.def,$@,0)
+	$(call picture_run,$(RESULTS_DIR)/place.def,$@)
 	convert $@ -colors 16 PNG8:$(RESULTS_DIR)/layout_small.png
 
 $(RESULTS_DIR)/layout_routed.png: $(RESULTS_DIR)/final.odb $(FLOW_ROOT)/flow/picture.tcl
-	$(call picture_run,$(FINAL_DIR)/$(DESIGN_NAME).def,$@,1)
+	$(call picture_run,$(FINAL_DIR)/$(DESIGN_NAME).def,$@)
 	convert $@ -colors 32 PNG8:$(RESULTS_DIR)/layout_routed_small.png
 
 $(RESULTS_DIR):

@@ -11,14 +11,16 @@ read_lef $platform_dir/lef/fakeregfile_64x64.lef
 read_def $::env(FLOW_PICTURE_DEF)
 
 # PICTURE
-# The placed picture leaves nets and the supply grid out, so the macro rows,
-# channels, blockages and cell clusters stay readable at this size. The
-# routed picture shows the signal and clock wires over them.
-set routed [expr {[info exists ::env(FLOW_PICTURE_WIRES)] && $::env(FLOW_PICTURE_WIRES)}]
+# Both pictures draw the floorplan: macros, cells, halos and blockages, with the
+# wires, the supply grid and the fill cells left out, so that the macro rows, the
+# pin channels, the central channel, the cell regions and the ECO reserves can be
+# told apart. The routed picture differs from the placed one by the tree, the
+# repair buffers and the moves that legalization made after placement.
 save_image -width 1200 \
-  -display_option [list Nets/Signal $routed] \
-  -display_option [list Nets/Clock $routed] \
+  -display_option {Nets/Signal false} \
+  -display_option {Nets/Clock false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Names false} \
+  -display_option [list "Instances/Physical/Fill cell" false] \
   $::env(FLOW_PICTURE_FILE)

@@ -1,0 +1,93 @@
+source /opt/signoff/sdc.tcl
+
+# Constraints of the 1 GHz speed grade in shift mode: the 900 MHz grade's, with the core period of 1000 ps
+# in the functional bounds that this mode keeps.
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name reg_clk -period 10000 [get_ports reg_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# Scan enable is held high for the whole shift, so every scan flop loads SI and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memories have a typical view only, so they take 10% either way.
+set memories [get_lib_cells {*/fakeram_256x128 */fakeregfile_64x64}]
+set_timing_derate -early 0.90 -cell_delay $memories
+set_timing_derate -late 1.10 -cell_delay $memories
+
+# SCAN CHAINS (EAST)
+# Chains 0 to 15 shift on clk and chain 16 on reg_clk. Each scan port keeps 40% of the shift period.
+set core [at_mean_arrival clk]
+set front [at_mean_arrival reg_clk]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]
+                             scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
+                              scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core -max 4000 $core_scan_in
+set_input_delay {*}$core -min 0 $core_scan_in
+set_output_delay {*}$core -max 4000 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$front -max 4000 [get_ports {scan_in[16]}]
+set_input_delay {*}$front -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$front -max 4000 [get_ports {scan_out[16]}]
+set_output_delay {*}$front -min 0 [get_ports {scan_out[16]}]
+
+# FUNCTIONAL PORTS
+# The tester holds these steady while shifting. They keep 40% of the shift period on their own clock, as the
+# register port does in functional mode, so that no path from them goes untimed.
+set core_in [get_ports {st_valid st_addr* st_way* st_mask* st_data* st_fence
+                        ld0_req_valid ld0_req_addr* ld0_req_way* ld0_req_acq ld0_req_id*
+                        ld1_req_valid ld1_req_addr* ld1_req_way* ld1_req_acq ld1_req_id*
+                        l2_snp_valid l2_snp_addr* l2_snp_way* l2_snp_type* l2_snp_id*
+                        l2_fill_valid l2_fill_set* l2_fill_way* l2_fill_word* l2_fill_data* l2_evd_credit
+                        fb_in_valid fb_in_data*}]
+set core_out [get_ports {st_ready st_inv_valid st_inv_addr* ld0_req_ready ld1_req_ready ld0_rsp_* ld1_rsp_*
+                         ld_replay_valid ld_replay_id* ld_acq_free_valid ld_acq_free_id*
+                         l2_link_up l2_snp_credit l2_rsp_* l2_fill_credit l2_evd_valid l2_evd_id* l2_evd_word* l2_evd_data*
+                         fb_out_valid fb_out_data*}]
+set_input_delay {*}$core -max 4000 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 4000 $core_out
+set_output_delay {*}$core -min 0 $core_out
+
+set register_in [get_ports {rp_req rp_write rp_addr* rp_wdata*}]
+set register_out [get_ports {rp_ack rp_rdata*}]
+set_input_delay {*}$front -max 4000 $register_in
+set_input_delay {*}$front -min 0 $register_in
+set_output_delay {*}$front -max 4000 $register_out
+set_output_delay {*}$front -min 0 $register_out
+
+# RESETS
+# Both resets are asynchronous and reach only two-flop reset synchronizers, the core reset on both clocks.
+# Their input delay only anchors the bound, which keeps the wire to each first stage within 1000 ps as in
+# functional mode, and hold is not checked.
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$front 0 [get_ports reg_rst_n]
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}] 1000
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# CLOCK CROSSINGS
+# The two clocks stay asynchronous while shifting, and no chain mixes them. The functional crossings keep the
+# bounds of functional mode: 4000 ps outside the block and one core period inside it from reg_clk.
+set_max_delay -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk] 5000
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# The acknowledge and the held read data reach the front end within one core period.
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk] 1000
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

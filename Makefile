@@ -74,8 +74,10 @@ signoff-run-b: $(ECO_GDS) $(ECO_NETLIST)
 
 # THE 1 GHZ GRADE
 # make grade-TARGET runs TARGET on the grade, for example grade-place, grade-views or grade-signoff-run.
+# The base's exported paths are taken out of the environment, so that none reaches the grade's make.
+GRADE_PATHS = RESULTS_DIR SYNTH_NETLIST_FILES SDC_FILE SDC_PREFIX SCAN_CHAINS SYNTH_SDC TIMING_SDC_PREFIX
 grade-%:
-	@$(MAKE) --no-print-directory GRADE=1ghz $*
+	@env $(foreach name,$(GRADE_PATHS),-u $(name)) $(MAKE) --no-print-directory GRADE=1ghz $*
 
 # FLOW CHECKS ON THE PLACED DATABASE
 # Unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, in both modes.

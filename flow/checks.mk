@@ -36,7 +36,7 @@ case_verdict = items=$$(grep '^FAIL' $(1) | grep -vxF -f $(2) | cut -d: -f1 | cu
 
 .PHONY: check-layout check-clock check-layout-cases
 check-layout:
-	$(CHECK_LAYOUT) --settings $(FLOW_ROOT)/flow/flow.mk $(LAYOUT_DEF)
+	$(CHECK_LAYOUT) --settings $(SETTINGS_FILES) -- $(LAYOUT_DEF)
 
 check-clock:
 	@mkdir -p $(LAYOUT_CHECK_DIR)

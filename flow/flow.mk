@@ -168,12 +168,14 @@ views: $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN_NAME)_ss.lib $(FINAL_DIR)/$(DESIGN_NAM
        $(FINAL_DIR)/$(DESIGN_NAME).shift.sdc
 
 # FLOORPLAN CHECK
+# A grade's include holds over the base's settings, and the checks read both.
+SETTINGS_FILES = $(FLOW_ROOT)/flow/flow.mk $(GRADE_SETTINGS)
 CHECK_FLOORPLAN = python3 $(FLOW_ROOT)/scripts/check_floorplan.py \
-  --settings $(FLOW_ROOT)/flow/flow.mk --platform $(PLATFORM_DIR)
+  --settings $(SETTINGS_FILES) --platform $(PLATFORM_DIR)
 
 .PHONY: check-floorplan check-floorplan-cases
 check-floorplan: $(RESULTS_DIR)/place.odb
-	$(CHECK_FLOORPLAN) $(RESULTS_DIR)/place.def
+	$(CHECK_FLOORPLAN) -- $(RESULTS_DIR)/place.def
 
 # Every case is a small edit of the placed DEF or of the settings, and the
 # check must reject it with a failure that the unedited input does not show.

@@ -25,6 +25,10 @@ SCAN_CHAINS = 17
 TOP_LAYER = "M7"
 CLOCK_PIN_WINDOW = 0.05          # share of the die height either side of the middle
 PIN_EDGE_UM = 1.0                # a pin to its die edge
+# Release 1.1's outline, which the chip floorplan and the pin order of the LSU and L2 owners assume. Every
+# grade keeps it: the die, and the core that its rows cover.
+RELEASE_DIE_UM = (0.0, 0.0, 298.08, 200.88)
+RELEASE_CORE_UM = (2.16, 2.16, 295.92, 198.72)
 PIN_ORDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "pin_order.tsv")
 
 BANK = "fakeram_256x128"
@@ -164,11 +168,19 @@ def read_def(path):
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(paths):
+    """The settings of the make includes in their order; a later file holds over an earlier one."""
+    settings = {}
+    for path in paths:
+        settings.update(read_settings_file(path))
+    return settings
+
+
+def read_settings_file(path):
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
@@ -256,6 +268,15 @@ def check_outline(report, design, sizes, core):
     report.result("utilization", abs(pct - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
                   f"{pct:.1f}% cells, taps and macros over the core "
                   f"(target {UTILIZATION_PCT:g} +/- {UTILIZATION_TOLERANCE_PCT:g})")
+
+
+def check_release_outline(report, design, core):
+    die_ok = all(near(a, b, 0.001) for a, b in zip(design["die"], RELEASE_DIE_UM))
+    core_ok = all(near(a, b, 0.001) for a, b in zip(core, RELEASE_CORE_UM))
+    report.result("outline:release", die_ok and core_ok,
+                  "die {} and core {} um (release 1.1: die {} and core {})".format(
+                      " ".join(f"{v:.2f}" for v in design["die"]), " ".join(f"{v:.2f}" for v in core),
+                      " ".join(f"{v:.2f}" for v in RELEASE_DIE_UM), " ".join(f"{v:.2f}" for v in RELEASE_CORE_UM)))
 
 
 def check_keepouts(report, design, sizes, macros):
@@ -541,7 +562,7 @@ def check_scan(report, design):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, nargs="+", help="make includes, later ones holding over earlier ones")
     parser.add_argument("--pin-order", default=os.path.normpath(PIN_ORDER))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
@@ -549,7 +570,7 @@ def main():
     lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "asap7sc7p5t_28_*_1x_220121a.lef")))
     tech = os.path.join(args.platform, "lef", "asap7_tech_1x_201209.lef")
     macro_lefs = [os.path.join(args.platform, "lef", f"{m}.lef") for m in (BANK, STORE_DATA)]
-    for path in [tech] + lefs + macro_lefs + [args.def_file, args.settings]:
+    for path in [tech] + lefs + macro_lefs + [args.def_file] + args.settings:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: missing {path}")
     with open(tech) as handle:
@@ -567,6 +588,7 @@ def main():
 
     check_settings(report, settings)
     check_outline(report, design, sizes, core)
+    check_release_outline(report, design, core)
     check_keepouts(report, design, sizes, macros)
     check_pins(report, design, design["die"])
     check_pin_order(report, design, design["die"], args.pin_order)

@@ -199,13 +199,21 @@ def read_def(path, sites):
 
 
 # SETTINGS
-def read_settings(path):
+def read_settings(paths):
+    """The settings of the make includes in their order; a later file holds over an earlier one."""
+    settings = {}
+    for path in paths:
+        settings.update(read_settings_file(path))
+    return settings
+
+
+def read_settings_file(path):
     if not os.path.isfile(path):
         raise Unreadable(f"missing settings {path}")
     settings = {}
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"^\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            match = re.match(r"^\s*(?:override\s+)?(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
             if match:
                 settings[match.group(1)] = match.group(2)
     return settings
@@ -412,12 +420,12 @@ def check_macros(report, design, masters):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/flow.mk")
+    parser.add_argument("--settings", default=["flow/flow.mk"], nargs="+", help="make includes, later ones holding over earlier ones")
     parser.add_argument("--floorplan", help="floorplan script, with the pin order table beside it "
                                             "(default: beside the settings)")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7"))
     args = parser.parse_args()
-    floorplan = args.floorplan or os.path.join(os.path.dirname(os.path.abspath(args.settings)), "floorplan.tcl")
+    floorplan = args.floorplan or os.path.join(os.path.dirname(os.path.abspath(args.settings[0])), "floorplan.tcl")
 
     lefs = [os.path.join(args.platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
     lefs += [os.path.join(args.platform, "lef", f"{name}.lef") for name in (BANK, STORE_DATA)]

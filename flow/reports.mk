@@ -42,3 +42,26 @@ report-congestion:
 	  --name $(REPORTS_DIR)/congestion.rpt --floorplan $(REPORTS_DIR)/congestion_floorplan.tsv \
 	  --nets $(REPORTS_DIR)/congestion_nets.tsv --mouth-depth $(PIN_CHANNEL_WIDTH) \
 	  --first-routes '$(FIRST_ROUTES_PATTERN)' --out $(REPORTS_DIR)/congestion.txt
+
+# PATHS BY CLASS
+# The worst setup path of each of the PATHS_COUNT worst endpoints at SS in functional mode, sorted into the
+# block's path classes with the shares of macro, cell and wire delay. Parasitics are estimated from the
+# placement up to the clock tree and from the global route after it; clocks propagate from the tree on.
+PATHS_DB    ?= $(RESULTS_DIR)/place.odb
+PATHS_COUNT ?= 20000
+paths_name   = $(basename $(notdir $(PATHS_DB)))
+paths_placed = $(filter place.odb cts.odb,$(notdir $(PATHS_DB)))
+paths_tree   = $(filter-out place.odb,$(notdir $(PATHS_DB)))
+
+.PHONY: report-paths
+report-paths:
+	@$(call need_file,$(PATHS_DB))
+	@mkdir -p $(REPORTS_DIR)
+	@cd $(FLOW_ROOT) && NUM_CORES=4 FLOW_INPUT_DB=$(PATHS_DB) PATHS_COUNT=$(PATHS_COUNT) \
+	  PATHS_PARASITICS=$(if $(paths_placed),placement,global_routing) PATHS_CLOCK_BUILT=$(if $(paths_tree),1,0) \
+	  PATHS_FILE=$(REPORTS_DIR)/paths_$(paths_name).tsv \
+	  $(PNR_RUN) $(FLOW_ROOT)/flow/report_paths.tcl > $(REPORTS_DIR)/paths_$(paths_name).log 2>&1 \
+	  || (tail -n 20 $(REPORTS_DIR)/paths_$(paths_name).log; exit 1)
+	$(PYTHON) $(FLOW_ROOT)/scripts/path_classes.py $(REPORTS_DIR)/paths_$(paths_name).tsv \
+	  --title "$(DESIGN_NAME) $(if $(GRADE),grade $(GRADE),base): worst setup paths at SS, $(paths_name) database" \
+	  --out $(REPORTS_DIR)/paths_$(paths_name).txt

@@ -27,3 +27,14 @@ override SIGNOFF_EARLY_OUT   = build/signoff/grade_1ghz_early
 # OUTLINE
 # Release 1.1's core, 293.76 x 196.56 um inside the 2.16 um margin, as fixed figures.
 override export CORE_OUTLINE = 293.76 196.56
+
+# PORT BUFFERS
+# At 1 GHz the setup repair removed the buffer of ld1_req_valid (run G1), so a port that lost its buffer
+# gets one again. Kept nets (run G2) left the fill bus inputs 24 ps short at the global route.
+override export KEEP_PORT_BUFFERS = 1
+
+# CLOCK TREE
+# Given 60 ps for the banks, the tree clocked g_bank[2] 72.8 ps ahead at SS, outside the 30 to 70 ps window
+# (run G1). The bank read has over 200 ps of slack and the load pipe's bank address path the least margin
+# among the bank paths, so the banks get 55 ps: every picosecond less lead is one more for the address.
+override export CTS_MACRO_INSERTION = fakeram_256x128=55 fakeregfile_64x64=45

@@ -65,3 +65,18 @@ report-paths:
 	$(PYTHON) $(FLOW_ROOT)/scripts/path_classes.py $(REPORTS_DIR)/paths_$(paths_name).tsv \
 	  --title "$(DESIGN_NAME) $(if $(GRADE),grade $(GRADE),base): worst setup paths at SS, $(paths_name) database" \
 	  --out $(REPORTS_DIR)/paths_$(paths_name).txt
+
+# DETOURS
+# Routed length of the signal nets against the half-perimeter of their pins, over all nets and over the nets
+# of the worst setup paths of the global route's table (make report-paths PATHS_DB=.../groute.odb first).
+DETOURS_DEF   ?= $(RESULTS_DIR)/final/$(DESIGN_NAME).def
+DETOURS_PATHS ?= $(REPORTS_DIR)/paths_groute.tsv
+
+.PHONY: report-detours
+report-detours:
+	@$(call need_file,$(DETOURS_DEF))
+	@$(call need_file,$(DETOURS_PATHS))
+	$(PYTHON) $(FLOW_ROOT)/scripts/detours.py $(DETOURS_DEF) --paths $(DETOURS_PATHS) \
+	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
+	  --out $(REPORTS_DIR)/detours.txt

@@ -18,6 +18,10 @@ def is_store_data(point):
     return point[2] == "fakeregfile_64x64"
 
 
+def is_port(point):
+    return "/" not in point[0]
+
+
 CLASSES = [
     ("load request to snoop slots",
      lambda s, e, p: re.match(r"ld[01]_req_", s) and e.startswith("u_snoop_ctrl.")),
@@ -28,8 +32,7 @@ CLASSES = [
     ("bank read to load flop",
      lambda s, e, p: is_bank(p[0]) and e.startswith("u_load_pipe")),
     ("snoop compare (queue, acquire table)",
-     lambda s, e, p: any(n.startswith(("u_snoop_ctrl.", "u_acquire_table.")) for n in (s, e))
-     and p[0][2] != "port" and p[-1][2] != "port"),
+     lambda s, e, p: any(n.startswith(("u_snoop_ctrl.", "u_acquire_table.")) for n in (s, e))),
     ("commit read-modify-write",
      lambda s, e, p: any(n.startswith("u_commit_ctrl.") for n in (s, e)) or is_bank(p[-1]) or is_bank(p[0])),
     ("store-data macros",
@@ -37,7 +40,7 @@ CLASSES = [
     ("fill bus stages",
      lambda s, e, p: any(n.startswith(("u_fill_bus_pipe.", "fb_")) for n in (s, e))),
     ("other ports",
-     lambda s, e, p: p[0][2] == "port" or p[-1][2] == "port"),
+     lambda s, e, p: is_port(p[0]) or is_port(p[-1])),
     ("other register paths", lambda s, e, p: True),
 ]
 
@@ -65,7 +68,7 @@ def shares(points):
     parts["macro" if first[2] in MACROS else "launch"] += first[1]
     for before, point in zip(points, points[1:]):
         delta = point[1] - before[1]
-        if point[3] == "input" or point[2] == "port":
+        if point[3] == "input" or is_port(point):
             parts["wire"] += delta
         elif point[2] in MACROS:
             parts["macro"] += delta
@@ -84,7 +87,7 @@ def main():
     paths = read_paths(args.paths)
     table = {name: [] for name, _ in CLASSES}
     for path in paths:
-        start = path["start"].split("/")[0] if path["points"][0][2] != "port" else path["start"]
+        start = path["start"].split("/")[0]
         end = path["end"]
         points = [(name, arrival, ref, direction) for name, arrival, ref, direction in path["points"]]
         for name, test in CLASSES:

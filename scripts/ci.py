@@ -33,6 +33,13 @@ SUITES = {
             ("pin-order", "python3 scripts/pin_order.py --check", []),
         ],
         [
+            ("grade-place", "make grade-place", []),
+            ("grade-flow-checks", "make grade-check-flow", ["grade-place"]),
+            ("grade-floorplan", "make grade-check-floorplan", ["grade-place"]),
+            ("grade-equivalence", "make grade-equiv EQUIV_NETLIST=build/grade_1ghz/flow/place.v", ["grade-place"]),
+            ("grade-early", "make grade-signoff-early", ["grade-place"], "partial"),
+        ],
+        [
             ("revision-b-source", "make eco-src eco-src-case", []),
             ("revision-b-bench", "make bench-b", ["revision-b-source"]),
             ("revision-b-bench-case", "make bench-b-case", ["revision-b-source"]),
@@ -69,8 +76,26 @@ SUITES = {
              "LAYOUT_CHECK_DIR=build/eco/layoutcheck", ["revision-b-layout"]),
             ("revision-b-signoff", "make signoff-run-b", ["revision-b-layout", "layout"], "full"),
         ],
+        [
+            ("grade-layout", "make grade-views", []),
+            ("grade-floorplan", "make grade-check-floorplan", ["grade-layout"]),
+            ("grade-scan-shift", "make grade-scan-shift SCAN_NETLIST=build/grade_1ghz/flow/final/swiftlet_stb.v",
+             ["grade-layout"]),
+            ("grade-xcheck-netlist", "make grade-xcheck-netlist XCHECK_NETLIST=build/grade_1ghz/flow/final/swiftlet_stb.v",
+             ["grade-layout"]),
+            ("grade-equivalence", "make grade-equiv EQUIV_NETLIST=build/grade_1ghz/flow/final/swiftlet_stb.v",
+             ["grade-layout"]),
+            ("grade-layout-checks", "make grade-check-layout", ["grade-layout"]),
+            ("grade-clock-checks", "make grade-check-clock", ["grade-layout"]),
+            ("grade-supply-points", "make grade-check-supply-points", ["grade-layout"]),
+            ("grade-signoff", "make grade-signoff-run", ["grade-layout"], "full"),
+        ],
     ],
 }
+
+# A step here starts only once the steps named have ended, whatever their result. Three whole sign-off runs
+# at once would not fit the machine's memory, so the grade's waits for the base's.
+AFTER = {"grade-signoff": ["signoff"]}
 
 LOGS = pathlib.Path("build/ci")
 
@@ -99,6 +124,7 @@ class Runner:
         self.logs = logs
         self.results = {}
         self.done = {}
+        self.planned = set()
         self.lock = threading.Lock()
 
     def report(self, name, state, text):
@@ -108,7 +134,7 @@ class Runner:
         self.done.setdefault(name, threading.Event()).set()
 
     def run_step(self, name, command, needs, kind=None):
-        for need in needs:
+        for need in needs + [step for step in AFTER.get(name, []) if step in self.planned]:
             self.done.setdefault(need, threading.Event()).wait()
         failed = [need for need in needs if self.results.get(need) != "PASS"]
         if failed:
@@ -163,6 +189,7 @@ def main():
     for steps in SUITES[args.suite]:
         chosen = [(name, command, needs if not args.only else [need for need in needs if need in args.only], *kind)
                   for name, command, needs, *kind in steps if not args.only or name in args.only]
+        runner.planned.update(step[0] for step in chosen)
         lanes.append(threading.Thread(target=runner.run_lane, args=(chosen,)))
     for lane in lanes:
         lane.start()

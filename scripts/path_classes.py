@@ -31,6 +31,8 @@ CLASSES = [
      lambda s, e, p: (re.match(r"ld[01]_req_", s) or s.startswith("u_load_pipe")) and is_bank(p[-1])),
     ("bank read to load flop",
      lambda s, e, p: is_bank(p[0]) and e.startswith("u_load_pipe")),
+    ("other LSU inputs (st_*, ldP_req_*)",
+     lambda s, e, p: is_port(p[0]) and re.match(r"(st_|ld[01]_req_)", s)),
     ("snoop compare (queue, acquire table)",
      lambda s, e, p: any(n.startswith(("u_snoop_ctrl.", "u_acquire_table.")) for n in (s, e))),
     ("commit read-modify-write",

@@ -62,11 +62,11 @@ Placement, ideal clocks, wires estimated from placement::
    load request to bank address             45    0   113.6     0.0    77    0  619  110  u_load_pipe_0.candidate[0] -> g_bank[3] addr_in[5]
    bank read to load flop                        0     0
    other LSU inputs (st_*, ldP_req_*)     5467    0    45.9     0.0   407    0  441   36  st_valid -> u_acquire_table.room[2]
-   snoop compare (queue, acquire table)   2459    0    45.4     0.0    63    0  771   60  u_snoop_ctrl.compare_line[36] -> u_acquire_table.write_stamp[2]
+   snoop compare (queue, acquire table)   2359    0    45.4     0.0    63    0  771   60  u_snoop_ctrl.compare_line[36] -> u_acquire_table.write_stamp[2]
    commit read-modify-write               2662    0    28.8     0.0   110    0  783   17  u_store_queue.g_entry[58].epoch_q[0] -> u_commit_ctrl.read_set[5]
    store-data macros                        26    0    36.2     0.0    80    0  768   36  u_store_queue.new_index[3] -> u_store_data.u_low raddr_in[4]
    fill bus stages                        1256    0    60.9     0.0   107    0  146   46  u_fill_bus_pipe.out_data[136] -> fb_out_data[136]
-   other ports                            1110    0    55.7     0.0   505    0  345   22  l2_fill_valid -> u_fill_evict.head_set[4]
+   other ports                            1210    0    55.7     0.0   505    0  345   22  l2_fill_valid -> u_fill_evict.head_set[4]
    other register paths                   7123    0    33.8     0.0    58    0  813   26  u_store_queue.head[0] -> u_store_queue.older_busy[6]
 
 Clock tree, after its repair, wires estimated from placement::
@@ -77,11 +77,11 @@ Clock tree, after its repair, wires estimated from placement::
    load request to bank address             36    0    41.2     0.0   465    0  649   57  u_load_pipe_0.candidate[0] -> g_bank[3] addr_in[4]
    bank read to load flop                   19    0   213.6     0.0     0  543  509   16  g_bank[2] rd_out[112] -> u_load_pipe_0.rsp_data[112]
    other LSU inputs (st_*, ldP_req_*)     5472    0     1.9     0.0   790    0  447   32  st_addr[28] -> u_snoop_ctrl.port_held[0]
-   snoop compare (queue, acquire table)   2270    0    13.7     0.0   456    0  778   51  u_snoop_ctrl.compare_line[31] -> u_snoop_ctrl.slot_held[1]
+   snoop compare (queue, acquire table)   2169    0    13.7     0.0   456    0  778   51  u_snoop_ctrl.compare_line[31] -> u_snoop_ctrl.slot_held[1]
    commit read-modify-write               2689    0    15.9     0.0   491    0  759   19  u_store_queue.g_entry[44].epoch_q[0] -> u_commit_ctrl.read_set[6]
    store-data macros                        26    0    18.2     0.0   431    0  729   32  u_store_queue.last_pick_bank[0] -> u_store_data.u_low raddr_in[4]
    fill bus stages                        1311    1   -44.6   -44.6  1004    0   99   28  fb_in_valid -> u_fill_bus_pipe.u_first_gate.u_icg/ENA
-   other ports                            1109    0    17.7     0.0   438    0  312   62  u_core_reset.rst_out_n -> l2_link_up
+   other ports                            1210    0    13.9     0.0   462    0  399   47  u_acquire_table.replay_q -> ld_replay_valid
    other register paths                   7216    0     3.9     0.0   470    0  755   62  u_fill_evict.head_set[3] -> u_load_pipe_1.candidate_addr[33]
 
 Global route, after its repair, wires estimated from the global route::
@@ -92,15 +92,15 @@ Global route, after its repair, wires estimated from the global route::
    load request to bank address             32    0    72.3     0.0   472    0  620   65  u_load_pipe_1.candidate_addr[9] -> g_bank[7] addr_in[3]
    bank read to load flop                   16    0   186.5     0.0     0  605  519   15  g_bank[15] rd_out[115] -> u_load_pipe_0.rsp_data[115]
    other LSU inputs (st_*, ldP_req_*)     5542    2    -6.6    -8.6   820    0  462   27  st_addr[35] -> u_snoop_ctrl.port_held[0]
-   snoop compare (queue, acquire table)   2275    0     5.7     0.0   473    0  797   57  u_snoop_ctrl.compare_line[24] -> u_snoop_ctrl.slot_held[1]
+   snoop compare (queue, acquire table)   2175    0     5.7     0.0   473    0  797   57  u_snoop_ctrl.compare_line[24] -> u_snoop_ctrl.slot_held[1]
    commit read-modify-write               2674    0    15.7     0.0   513    0  788   19  u_store_queue.g_entry[23].epoch_q[0] -> u_commit_ctrl.read_set[1]
    store-data macros                        26    0    11.4     0.0   484    0  704   28  u_store_queue.last_pick_bank[2] -> u_store_data.u_high raddr_in[2]
    fill bus stages                        1300    2    -5.0    -9.6  1033    0   58   21  fb_in_valid -> u_fill_bus_pipe.u_first_gate.u_icg/ENA
-   other ports                            1110    0    24.8     0.0   919    0  344    9  l2_fill_set[2] -> u_fill_evict.head_set[2]
+   other ports                            1210    0    24.8     0.0   919    0  344    9  l2_fill_set[2] -> u_fill_evict.head_set[2]
    other register paths                   7174    0     4.2     0.0   467    0  830   41  u_load_pipe_0.candidate_addr[10] -> u_load_pipe_0.candidate_addr[36]
 
 About 7,200 register paths outside the named classes had at least +3.9 ps at every stage, and the other port
-paths (load data out, the register port, the L2 channel but the fill pending flags) at least +17.7 ps. Pin names
+paths (load data out, the register port, the L2 channel but the fill pending flags) at least +13.9 ps. Pin names
 are shortened to their instances. At placement the load flops' worst paths start elsewhere than at a bank,
 since the banks' read data arrives with ideal clocks far inside the period, so the read class is empty there.
 

@@ -34,7 +34,8 @@ CLASSES = [
     ("other LSU inputs (st_*, ldP_req_*)",
      lambda s, e, p: is_port(p[0]) and re.match(r"(st_|ld[01]_req_)", s)),
     ("snoop compare (queue, acquire table)",
-     lambda s, e, p: any(n.startswith(("u_snoop_ctrl.", "u_acquire_table.")) for n in (s, e))),
+     lambda s, e, p: any(n.startswith(("u_snoop_ctrl.", "u_acquire_table.")) for n in (s, e))
+     and not is_port(p[0]) and not is_port(p[-1])),
     ("commit read-modify-write",
      lambda s, e, p: any(n.startswith("u_commit_ctrl.") for n in (s, e)) or is_bank(p[-1]) or is_bank(p[0])),
     ("store-data macros",

@@ -342,3 +342,114 @@ The cases and their results on the patched RTL, and on the base RTL with the pat
 ``make bench-b`` passes all 12 runs and ``make bench-b-case`` fails ``bank_conflict``, ``core_reset``,
 ``reg_reset``, ``fill_evict`` and ``load_share`` on the base RTL, as it must. The base
 bench (``make bench``) is unchanged and passes.
+
+
+1 GHz grade
+===========
+
+The grade's limits were reviewed for the cases below before the first run, and its plan (*Swiftlet-STB
+specification*, section 1 GHz grade) was then reviewed once more against the requirements alone, since it changes
+the banks' clock lead. Runs G1 to G4 are those of the run table, and R9 is the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 35 26
+
+   * - #
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - G1
+     - The floorplan derives the core from the netlist's cell area. A grade netlist 0.8% larger rounds the core
+       up by one 2.16 um step to 302.40 x 203.04 um and moves every pin, so the chip floorplan and the LSU and L2
+       pin order would change.
+     - high
+     - The grade takes release 1.1's core as fixed figures (``CORE_OUTLINE``), and the floorplan check compares
+       die and core with release 1.1's.
+     - ``make grade-check-floorplan`` (``outline:release``) from run G1 on; case ``floorplan_outline_grown`` is
+       rejected
+   * - G2
+     - Each picosecond of bank clock lead that helps the read cycle costs the load pipe's address path one.
+     - medium
+     - Both paths are read at each setting. With 60 ps (G1) the read keeps +186 ps and the address +72 ps at the
+       global route, with 55 ps (G3) +171 and +52 ps; the address path's worst endpoint moved with the repair.
+       The lead is set by the clock window (G4 below), not by these paths.
+     - path tables of runs G1 and G3; sign-off slack of G4
+   * - G3
+     - The routed utilization bound of 57.2% leaves about 170 um2 over release 1.1, against the 1,550 um2 of setup
+       repair and 295 um2 of hold cells that closure took at 900 MHz.
+     - medium
+     - Measured, not spent: the grade's routed blocks use 56.1% (G1) and 56.0% (G3), below release 1.1's 56.9%,
+       because synthesis at the shorter period takes faster cells and the repair adds less.
+     - own layout check of G1, G3 and G4
+   * - G4
+     - The L2 channel and the fill bus keep 500 and 610 ps outside the block while the period shrinks by 111 ps,
+       so their paths inside lose all of it.
+     - medium
+     - The fill bus input is the grade's worst sign-off path (+18.7 ps in G1, +12.8 ps in G3), and the L2 fill
+       valid into the fill pending flags keeps +5.4 ps at the global route.
+     - sign-off slack of G1, G3 and G4
+   * - G5
+     - The lock now holds the grade's limits, so a clean checkout of release 1.1's commit (310613b) fails its lock
+       check on the missing limits file alone.
+     - low
+     - Release 1.1's figures are reproduced from the release 1.2 commit, whose ``make signoff`` also rebuilds both
+       revisions with their record checks.
+     - run R9
+   * - G6
+     - The fixed outline was read as about 6% too small for the grade's netlist at 52%.
+     - high (as raised)
+     - No defect. The 0.8% is the netlist growth that rounds the derived core up by one step, not the shortfall.
+       The grade's netlist is 29,299 um2 against 29,262 um2, and the routed grade uses 56.0% of the fixed core.
+       The specification now gives the areas.
+     - own floorplan and layout checks of G3 and G4
+   * - G7
+     - Only revision A is built at 1 GHz, so the fast bin has no block with revision B's arbitration.
+     - high (as raised)
+     - Out of this release: revision B stays on the 900 MHz base, and the specification and integration notes say
+       that the fast bin carries the base's arbitration.
+     - not run
+   * - G8
+     - The read cycle's figures did not reconcile: 605 ps of bank delay and 519 ps of cells against a 240 ps access
+       in the formula, which also left the access outside its derate.
+     - medium
+     - The 605 ps is the bank output's arrival, clock arrival at the bank included. The formula now derates the
+       access by the macros' 10% (691 ps), and the figures through the banks are marked as estimates.
+     - path table of G1
+   * - G9
+     - A 55 ps bank lead for the bank that came out 12.8 ps over 60 ps leaves 2.2 ps to the window's edge.
+     - medium
+     - The tree spreads the macro pins over about 30 ps, and in G3 they lie at 37.9 to 68.4 ps (SS) and 14.9 to
+       37.6 ps (FF). The run repeats exactly at its thread count, so the release run reproduces these figures.
+     - own clock check of G3, G4 and R9
+   * - G10
+     - Port buffers are given back only after the placement's repair, so a later repair can remove one again, and
+       outputs are not given back.
+     - medium
+     - Kept as planned, because untouched port nets cost the fill bus inputs 24 ps (G2). An output that loses its
+       buffer stops the placement stage, and the electrical check on the routed block covers the later stages.
+     - sign-off electrical of G3 and G4 (13 of 13)
+   * - G11
+     - The fast bin as a second layout: dies of one mask set carry one layout, and parts of the 900 MHz layout
+       sorted at 1 GHz are not covered by the grade's sign-off.
+     - medium
+     - The integration notes state that the fast bin takes the grade's own layout and views. The grade's layout is
+       not signed off at 1.111 ns.
+     - integration notes
+   * - G12
+     - The snoop compare's worst path at the global route started at ``st_addr``, which belongs to the 401 ps
+       input budget.
+     - low
+     - The path tables have a class for the other LSU inputs, and the snoop compare class holds register paths.
+     - path tables of G1 and G3
+   * - G13
+     - The port rows of the budget table were not divided by 1.05 as the others were.
+     - low
+     - The table now gives every row on one basis.
+     - specification
+
+Rows G1 to G5 are the cases that the grade's limits were reviewed for, and rows G6 to G13 are the findings of the
+review of the plan. That review also noted that the synchronizers into ``clk`` lose 111 ps of resolution time at
+1 GHz, for which no MTBF figure is derived (the requirements set none), and that the static drop must hold on each
+rail (run G1 gave 2.73% on VDD and 2.52% on VSS).

@@ -121,6 +121,25 @@ LSU and L2 owners can place either revision in the same slot. Where revision B's
 README's results table says so.
 
 
+1 GHz grade
+===========
+
+The fast bin takes the block's 1 GHz grade, a layout of its own built from the same RTL. It has the same ports, pin
+order, outline, supply pins, reset behaviour and register map as the 900 MHz grade, so the chip floorplan and the
+LSU and L2 pin order hold for both. What differs:
+
+* ``clk`` runs at 1 GHz, and the LSU budgets are 401 ps for the request ports and their outputs and 500 ps for the
+  load data (*Swiftlet-STB interface*, Port timing). The L2 channel, the fill bus and the register port keep theirs.
+* ``make grade-views`` leaves the grade's views in ``build/grade_1ghz/flow/final``, with the same files as the
+  900 MHz grade's. Their insertion delays are the grade's own, and the LSU and L2 clock their port registers to
+  match them.
+* Power on the workload is about 91 mW, and the static drop 2.73% on VDD and 2.52% on VSS (run G1), with the same
+  supply points.
+* A die carries one layout. The grade's layout is signed off at 1.000 ns only, and the 900 MHz layout at 1.111 ns
+  only, so parts of one layout are not sorted into the other's bin on these sign-offs.
+* Only revision A is built at 1 GHz. The fast bin carries the base's bank arbitration.
+
+
 Resets
 ======
 

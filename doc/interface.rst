@@ -47,7 +47,7 @@ Clocks, resets and scan
      - in
      - west, middle
      - 
-     - Core clock, 900 MHz. Must run during reset.
+     - Core clock, 900 MHz, or 1 GHz in the fast grade. Must run during reset.
    * - ``rst_n``
      - 1
      - in
@@ -469,6 +469,42 @@ Fetch fill bus and register port
      - east
      - ``reg_clk``
      - Read data while ``rp_ack`` is high after a read. Zero at every other time.
+
+Port timing
+-----------
+
+The block is built in two speed grades with the same ports and pins. Each budget is the time that the neighbour
+outside the block takes, from the ``clk`` edge at the block's mean register arrival for an input and up to it for
+an output. Minimum delays are 0 ps for every port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Ports
+     - 900 MHz grade
+     - 1 GHz grade
+   * - ``clk`` period
+     - 1.111 ns
+     - 1.000 ns
+   * - ``st_*``, ``ld0_req_*``, ``ld1_req_*``, ``ld_replay_*``, ``ld_acq_free_*`` (in and out)
+     - 445 ps
+     - 401 ps
+   * - ``ld0_rsp_*``, ``ld1_rsp_*``
+     - 555 ps
+     - 500 ps
+   * - ``l2_*`` (in and out)
+     - 500 ps
+     - 500 ps
+   * - ``fb_*`` (in and out)
+     - 610 ps
+     - 610 ps
+   * - ``rp_*`` on ``reg_clk`` (10 ns)
+     - 4,000 ps
+     - 4,000 ps
+
+The LSU is closed with the core, so its budgets scale with the period. The L2 channel and the fill bus cross the
+chip on wires that do not get faster, so theirs stay.
 
 
 Store retire

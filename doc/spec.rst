@@ -665,6 +665,145 @@ the data path by 1.05.
 The figures that include the macro output or setup are estimates, since they rest on typical-only views.
 
 
+1 GHz grade
+===========
+
+The chip's fast bin runs the core clock at 1 GHz. The grade is the base (revision A) built from the RTL of netlist
+freeze at a core period of 1.000 ns, with the same testbench, so its function and throughput figures are the base's.
+It keeps release 1.1's outline, pins and pin order, so that the chip floorplan and the LSU and L2 owners' pin order
+hold for both grades. Its make targets are the base's with the prefix ``grade-`` (``make grade-views``), and it
+builds in a folder of its own from ``constraints/swiftlet_stb_1ghz.*.sdc`` and ``flow/grade_1ghz.mk``.
+
+Limits
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - 900 MHz grade
+     - 1 GHz grade
+   * - Core period at SS
+     - 1.111 ns
+     - 1.000 ns
+   * - Store and load request ports (``st_*``, ``ldP_req_*`` and the load outputs)
+     - 445 ps outside the block
+     - 401 ps
+   * - Load data (``ldP_rsp_*``)
+     - 555 ps
+     - 500 ps
+   * - L2 channel, fill bus
+     - 500 ps, 610 ps
+     - 500 ps, 610 ps
+   * - Register port, scan shift
+     - 40% of 10 ns, 100 MHz
+     - the same
+   * - Power added to each bank's Liberty figure
+     - 0.95 mW (3.5 mW a bank)
+     - 1.06 mW (3.89 mW a bank)
+   * - Outline
+     - die 298.08 x 200.88 um from 52% of the frozen netlist
+     - the same die and core as fixed figures
+   * - Routed utilization, SLVT share, register skew
+     - 57.2%, 35%, 40 ps
+     - the same
+
+The LSU is closed with the core at the same clock, so its budgets are 0.9 times the 900 MHz ones, rounded up. The
+L2 channel and the fill bus cross the chip on wires that do not get faster, so they keep theirs. The outline is
+given as a fixed core of 293.76 x 196.56 um (``CORE_OUTLINE``): derived from the grade's netlist, it would round up
+to 302.40 x 203.04 um and move every pin. The floorplan check compares die and core with release 1.1's.
+
+Budgets at 1.000 ns
+-------------------
+
+The formulas are those of section Budgets, with the grade's period, port budgets and the banks' 55 ps clock lead.
+The bank access of 240 ps takes the macros' 10% derate (264 ps), and every row is divided by 1.05 for OCV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - Path
+     - Budget
+     - Run G1 (release 1.1's flow), worst path at the global route
+   * - Read cycle (bank to load data register)
+     - (1,000 + 55 - 30 - 264 - 35) / 1.05 = 691 ps
+     - +186 ps
+   * - Load pipe to bank address
+     - (1,000 - 55 - 30 - 50) / 1.05 = 824 ps
+     - +72 ps
+   * - Snoop compare between registers
+     - (1,000 - 30 - 35) / 1.05 = 890 ps
+     - +5.7 ps (797 ps in 21 cells)
+   * - LSU inputs to first flop
+     - (1,000 - 401 - 30 - 35) / 1.05 = 509 ps
+     - -6.6 ps from ``st_addr`` into the snoop unit, -0.5 ps from ``ldP_req_addr`` into the snoop slots
+   * - Load data out
+     - (1,000 - 500 - 30) / 1.05 = 448 ps
+     - +27 ps (``ld0_rsp_data[37]``)
+   * - L2 channel in, out
+     - (1,000 - 500 - 30 - 35) / 1.05 = 414 ps, (1,000 - 500 - 30) / 1.05 = 448 ps
+     - +5.4 ps from ``l2_fill_*`` into the fill pending flags
+   * - Fill bus in, out
+     - (1,000 - 610 - 30 - 35) / 1.05 = 310 ps, (1,000 - 610 - 30) / 1.05 = 343 ps
+     - -5.0 ps into the first stage's clock gate
+   * - Register port
+     - 10,000 x 0.6 - 30 = 5,970 ps
+     - +103 ps under the crossing's 5,000 ps bound
+
+The read cycle's worst path in G1 has the bank's output at 605 ps: the bank's clock arrives about 270 ps after the
+clock port (325 ps of register insertion less the lead), and the derated access and output load take the rest.
+The figures on paths through the banks rest on the macros' typical-only views and are estimates.
+
+Release 1.1's worst sign-off path, the load request into the snoop slots (+31.6 ps at 1.111 ns), was expected
+near -35 ps with the 401 ps budget. Synthesis and repair at the grade's period make up for it with faster cells.
+The grade's synthesis takes 11.6% LVT and 8.4% SLVT cells (3.9 and 3.5% at 900 MHz), and the routed block about
+37% LVT and 0.8% SLVT. No class is wire-bound, since the worst path of every class carries 10 to 65 ps of wire at the global route. The
+nets of the 200 worst paths are routed 5.3% longer than the half-perimeter of their pins, against 6.9% over all
+nets (``make grade-report-detours``). The first global routes overflow by 37,000 to 57,000 tracks from run to run,
+and the congestion rounds clear that to 75 tracks in the first round and to none at the end. The detours that the
+rounds make cost the paths a few microns each, so the overflow is left as it is.
+
+The grade's netlist is as large as the base's. Synthesis gives 48,081 cells and 29,299 um2 (48,551 and 29,262 um2
+at 900 MHz), and placement 31,416 um2 (31,340). A netlist 0.8% larger than the base's would round the derived core
+up by one 2.16 um step, which is why the outline is fixed. The routed grade uses 56.0 to 56.1% of the core, within
+the 57.2% bound.
+
+With release 1.1's flow the grade signed off its timing at +18.7 ps setup and +9.4 ps hold (run G1), with two
+faults that the plan below closes.
+
+Plan
+----
+
+We keep the floorplan, the regions, the power grid and the tree's structure, and spend neither area nor Vt
+beyond what synthesis and repair choose at the grade's period.
+
+* The setup repair after placement removed the port buffer of ``ld1_req_valid``, which the electrical check fails.
+  With ``KEEP_PORT_BUFFERS`` the placement stage gives an input port that drives logic its buffer again after the
+  repair. Keeping the ports' nets untouched instead left the fill bus inputs 24 ps short at the global route (run
+  G2), because the repair then could not rebuild their hold buffering. The repairs after the tree and the global
+  route could remove a buffer again. The electrical check on the routed block is what shows that none did.
+* The banks are clocked 55 ps ahead of the registers instead of 60. With 60 the tree clocked ``g_bank[2]`` 72.8 ps
+  ahead at SS, outside the 30 to 70 ps window. Every picosecond of lead taken off the banks goes to the load
+  pipe's address path and comes out of the read cycle, which keeps over 170 ps. The tree spreads the macro pins
+  over about 30 ps (37.9 to 68.4 ps at SS and 14.9 to 37.6 ps at FF in run G3), so 55 ps sits about in the middle
+  of what the 30 to 70 ps window allows.
+* The static drop grows with the banks' 3.89 mW. At 900 MHz the grid dropped 2.47% at 83.3 mW. Run G1 measured
+  91.3 mW and 2.73% (VDD) and 2.52% (VSS), within the 3% limit, so the grid is kept. It reaches 3% at about 100 mW.
+
+Levers that the limits leave open and the plan does not use:
+
+* More SLVT. The routed grade holds 0.8% SLVT against the 35% allowed, and no class needs it once the two faults
+  above are closed.
+* Macro or region moves. No class is wire-bound.
+* Other synthesis settings. Synthesis already runs at the grade's period and proves equal to the RTL.
+
+Only revision A is built at 1 GHz. Revision B's ECO stays on the 900 MHz base, so the fast bin carries the base's
+arbitration. The synchronizers into ``clk`` have 111 ps less to resolve than at 900 MHz. The requirements give no
+MTBF target, and none is derived here. A path that only an RTL change could close would be recorded with its cause.
+None was found.
+
 Verification
 ============
 

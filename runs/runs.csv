@@ -51,3 +51,7 @@ E15,75d4510 (6f99b79 base),ECO to GDS,+28.7 (router's extraction; routed repair 
 R7,c307420 (clean checkout),whole sign-off run of both revisions (make signoff),31.6 (revision A) / 30.9 (revision B; sign-off; functional SS),0 / 0,10.3 / 10.3 (sign-off; FF),30084 (first routes of revision A),0 beyond stock classes in both; 0 router markers,56.9% / 57.0%,73409 / 73611,revision A SIGNOFF PASS; revision B SIGNOFF FAIL (gatesim size equiv: no synthesis of the patched RTL in a clean build; record: run E4's figures); suite 20 passed 2 failed
 R7r,b31ecde (build from an empty folder),revision B's whole sign-off run with --record,30.9 (sign-off; functional SS),0,10.3 (sign-off; FF),,0 beyond stock classes,57.0%,73611,revision B SIGNOFF PASS; wrote revision B's 18 figures to runs/signoff.csv
 R8,310613b (clean checkout; release 1.1),whole sign-off run of both revisions (make signoff),31.6 (revision A) / 30.9 (revision B; sign-off; functional SS),0 / 0,10.3 / 10.3 (sign-off; FF),30084 (first routes of revision A),0 beyond stock classes in both (71116 / 71474 stock markers); 0 router markers,56.9% / 57.0%,73409 / 73611,both revisions SIGNOFF PASS; every own check passed (ECO 239 of 250 by the own count; 227 by the sign-off's); suite 22 passed 0 failed
+G1,47f7c54,1 GHz grade with release 1.1's flow: synthesis to GDS; sign-off of the timing groups,18.7 (sign-off; functional SS); -6.6 at global route,0 (sign-off); -0.019 at global route,9.4 (sign-off; FF),37033 (first routes),0 router markers,56.1%,69175 (own Vt count),electrical fails on the removed port buffer of ld1_req_valid; own clock check: g_bank[2] 72.8 ps ahead at SS (window 30 to 70); power 91.3 mW; static drop 2.73% VDD / 2.52% VSS
+G2,uncommitted flow change (port nets kept untouched) on 47f7c54,global route,-23.7 (global route),-0.083,2.6 (global route),37970 (first routes),not routed,56% (design area 32120 um2),,fill bus inputs lost their hold buffering (fb_in_data[52] into first_data[52]); rejected
+G3,43c67b1 (port buffers given back after repair; banks 55 ps ahead),GDS; sign-off of slack electrical and clocks on the layout,12.8 (sign-off; functional SS); -2.5 at global route,0 (sign-off); -0.010 at global route,9.5 (sign-off; FF),56928 (first routes),0 router markers,56.0%,68075 (own Vt count),electrical 13 of 13; own clock check passed (macro pins 37.9 to 68.4 ps ahead at SS)
+G4,43c67b1 flow in the grade's build folder (layout equal to G3's),whole sign-off run of the grade with --record,12.8 (sign-off; functional SS),0,9.5 (sign-off; FF),56928 (first routes),0 beyond stock classes (69167 stock markers); 0 router markers,56.0%,68075,swiftlet_stb_1ghz SIGNOFF PASS (28 passed); wrote its 16 figures to runs/signoff.csv; power 91.5 mW; drop 2.73% VDD / 2.52% VSS; every own check passed; control mutant 103 survives (slot 2's timeout)

@@ -15,6 +15,22 @@ swiftlet_stb,setup_slack_ns,0.031639
 swiftlet_stb,synth_cells,48533
 swiftlet_stb,timed_endpoints,41706
 swiftlet_stb,wire_length_um,1.05557e+06
+swiftlet_stb_1ghz,bench_cycles,3478
+swiftlet_stb_1ghz,bench_loads_per_kcycle,2000
+swiftlet_stb_1ghz,bench_stores_per_kcycle,1000
+swiftlet_stb_1ghz,cell_area_um2,9129.22
+swiftlet_stb_1ghz,core_area_um2,57741.5
+swiftlet_stb_1ghz,die_area_um2,59878.3
+swiftlet_stb_1ghz,excepted_endpoints,348
+swiftlet_stb_1ghz,exceptions,14
+swiftlet_stb_1ghz,hold_slack_ns,0.009523
+swiftlet_stb_1ghz,max_delays_ns,6
+swiftlet_stb_1ghz,period_ns,1
+swiftlet_stb_1ghz,power_mw,91.547
+swiftlet_stb_1ghz,setup_slack_ns,0.012763
+swiftlet_stb_1ghz,synth_cells,48063
+swiftlet_stb_1ghz,timed_endpoints,41706
+swiftlet_stb_1ghz,wire_length_um,1.07681e+06
 swiftlet_stb_eco,bench_commit_wait_edges,257
 swiftlet_stb_eco,bench_cycles,3401
 swiftlet_stb_eco,bench_loads_per_kcycle,2000

@@ -7,53 +7,65 @@ ports serve 128-bit words to the tag pipeline in four cycles. The L2 snoops, fil
 credit-based channel, and a snoop that meets unordered stores is held and answered late, or NACKed at a
 programmable timeout. A 16-entry acquire table replays load-acquires whose lines leave. The fetch team's 288-bit
 fill bus crosses the block with its two pipeline stages. The block is built flat on ASAP7 for 900 MHz at SS,
-0.63 V, 100 C.
+0.63 V, 100 C, and in a 1 GHz grade for the chip's fast bin.
 
 Two revisions are delivered. In revision A (the base) a store commit beats a load to the same bank. Revision B
 lets the load win unless the commits to that way's banks have lost twice running, which a two-bit counter per way
 tracks. Revision B is built as an ECO on the frozen base layout, from patches in `eco/` that make applies to a copy
 of the RTL and testbench.
 
+The 1 GHz grade is the base built again from the same RTL and testbench at a core period of 1.000 ns, with
+release 1.1's outline, pins and pin order, so that the chip floorplan and the LSU and L2 owners' pin order hold for
+both grades. Its targets are the base's with a `grade-` prefix (`make grade-views`), and it builds in
+`build/grade_1ghz` from `flow/grade_1ghz.mk` and `constraints/swiftlet_stb_1ghz.*.sdc`.
+
 ![Routed block of revision A, runs N5 and R5](doc/layout.png)
 
-The routed base of runs N5 and R5 (the same layout), drawn by `make picture`, scaled to 900 pixels and reduced to 32
-colours: the banks in two rows with their read pins toward the central channel, the store-data macros at the west
-edge, the logic in the west region and the central channel, and the signal and clock wires over all of it.
+The routed base of runs N5 and R5 (the same layout as R8's), drawn by `make picture` without wires, supply grid or
+fill and scaled to 900 pixels: the banks in two rows with their pin channels between the pairs, the store-data
+macros at the west edge, the logic in the west region and the central channel, and the east region along the
+east edge.
+
+![Routed block of the 1 GHz grade, run G4](doc/layout_1ghz.png)
+
+The routed 1 GHz grade of run G4, drawn by `make grade-picture` in the same way. Floorplan, regions and grid are the
+base's; the cells differ by synthesis and repair at the shorter period.
 
 ## Targets and results
 
-All figures are from run R8, `make signoff` on a clean checkout of commit 310613b (the release commit of release
-1.1), unless a row names another source. Revision A's layout and figures equal those of runs R5 (6f99b79) and R6, since
-every stage runs at a fixed thread count, and revision B's layout is that of the ECO stage's run E15. Figures
-on paths through the macros rest on the kit's typical-only macro views, derated by 10%, and are estimates.
+The figures of both revisions are from run R8, `make signoff` on a clean checkout of commit 310613b (the release
+commit of release 1.1), and the grade's from run G4, the grade's whole sign-off run on the flow of 43c67b1, unless
+a row names another source. Revision A's layout and figures equal those of runs R5 (6f99b79) and R6, since every
+stage runs at a fixed thread count, and revision B's layout is that of the ECO stage's run E15. Figures on paths
+through the macros rest on the kit's typical-only macro views, derated by 10%, and are estimates.
 
-| Target | Limit | Revision A (base) | Revision B (ECO) | State |
-|---|---|---|---|---|
-| Core clock at SS | 1.111 ns, setup uncertainty 30 ps, 5% OCV | setup WNS +31.6 ps (functional SS), +204.3 ps in shift | setup WNS +30.9 ps (functional SS, the same base path as A), +204.3 ps in shift | met |
-| Hold at every corner | uncertainty 8 ps | WNS +10.3 ps at FF, both modes | WNS +10.3 ps at FF, both modes | met |
-| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks passed; port skew 14 ps | as A | met |
-| Stores per kcycle | at least 990 | 1000 | 1000 | met |
-| Loads per kcycle | at least 1980 | 2000 | 2000 | met |
-| Load data and snoop latency | within 4 cycles | 4 | 4 | met |
-| Cells | about 48,000 | 48,533 synthesized; 73,409 placed with scan, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proof and the sign-off's netlist); 73,611 placed | met |
-| ECO size | at most 250 cells added or moved | | 227 by the sign-off's count (202 added, 25 moved); 239 by the own count (202 added, 37 resized, of which 25 also moved; none removed) | met |
-| Outline | die at most 59,879 um2, 1.5:1, 52% at RTL freeze | die 298.08 x 200.88 um (59,878 um2), core 293.76 x 196.56 um | same outline (frozen) | met |
-| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 57.0% (own check) | met |
-| Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | met |
-| Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | met |
-| Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
-| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,116 stock markers) | none beyond the stock classes (71,474 stock markers) | met |
-| LVS | every pin and port on its net | 7 of 7 items | 7 of 7 items | met |
-| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.47% VDD, 2.28% VSS | 2.47% VDD, 2.28% VSS | met (estimate: macro power) |
-| Power | reported | 83.2 mW on the workload at 900 MHz, 66.6 mW in the macros | 83.3 mW | estimate |
-| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 22.2 / 20.1 ps, insertion 326 ps at SS, macro leads 40.5 to 66.8 ps (SS) and 22.3 to 40.3 ps (FF) | skew 22.3 / 20.1 ps, insertion 326.5 ps, leads 40.6 to 66.8 ps and 22.3 to 40.4 ps | met |
-| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 17.3% | SLVT 0.2%, LVT 17.3% | met |
-| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 547 or 548 flops on clk, one of 34 on reg_clk; shift passes, a cut chain fails | chain 9 grows by the 8 counter flops; shift passes, a cut chain fails | met |
-| Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 (8,805 registers) | ECO netlist proven equal to the patched RTL (make eco-equiv) | met |
-| Frozen base | ports, pins, pin order, outline, clock tree | | frozen 6 of 6 items (8 new clock sinks excepted) | met |
-| Crossings | every crossing listed and built as listed | 10 of 10 items | 10 of 10 items | met |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95%; gate simulation 24 of 24 | 16 of 16 bench items with the new cases; 99.7% lines, 99.3% branches; 100% and 100% of mutants; gate simulation of the ECO netlist 24 of 24 | met |
-| Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | met |
+| Target | Limit | Revision A (base) | Revision B (ECO) | 1 GHz grade (base) | State |
+|---|---|---|---|---|---|
+| Core clock at SS | 1.111 ns (A, B) and 1.000 ns (grade), setup uncertainty 30 ps, 5% OCV | setup WNS +31.6 ps (functional SS), +204.3 ps in shift | setup WNS +30.9 ps (functional SS, the same base path as A), +204.3 ps in shift | setup WNS +12.8 ps at 1.000 ns (functional SS), +170.1 ps in shift | met |
+| Hold at every corner | uncertainty 8 ps | WNS +10.3 ps at FF, both modes | WNS +10.3 ps at FF, both modes | WNS +9.5 ps at FF, both modes | met |
+| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks passed; port skew 14 ps | as A | sdc 21 of 21 against the grade's budgets (401, 500, 500, 610 ps), constrained, clocks passed; port skew 15.7 ps | met |
+| Stores per kcycle | at least 990 | 1000 | 1000 | 1000 | met |
+| Loads per kcycle | at least 1980 | 2000 | 2000 | 2000 | met |
+| Load data and snoop latency | within 4 cycles | 4 | 4 | 4 | met |
+| Cells | about 48,000 | 48,533 synthesized; 73,409 placed with scan, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proof and the sign-off's netlist); 73,611 placed | 48,063 synthesized; 68,075 placed | met |
+| ECO size | at most 250 cells added or moved |  | 227 by the sign-off's count (202 added, 25 moved); 239 by the own count (202 added, 37 resized, of which 25 also moved; none removed) |  | met |
+| Outline | die at most 59,879 um2, 1.5:1, 52% at RTL freeze | die 298.08 x 200.88 um (59,878 um2), core 293.76 x 196.56 um | same outline (frozen) | release 1.1's die and core as fixed figures (own floorplan check) | met |
+| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 57.0% (own check) | 56.0% (own check) | met |
+| Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | 22,939.8 um2 | met |
+| Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | 1,613 of 1,613 pins in order, all 18 macros as planned | met |
+| Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,116 stock markers) | none beyond the stock classes (71,474 stock markers) | none beyond the stock classes (69,167 stock markers) | met |
+| LVS | every pin and port on its net | 7 of 7 items | 7 of 7 items | 7 of 7 items | met |
+| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.47% VDD, 2.28% VSS | 2.47% VDD, 2.28% VSS | 2.73% VDD, 2.52% VSS | met (estimate: macro power) |
+| Power | reported | 83.2 mW on the workload at 900 MHz, 66.6 mW in the macros | 83.3 mW | 91.5 mW on the workload at 1 GHz, 73.8 mW in the macros | estimate |
+| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 22.2 / 20.1 ps, insertion 326 ps at SS, macro leads 40.5 to 66.8 ps (SS) and 22.3 to 40.3 ps (FF) | skew 22.3 / 20.1 ps, insertion 326.5 ps, leads 40.6 to 66.8 ps and 22.3 to 40.4 ps | skew 27.3 / 21.3 ps, insertion 324 ps at SS, banks 55 ps early: macro leads 37.9 to 68.4 ps (SS) and 14.9 to 37.6 ps (FF) | met |
+| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 17.3% | SLVT 0.2%, LVT 17.3% | SLVT 0.8%, LVT 36.4% | met |
+| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 547 or 548 flops on clk, one of 34 on reg_clk; shift passes, a cut chain fails | chain 9 grows by the 8 counter flops; shift passes, a cut chain fails | 17 chains as A's; shift passes, a cut chain fails | met |
+| Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 (8,805 registers) | ECO netlist proven equal to the patched RTL (make eco-equiv) | equiv and rtl 6 of 6; routed netlist proven equal to the RTL (make grade-equiv) | met |
+| Frozen base | ports, pins, pin order, outline, clock tree |  | frozen 6 of 6 items (8 new clock sinks excepted) |  | met |
+| Crossings | every crossing listed and built as listed | 10 of 10 items | 10 of 10 items | 10 of 10 items | met |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95%; gate simulation 24 of 24 | 16 of 16 bench items with the new cases; 99.7% lines, 99.3% branches; 100% and 100% of mutants; gate simulation of the ECO netlist 24 of 24 | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 90% of mutants (two control survivors); gate simulation 24 of 24 | met |
+| Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the routed netlist | met |
 
 ## What is closed and what is open
 
@@ -88,10 +100,26 @@ path is now the base's own, and the change from 1,252 cells to 239 by the own co
 sign-off steps of `make signoff` and `make ci` pass only on the command's own verdict: a log that ends with
 SIGNOFF OPEN counts as not passed, and one with no verdict line fails (`make ci-verdict-cases` shows both).
 
+The 1 GHz grade (runs G1 to G4) is built from the frozen RTL and the released testbench with the base's flow,
+two changes aside. The placement stage gives an input port whose buffer the setup repair removed a buffer again,
+and the banks are clocked 55 ps ahead of the registers instead of 60. Floorplan, regions, grid and tree structure
+are the base's, and the outline is release 1.1's as fixed figures, which the floorplan check compares. Release
+1.1's flow already met the grade's setup and hold at sign-off (run G1), because synthesis and repair at the shorter
+period take faster cells (36% LVT and 0.8% SLVT routed, against 17% and 0.2%), so the grade's routed utilization
+stays at 56.0%. The grade's limits and plan were reviewed (doc/design_review.rst, rows G1 to G13).
+
 `signoff/pending` is empty. Still open, with their figures:
 
-- The first routes of global routing still overflow by 30,084 tracks (41% of run R4's), though the congestion
-  rounds remove it in six rounds instead of 33.
+- The first routes of global routing still overflow by 30,084 tracks in the base (41% of run R4's) and by 37,000 to
+  57,000 in the grade, though the congestion rounds remove it. In the grade the nets of the 200 worst paths are
+  routed 5.3% over the half-perimeter of their pins, against 6.9% over all nets, so the overflow's detours cost the
+  paths little and its cause was not taken further.
+- In the grade's mutant draw a second control mutant survives: ``compare_slot[2]`` stuck at 1 where it clears slot
+  2's wait count, so a snoop held in slot 2 is never NACKed at the timeout. The testbench is locked as released,
+  so no case was added; one that holds a snoop in slot 2 until the timeout would catch it. The base has the same
+  RTL and bench.
+- The grade's layout is signed off at 1.000 ns only. The synchronizers into `clk` have 111 ps less to resolve
+  than at 900 MHz, and no MTBF figure is derived (the requirements set none). Revision B is not built at 1 GHz.
 - The shift mode's crossings are not searched by the sign-off command (it notes that shift only shifts the
   chains), so its reset entry judges nothing.
 
@@ -158,14 +186,16 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs |
-| `make signoff` | both revisions from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree and supply-point checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base, its views, cell count, equivalence, scan shift, reset and clock checks and its own whole sign-off run |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
+| `make signoff` | both revisions and the 1 GHz grade from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree and supply-point checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base, its views, cell count, equivalence, scan shift, reset and clock checks and its own whole sign-off run; and the grade's views, floorplan, scan shift, reset, equivalence, layout, clock and supply checks and its whole sign-off run, which starts once the base's has ended |
 | `make views` | synthesis and the whole flow of the base to GDS, with the hand-off views in `build/flow/final` |
+| `make grade-views`, `make grade-TARGET` | the 1 GHz grade to GDS with its views in `build/grade_1ghz/flow/final`, or any target of the base on the grade (`grade-place`, `grade-signoff-run`, `grade-check-layout`) |
 | `make eco-views` | revision B by ECO on the base, with its hand-off views in `build/eco/flow/final` |
 | `make bench`, `make bench-b` | the twelve testbench runs on the base RTL, and on revision B's patched RTL |
 | `make model` | the protocol models, the pipeline model in both revisions (needs Debian's `rumur`; outside CI) |
 | `make synth`, `make place`, `make cts`, `make route` | the flow up to a stage; each stage restarts from the saved database of the one before when its inputs change |
 | `make report-growth`, `make report-congestion` | cell growth by class, and global-route congestion by area, layer and bus, of a finished build |
+| `make report-paths`, `make report-detours` | the worst setup path of each endpoint by path class with its macro, cell and wire delay (`PATHS_DB` names the database), and the routed length of the worst paths' nets against the half-perimeter of their pins |
 | `make picture` | pictures of the placed and the routed block |
 
 The project needs the `signoff` command for sign-off, Verilator, OpenROAD, KLayout's Python module, ImageMagick's
@@ -180,12 +210,12 @@ models need `rumur` (`apt-get install rumur`).
 | `rtl/` | the RTL, one module per file, and `rtl/models/` with the simulation models of both macros |
 | `tb/` | the testbench, its reference model and the four-state reset testbench |
 | `model/` | the Murphi message and pipeline models |
-| `constraints/` | SDC for the functional and scan-shift modes |
-| `flow/` | the layout scripts (setup, floorplan, pins, grid, placement, scan, clock tree, fill-bus rule, routing, views, the ECO stage, reports, checks) and their make includes |
+| `constraints/` | SDC for the functional and scan-shift modes, for the base and the 1 GHz grade |
+| `flow/` | the layout scripts (setup, floorplan, pins, grid, placement, scan, clock tree, fill-bus rule, routing, views, the ECO stage, reports, checks) and their make includes, with the 1 GHz grade's settings in `grade_1ghz.mk` |
 | `tools/` | everything that names the design tools |
 | `scripts/` | own checks (floorplan, layout, flow, scan shift, reset check, ECO cell count), generators (pin order, supply points, revision B's ECO edit list), report tables, the GDS merge and the CI and sign-off driver |
-| `signoff/` | sign-off configurations of both revisions, locked limits, the chip grid's supply points, pending items |
+| `signoff/` | sign-off configurations of both revisions and the 1 GHz grade, locked limits, the chip grid's supply points, pending items |
 | `eco/` | revision B's RTL and testbench patches and their make include |
-| `doc/` | specification, interface, integration notes, pin order table, protocol models, design review, layout picture |
+| `doc/` | specification, interface, integration notes, pin order table, protocol models, design review, layout pictures |
 | `runs/` | the run table and a record of each run that decided something |
 | `tests/cases/` | bad inputs that the own checks must reject |

@@ -804,6 +804,10 @@ arbitration. The synchronizers into ``clk`` have 111 ps less to resolve than at 
 MTBF target, and none is derived here. A path that only an RTL change could close would be recorded with its cause.
 None was found.
 
+With the plan the grade signed off (run G4) at +12.8 ps of setup at functional SS, on the fill bus input
+``fb_in_data[166]`` into its first stage, and +9.5 ps of hold at FF, with 91.5 mW on the workload and 2.73% of
+static drop.
+
 Verification
 ============
 

@@ -47,6 +47,37 @@ um2, is 454 um2 below the base's 32,799: synthesis at the shorter period took mo
 8.4% against 3.9 and 3.5%), so the setup repair after placement and after the tree added less. The routed grade
 holds 37.7% LVT and 0.8% SLVT cells; the SLVT bound is 35%.
 
+What each lever costs in area
+-----------------------------
+
+The routed utilization bound of 57.2% leaves about 170 um2 over release 1.1's 56.9%, so the levers were read for
+their area first. Design areas below include the 22,940 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lever
+     - area in run G1
+     - what else it costs
+   * - Vt: synthesis and repair choose LVT and SLVT cells at the grade's period
+     - none, since the flavors share footprints (routed 37.7% LVT, 0.8% SLVT)
+     - leakage: 2.37 mW at TT in run G4 against 2.35 mW in release 1.1
+   * - setup and hold repair from placement to the global route
+     - +929 um2 (31,416 to 32,345 um2), against +1,459 um2 in release 1.1's build
+     - the grade starts from faster cells, so the repair adds less
+   * - clock lead of the banks
+     - none in cells, since the tree keeps the base's buffers
+     - each picosecond moves between the read cycle and the address path, and sets the hold margin at the bank
+       inputs at FF
+   * - macro and region places
+     - none
+     - not used, because no class is wire-bound
+   * - a port buffer given back after repair (run G3)
+     - two BUFx2 cells, under 0.2 um2
+     - one buffer delay on two input paths
+
+The routed grade stays at 56.1% of the core, below release 1.1's 56.9%, so the bound was not approached.
+
 Path classes
 ------------
 

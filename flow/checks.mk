@@ -54,7 +54,7 @@ check-clock:
 check-layout-cases:
 	@rm -rf $(LAYOUT_CASES_DIR); mkdir -p $(LAYOUT_CASES_DIR)
 	@status=0; \
-	$(CHECK_LAYOUT) --settings $(FLOW_ROOT)/flow/flow.mk $(LAYOUT_DEF) > $(LAYOUT_CASES_DIR)/baseline.log 2>&1; \
+	$(CHECK_LAYOUT) --settings $(FLOW_ROOT)/flow/flow.mk -- $(LAYOUT_DEF) > $(LAYOUT_CASES_DIR)/baseline.log 2>&1; \
 	grep '^FAIL' $(LAYOUT_CASES_DIR)/baseline.log > $(LAYOUT_CASES_DIR)/baseline.fail; \
 	if grep -q '^FAIL input' $(LAYOUT_CASES_DIR)/baseline.log || ! grep -q '^check_layout:' $(LAYOUT_CASES_DIR)/baseline.log; then \
 	  echo "layout baseline: unreadable"; cat $(LAYOUT_CASES_DIR)/baseline.log; status=1; \

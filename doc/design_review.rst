@@ -349,7 +349,7 @@ bench (``make bench``) is unchanged and passes.
 
 The grade's limits were reviewed for the cases below before the first run, and its plan (*Swiftlet-STB
 specification*, section 1 GHz grade) was then reviewed once more against the requirements alone, since it changes
-the banks' clock lead. Runs G1 to G4 are those of the run table, and R9 is the release run.
+the banks' clock lead. Runs G1 to G4 are those of the run table, and R10 is the release run.
 
 .. list-table::
    :header-rows: 1
@@ -396,7 +396,7 @@ the banks' clock lead. Runs G1 to G4 are those of the run table, and R9 is the r
      - low
      - Release 1.1's figures are reproduced from the release 1.2 commit, whose ``make signoff`` also rebuilds both
        revisions with their record checks.
-     - run R9
+     - run R10
    * - G6
      - The fixed outline was read as about 6% too small for the grade's netlist at 52%.
      - high (as raised)
@@ -422,7 +422,7 @@ the banks' clock lead. Runs G1 to G4 are those of the run table, and R9 is the r
      - medium
      - The tree spreads the macro pins over about 30 ps, and in G3 they lie at 37.9 to 68.4 ps (SS) and 14.9 to
        37.6 ps (FF). The run repeats exactly at its thread count, so the release run reproduces these figures.
-     - own clock check of G3, G4 and R9
+     - own clock check of G3, G4 and R10
    * - G10
      - Port buffers are given back only after the placement's repair, so a later repair can remove one again, and
        outputs are not given back.

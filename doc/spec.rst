@@ -687,7 +687,7 @@ Limits
    * - Core period at SS
      - 1.111 ns
      - 1.000 ns
-   * - Store and load request ports (``st_*``, ``ldP_req_*`` and the load outputs)
+   * - Store and load request ports (``st_*``, ``ldP_req_*``, ``ld_replay_*``, ``ld_acq_free_*``)
      - 445 ps outside the block
      - 401 ps
    * - Load data (``ldP_rsp_*``)
@@ -711,8 +711,9 @@ Limits
 
 The LSU is closed with the core at the same clock, so its budgets are 0.9 times the 900 MHz ones, rounded up. The
 L2 channel and the fill bus cross the chip on wires that do not get faster, so they keep theirs. The outline is
-given as a fixed core of 293.76 x 196.56 um (``CORE_OUTLINE``): derived from the grade's netlist, it would round up
-to 302.40 x 203.04 um and move every pin. The floorplan check compares die and core with release 1.1's.
+given as a fixed core of 293.76 x 196.56 um (``CORE_OUTLINE``). Derived from a netlist 0.8% larger than the base's,
+it would round up to 302.40 x 203.04 um and move every pin. The floorplan check compares die and core with release
+1.1's.
 
 Budgets at 1.000 ns
 -------------------
@@ -735,7 +736,7 @@ The bank access of 240 ps takes the macros' 10% derate (264 ps), and every row i
      - +72 ps
    * - Snoop compare between registers
      - (1,000 - 30 - 35) / 1.05 = 890 ps
-     - +5.7 ps (797 ps in 21 cells)
+     - +5.7 ps (797 ps of cells)
    * - LSU inputs to first flop
      - (1,000 - 401 - 30 - 35) / 1.05 = 509 ps
      - -6.6 ps from ``st_addr`` into the snoop unit, -0.5 ps from ``ldP_req_addr`` into the snoop slots
@@ -756,14 +757,14 @@ The read cycle's worst path in G1 has the bank's output at 605 ps: the bank's cl
 clock port (325 ps of register insertion less the lead), and the derated access and output load take the rest.
 The figures on paths through the banks rest on the macros' typical-only views and are estimates.
 
-Release 1.1's worst sign-off path, the load request into the snoop slots (+31.6 ps at 1.111 ns), was expected
-near -35 ps with the 401 ps budget. Synthesis and repair at the grade's period make up for it with faster cells.
-The grade's synthesis takes 11.6% LVT and 8.4% SLVT cells (3.9 and 3.5% at 900 MHz), and the routed block about
-37% LVT and 0.8% SLVT. No class is wire-bound, since the worst path of every class carries 10 to 65 ps of wire at the global route. The
-nets of the 200 worst paths are routed 5.3% longer than the half-perimeter of their pins, against 6.9% over all
-nets (``make grade-report-detours``). The first global routes overflow by 37,000 to 57,000 tracks from run to run,
-and the congestion rounds clear that to 75 tracks in the first round and to none at the end. The detours that the
-rounds make cost the paths a few microns each, so the overflow is left as it is.
+Release 1.1's worst sign-off path, the load request into the snoop slots (+31.6 ps at 1.111 ns), was expected near
+-35 ps with the 401 ps budget. Synthesis and repair at the grade's period make up for it with faster cells. The
+grade's synthesis takes 11.6% LVT and 8.4% SLVT cells (3.9 and 3.5% at 900 MHz), and the routed block about 37% LVT
+and 0.8% SLVT. No class is wire-bound, since the worst path of every class carries 10 to 65 ps of wire at the
+global route. The nets of the 200 worst paths are routed 5.3% longer than the half-perimeter of their pins, against
+6.9% over all nets (``make grade-report-detours``). The first global routes overflow by 37,000 to 57,000 tracks
+from run to run, and the congestion rounds clear that to 75 tracks in the first round and to none at the end. The
+detours that the rounds make cost the paths a few microns each, so the overflow is left as it is.
 
 The grade's netlist is as large as the base's. Synthesis gives 48,081 cells and 29,299 um2 (48,551 and 29,262 um2
 at 900 MHz), and placement 31,416 um2 (31,340). A netlist 0.8% larger than the base's would round the derived core

@@ -55,3 +55,5 @@ G1,47f7c54,1 GHz grade with release 1.1's flow: synthesis to GDS; sign-off of th
 G2,uncommitted flow change (port nets kept untouched) on 47f7c54,global route,-23.7 (global route),-0.083,2.6 (global route),37970 (first routes),not routed,56% (design area 32120 um2),,fill bus inputs lost their hold buffering (fb_in_data[52] into first_data[52]); rejected
 G3,43c67b1 (port buffers given back after repair; banks 55 ps ahead),GDS; sign-off of slack electrical and clocks on the layout,12.8 (sign-off; functional SS); -2.5 at global route,0 (sign-off); -0.010 at global route,9.5 (sign-off; FF),56928 (first routes),0 router markers,56.0%,68075 (own Vt count),electrical 13 of 13; own clock check passed (macro pins 37.9 to 68.4 ps ahead at SS)
 G4,43c67b1 flow in the grade's build folder (layout equal to G3's),whole sign-off run of the grade with --record,12.8 (sign-off; functional SS),0,9.5 (sign-off; FF),56928 (first routes),0 beyond stock classes (69167 stock markers); 0 router markers,56.0%,68075,swiftlet_stb_1ghz SIGNOFF PASS (28 passed); wrote its 16 figures to runs/signoff.csv; power 91.5 mW; drop 2.73% VDD / 2.52% VSS; every own check passed; control mutant 103 survives (slot 2's timeout)
+R9,1f714c6 (clean checkout),whole sign-off run of both revisions and the grade (make signoff); stopped,,,,,,,,layout-cases failed: its baseline read the DEF as a settings file; stopped before the sign-off runs; fixed in 3df0d46
+R10,3df0d46 (clean checkout; release 1.2),whole sign-off run of both revisions and the grade (make signoff),31.6 (revision A) / 30.9 (revision B) / 12.8 (grade; sign-off; functional SS),0 / 0 / 0,10.3 / 10.3 / 9.5 (sign-off; FF),30084 (first routes of revision A) / 56928 (grade),0 beyond stock classes in all three (71116 / 71474 / 69167 stock markers); 0 router markers,56.9% / 57.0% / 56.0%,73409 / 73611 / 68075,all three SIGNOFF PASS with their record checks; every own check passed; suite 31 passed 0 failed in 88 minutes

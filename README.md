@@ -26,18 +26,18 @@ fill and scaled to 900 pixels: the banks in two rows with their pin channels bet
 macros at the west edge, the logic in the west region and the central channel, and the east region along the
 east edge.
 
-![Routed block of the 1 GHz grade, run G4](doc/layout_1ghz.png)
+![Routed block of the 1 GHz grade, runs G4 and R10](doc/layout_1ghz.png)
 
-The routed 1 GHz grade of run G4, drawn by `make grade-picture` in the same way. Floorplan, regions and grid are the
-base's; the cells differ by synthesis and repair at the shorter period.
+The routed 1 GHz grade of runs G4 and R10, drawn by `make grade-picture` in the same way. Floorplan, regions and
+grid are the base's, and the cells differ by synthesis and repair at the shorter period.
 
 ## Targets and results
 
-The figures of both revisions are from run R8, `make signoff` on a clean checkout of commit 310613b (the release
-commit of release 1.1), and the grade's from run G4, the grade's whole sign-off run on the flow of 43c67b1, unless
-a row names another source. Revision A's layout and figures equal those of runs R5 (6f99b79) and R6, since every
-stage runs at a fixed thread count, and revision B's layout is that of the ECO stage's run E15. Figures on paths
-through the macros rest on the kit's typical-only macro views, derated by 10%, and are estimates.
+All figures are from run R10, `make signoff` on a clean checkout of commit 3df0d46 (the release commit of release
+1.2), unless a row names another source. The layouts and figures of revisions A and B equal those of run R8
+(release 1.1), and the grade's those of run G4, since every stage runs at a fixed thread count. Revision B's layout
+is that of the ECO stage's run E15. Figures on paths through the macros rest on the kit's typical-only macro views,
+derated by 10%, and are estimates.
 
 | Target | Limit | Revision A (base) | Revision B (ECO) | 1 GHz grade (base) | State |
 |---|---|---|---|---|---|
@@ -74,7 +74,7 @@ review table (doc/), the protocol models in both revisions, the full RTL and its
 self-checking testbench with its twelve runs in both revisions, constraints for both modes, and the flow from
 synthesis through scan, floorplan, grid, placement, clock tree, global and detailed routing, fill and the GDS merge,
 with the hand-off views, and the ECO stage that builds revision B on the frozen base. `make signoff` rebuilds both
-revisions from a clean checkout and runs the own checks and the whole sign-off command on each.
+revisions and the 1 GHz grade from a clean checkout and runs the own checks and the whole sign-off command on each.
 
 The base closure (runs N1a to N5, R5) took the own misses of run R4 to their causes. Hold repair now uses the kit's
 delay cells, the clock tree is built of LVT buffers with the macro lead given per macro type, the east region is
@@ -140,6 +140,26 @@ Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 29
 netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
 above.
 
+## Release 1.2
+
+Release 1.2 is declared at commit 3df0d46. Run R10, `make signoff` on a clean checkout of that commit (88 minutes
+on 15 cores), ended with:
+
+- revision A: **SIGNOFF PASS** (29 checks passed, the record among them), with release 1.1's figures.
+- revision B: **SIGNOFF PASS** (30 checks passed, the record, the frozen check and the ECO goal of 227 of 250 among
+  them), with release 1.1's figures.
+- the 1 GHz grade: **SIGNOFF PASS** (29 checks passed, the record among them): setup +12.8 ps and hold +9.5 ps at
+  1.000 ns. The grade is signed off.
+
+Every own check passed on all three, and the suite closed with `signoff: 31 passed, 0 open (pending), 0 failed`.
+What changed from release 1.1: the 1 GHz grade with its constraints, settings, sign-off configuration and targets;
+the floorplan check's comparison with release 1.1's outline; the path class and detour reports; the tool scripts'
+platform taken from `FLOW_HOME`; and the layout pictures drawn without wires. The base's and revision B's RTL,
+constraints, flow and layouts are those of release 1.1. The first clean run, R9 at 1f714c6, failed the layout
+check's bad-input step, whose baseline read its DEF as a settings file, and was stopped before its sign-off runs
+(`runs/r9_release.rst`). The grade's runs are recorded in `runs/g1_grade_measure.rst` (G1) and
+`runs/g2_grade_closure.rst` (G2 to G4).
+
 ## Release 1.1
 
 Release 1.1 is declared at commit 310613b. Run R8, `make signoff` on a clean checkout of that commit (46 minutes on
@@ -156,8 +176,12 @@ B's RTL patch keeps each bank's grant and takes the yield from registers beside 
 applies an edit list on the base's own nets instead of splicing a new synthesis; the bench measures each contested
 bank's load share (`+test=load_share`); the suite judges each sign-off step by the command's verdict; and the own
 ECO count lists resized cells that also moved. Revision A's RTL, constraints, flow and layout are those of release
-1.0. The commits after 310613b change documents and run records only. The runs that led there are recorded in
-`runs/e7_directed_eco.rst` (E7 to E15) and `runs/r7_release.rst` (R7, R7r, R8).
+1.0. The commits after 310613b up to the 1 GHz grade's work changed documents and run records only. The runs that
+led there are recorded in `runs/e7_directed_eco.rst` (E7 to E15) and `runs/r7_release.rst` (R7, R7r, R8).
+
+The locked limits now include the 1 GHz grade's, so a clean checkout of 310613b fails its lock check on the missing
+limits file alone. Release 1.1's figures are reproduced from the release 1.2 commit, whose `make signoff` rebuilds
+both revisions with their record checks.
 
 ## Release 1.0
 

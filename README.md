@@ -158,7 +158,7 @@ platform taken from `FLOW_HOME`; and the layout pictures drawn without wires. Th
 constraints, flow and layouts are those of release 1.1. The first clean run, R9 at 1f714c6, failed the layout
 check's bad-input step, whose baseline read its DEF as a settings file, and was stopped before its sign-off runs
 (`runs/r9_release.rst`). The grade's runs are recorded in `runs/g1_grade_measure.rst` (G1) and
-`runs/g2_grade_closure.rst` (G2 to G4).
+`runs/g2_grade_closure.rst` (G2 to G4). The commits after 3df0d46 change documents and run records only.
 
 ## Release 1.1
 

@@ -59,6 +59,28 @@ ci-verdict-cases:
 	$(PYTHON) scripts/ci.py --judge tests/cases/signoff_log_pass.log --kind full || status=1; \
 	exit $$status
 
+# MORE SEEDS
+# The twelve released runs leave the sign-off's control mutant 103 alive: slot 2 of the snoop unit never counts
+# its wait, so a snoop held there is never NACKed at the timeout. Fourteen more seeds of the random run, from the
+# released testbench, must pass on the RTL and fail on a copy of it with that mutant.
+SEEDS_CASE_DIR = build/seeds-case
+bench-seeds: BENCH_RUNS = tests/bench_seeds.txt
+bench-seeds: $(BENCH_BIN)
+	$(call run_bench,$(BENCH_BIN),$(BENCH_DIR)/seeds)
+
+bench-seeds-case:
+	@rm -rf $(SEEDS_CASE_DIR); mkdir -p $(SEEDS_CASE_DIR)
+	@tar --exclude=./build --exclude=./.git -cf - . | tar -xf - -C $(SEEDS_CASE_DIR)
+	@sed -E -f tests/cases/mutant_slot2_timeout.sed rtl/snoop_ctrl.sv > $(SEEDS_CASE_DIR)/rtl/snoop_ctrl.sv
+	@if cmp -s rtl/snoop_ctrl.sv $(SEEDS_CASE_DIR)/rtl/snoop_ctrl.sv; then echo "seeds case: the mutant did not apply"; exit 1; fi
+	@if $(MAKE) --no-print-directory -C $(SEEDS_CASE_DIR) bench-seeds > $(SEEDS_CASE_DIR)/seeds.log 2>&1; then \
+	  echo "seeds case: the mutant passed"; exit 1; \
+	else \
+	  grep 'FAIL' $(SEEDS_CASE_DIR)/seeds.log | head -n 4; echo "seeds case: the mutant fails as it must"; \
+	fi
+
+.PHONY: bench-seeds bench-seeds-case
+
 # SIGN-OFF
 # Every check runs, whatever an earlier one found, and the closing count says how many failed.
 signoff:

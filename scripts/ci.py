@@ -31,6 +31,8 @@ SUITES = {
         [
             ("xcheck-rtl", "make xcheck-rtl", []),
             ("pin-order", "python3 scripts/pin_order.py --check", []),
+            ("bench-seeds", "make bench-seeds", []),
+            ("bench-seeds-case", "make bench-seeds-case", []),
         ],
         [
             ("grade-place", "make grade-place", []),
@@ -61,6 +63,8 @@ SUITES = {
             ("signoff", "make signoff-run", ["layout"], "full"),
         ],
         [
+            ("bench-seeds", "make bench-seeds", []),
+            ("bench-seeds-case", "make bench-seeds-case", []),
             ("revision-b-source", "make eco-src", []),
             ("revision-b-bench", "make bench-b", ["revision-b-source"]),
             ("revision-b-layout", "make eco-views", ["layout", "revision-b-source"]),

@@ -89,9 +89,16 @@ The mutant check passed with 30 of 30 mutants and 18 of 20 control mutants caugh
 One is release 1.1's (``new_valid`` stuck at 1 in the queue's ``new_onehot``, which no port can show). The other
 was not drawn for the 900 MHz runs: ``compare_slot[2]`` stuck at 1 where it clears ``slot_wait`` in the snoop unit
 (``rtl/snoop_ctrl.sv`` line 309), so that slot 2's timeout count never runs and a snoop held there is never NACKed
-at the timeout. The released testbench is locked for this job, so no case was added. A case that holds a snoop in
-slot 2 until ``TIMEOUT`` and expects its NACK would catch it. The same RTL and bench make the base carry the same
-weakness.
+at the timeout. The released testbench is locked for this job, so no case was added to it. Its random run catches the mutant
+with other seeds: on a copy of the RTL with the mutant, seeds 3 to 16 fail at 4, 9, 11 and 14 with lines such as
+
+::
+
+   test=random,seed=4       FAIL   0.98 s  BENCH FAIL [random] edge 6335: snoop on slot 2 sent at 6315 not answered by its timeout
+
+and all fourteen pass on the RTL. Since 559c52e they run as an own check (``make bench-seeds``) with the mutant
+as its bad input (``make bench-seeds-case``). The sign-off's mutant check runs the twelve released runs and still
+reports the survivor. The base has the same RTL and bench.
 
 The own checks on the grade's build all passed: the floorplan check (release 1.1's outline), the layout check
 (utilization 56.0%, SLVT 0.8% of 68,075 cells, pins and pin order), the clock check, the supply points, the scan

@@ -114,10 +114,12 @@ stays at 56.0%. The grade's limits and plan were reviewed (doc/design_review.rst
   57,000 in the grade, though the congestion rounds remove it. In the grade the nets of the 200 worst paths are
   routed 5.3% over the half-perimeter of their pins, against 6.9% over all nets, so the overflow's detours cost the
   paths little and its cause was not taken further.
-- In the grade's mutant draw a second control mutant survives: ``compare_slot[2]`` stuck at 1 where it clears slot
-  2's wait count, so a snoop held in slot 2 is never NACKed at the timeout. The testbench is locked as released,
-  so no case was added; one that holds a snoop in slot 2 until the timeout would catch it. The base has the same
-  RTL and bench.
+- In the grade's mutant draw a second control mutant survives the twelve released runs: `compare_slot[2]` stuck
+  at 1 where it clears slot 2's wait count, so a snoop held in slot 2 is never NACKed at the timeout. The testbench
+  is locked as released, so since 559c52e (after release 1.2) fourteen more seeds of its random run are run as
+  an own check (`make bench-seeds`), and four of them fail on a copy of the RTL with that mutant
+  (`make bench-seeds-case`). The sign-off's mutant check runs only the released runs and still reports the
+  survivor. The base has the same RTL and bench.
 - The grade's layout is signed off at 1.000 ns only. The synchronizers into `clk` have 111 ps less to resolve
   than at 900 MHz, and no MTBF figure is derived (the requirements set none). Revision B is not built at 1 GHz.
 - The shift mode's crossings are not searched by the sign-off command (it notes that shift only shifts the
@@ -158,7 +160,9 @@ platform taken from `FLOW_HOME`; and the layout pictures drawn without wires. Th
 constraints, flow and layouts are those of release 1.1. The first clean run, R9 at 1f714c6, failed the layout
 check's bad-input step, whose baseline read its DEF as a settings file, and was stopped before its sign-off runs
 (`runs/r9_release.rst`). The grade's runs are recorded in `runs/g1_grade_measure.rst` (G1) and
-`runs/g2_grade_closure.rst` (G2 to G4). The commits after 3df0d46 change documents and run records only.
+`runs/g2_grade_closure.rst` (G2 to G4). The commits after 3df0d46 change documents and run records, and add
+the own check of more bench seeds (559c52e), which leaves the RTL, the bench, the constraints and the flow as
+they are.
 
 ## Release 1.1
 
@@ -210,12 +214,13 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; fourteen more seeds of the random run and a mutant that they must catch; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
 | `make signoff` | both revisions and the 1 GHz grade from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree and supply-point checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base, its views, cell count, equivalence, scan shift, reset and clock checks and its own whole sign-off run; and the grade's views, floorplan, scan shift, reset, equivalence, layout, clock and supply checks and its whole sign-off run, which starts once the base's has ended |
 | `make views` | synthesis and the whole flow of the base to GDS, with the hand-off views in `build/flow/final` |
 | `make grade-views`, `make grade-TARGET` | the 1 GHz grade to GDS with its views in `build/grade_1ghz/flow/final`, or any target of the base on the grade (`grade-place`, `grade-signoff-run`, `grade-check-layout`) |
 | `make eco-views` | revision B by ECO on the base, with its hand-off views in `build/eco/flow/final` |
 | `make bench`, `make bench-b` | the twelve testbench runs on the base RTL, and on revision B's patched RTL |
+| `make bench-seeds`, `make bench-seeds-case` | fourteen more seeds of the random run, and the snoop timeout mutant that they must catch |
 | `make model` | the protocol models, the pipeline model in both revisions (needs Debian's `rumur`; outside CI) |
 | `make synth`, `make place`, `make cts`, `make route` | the flow up to a stage; each stage restarts from the saved database of the one before when its inputs change |
 | `make report-growth`, `make report-congestion` | cell growth by class, and global-route congestion by area, layer and bus, of a finished build |

@@ -347,7 +347,7 @@ bench (``make bench``) is unchanged and passes.
 1 GHz grade
 ===========
 
-The grade's limits were reviewed for the cases below before the first run, and its plan (*Swiftlet-STB
+The grade's limits were reviewed for the cases below, and its plan (*Swiftlet-STB
 specification*, section 1 GHz grade) was then reviewed once more against the requirements alone, since it changes
 the banks' clock lead. Runs G1 to G4 are those of the run table, and R10 is the release run.
 

@@ -101,8 +101,8 @@ sign-off steps of `make signoff` and `make ci` pass only on the command's own ve
 SIGNOFF OPEN counts as not passed, and one with no verdict line fails (`make ci-verdict-cases` shows both).
 
 The 1 GHz grade (runs G1 to G4) is built from the frozen RTL and the released testbench with the base's flow,
-two changes aside. The placement stage gives an input port whose buffer the setup repair removed a buffer again,
-and the banks are clocked 55 ps ahead of the registers instead of 60. Floorplan, regions, grid and tree structure
+two changes aside. After the setup repair the placement stage gives a buffer back to any input port that lost
+its own, and the banks are clocked 55 ps ahead of the registers instead of 60. Floorplan, regions, grid and tree structure
 are the base's, and the outline is release 1.1's as fixed figures, which the floorplan check compares. Release
 1.1's flow already met the grade's setup and hold at sign-off (run G1), because synthesis and repair at the shorter
 period take faster cells (36% LVT and 0.8% SLVT routed, against 17% and 0.2%), so the grade's routed utilization

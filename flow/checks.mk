@@ -115,3 +115,22 @@ check-supply-points:
 	else \
 	  echo "supply points: a moved point is refused as it must be"; \
 	fi
+
+# SPARE CELLS
+# Every cluster against its kit in the spare table, fixed, tied low through its own tie cell and, for a flop,
+# on a clk chain. A metal ECO's connection list names the spares that it may use.
+SPARE_CHECK = $(PYTHON) $(FLOW_ROOT)/scripts/check_spares.py --table $(SPARE_TABLE)
+
+.PHONY: check-spares check-spares-case
+check-spares:
+	$(SPARE_CHECK) --def $(LAYOUT_DEF) --chains $(SCAN_CHAINS)
+
+# The check must reject a layout in which one spare input has left its tie.
+check-spares-case:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@sed -E -f $(FLOW_ROOT)/tests/cases/spares_untied.sed $(LAYOUT_DEF) > $(LAYOUT_CHECK_DIR)/spares_untied.def
+	@if cmp -s $(LAYOUT_DEF) $(LAYOUT_CHECK_DIR)/spares_untied.def; then echo "spares_untied: the edit did not apply"; exit 1; fi
+	@if $(SPARE_CHECK) --def $(LAYOUT_CHECK_DIR)/spares_untied.def --chains $(SCAN_CHAINS) \
+	    > $(LAYOUT_CHECK_DIR)/spares_untied.log 2>&1; then \
+	  echo "spares_untied: not rejected"; exit 1; \
+	else echo "spares_untied: rejected, $$(grep -m 1 '^FAIL' $(LAYOUT_CHECK_DIR)/spares_untied.log | cut -c1-160)"; fi

@@ -77,6 +77,14 @@ export PRE_GLOBAL_ROUTE_TCL ?=
 # Its long north-to-south runs keep to these layers, at twice the spacing.
 export FILL_BUS_LAYERS = M5-M7
 
+# SPARE CELLS
+# The kits of the spare table are fixed after global placement: each targeted kit at its point, and a
+# general cluster on a grid of the given pitch (x and y in um) over the west and east regions, with more
+# in the central and pin channels. Every SPARE_TIE_LOADS spare inputs share a tie cell.
+export SPARE_TABLE      ?= $(FLOW_ROOT)/flow/spares.tsv
+export SPARE_TIE_LOADS   = 24
+export SPARE_GRID_PITCH  = 15.0 27.0
+
 # SCAN HOOKS
 # Flops are swapped for scan flops before global placement and stitched by
 # location after it. An empty name skips the hook.
@@ -87,7 +95,8 @@ export SCAN_CHAINS     ?= $(RESULTS_DIR)/scan_chains.tsv
 COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NUM_CORES MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_CELL_AREA CORE_OUTLINE CELL_AREA_GROWTH \
                      MACRO_HALO PIN_CHANNEL_WIDTH PIN_CHANNEL_DENSITY EAST_REGION_WIDTH EAST_REGION_UNITS
-PLACE_SETTINGS     = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT KEEP_PORT_BUFFERS SCAN_SWAP_TCL SCAN_STITCH_TCL
+PLACE_SETTINGS     = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT KEEP_PORT_BUFFERS SCAN_SWAP_TCL SCAN_STITCH_TCL \
+                     SPARE_TABLE SPARE_TIE_LOADS SPARE_GRID_PITCH
 CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY CTS_MACRO_INSERTION HOLD_SLACK_MARGIN
 GROUTE_SETTINGS    = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_BUS_LAYERS PRE_GLOBAL_ROUTE_TCL
 ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL
@@ -103,7 +112,7 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROO
                    $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/pin_order.tsv
 PDN_INPUTS       = $(RESULTS_DIR)/floorplan.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/pdn.tcl
 PLACE_INPUTS     = $(RESULTS_DIR)/pdn.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/place.tcl \
-                   $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL)
+                   $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(FLOW_ROOT)/flow/spares.tcl $(SPARE_TABLE)
 CTS_INPUTS       = $(RESULTS_DIR)/place.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/clock.tcl
 GROUTE_INPUTS    = $(RESULTS_DIR)/cts.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/groute.tcl \
                    $(FLOW_ROOT)/flow/fill_bus.tcl \

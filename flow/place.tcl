@@ -10,6 +10,12 @@ if {$::env(SCAN_SWAP_TCL) ne ""} {
 # runs overflowed, so placement also spreads cells away from crowded routes.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
+# SPARE CELLS
+# Fixed before the scan stitch, so that their flops join the chains by location.
+if {$::env(SPARE_TABLE) ne ""} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
 # SCAN STITCH
 if {$::env(SCAN_STITCH_TCL) ne ""} {
   source $::env(SCAN_STITCH_TCL)

@@ -138,7 +138,7 @@ namespace eval ::scan {
 
   # Tie cells that drove only scan outputs now drive nothing.
   foreach inst [$block getInsts] {
-    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    if {![string match TIE* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
     set net [[$inst getFirstOutput] getNet]
     if {$net ne "NULL" && [$net getITermCount] == 1 && [$net getBTermCount] == 0} {
       odb::dbInst_destroy $inst

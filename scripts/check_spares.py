@@ -1,0 +1,202 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+OUTPUTS = {"Y", "QN", "Q", "L", "H", "CON", "SN"}
+GENERAL = re.compile(r"^(west|east|central|channel)\d+$")
+
+
+class Unreadable(Exception):
+    pass
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# TABLE
+def read_table(path):
+    kits = {}
+    with open(path) as handle:
+        handle.readline()
+        for line in handle:
+            if not line.strip():
+                continue
+            spare_set, place, at, cells = line.rstrip("\n").split("\t")
+            kit = collections.Counter()
+            for item in cells.split():
+                master, count = item.split("*")
+                kit[master] += int(count)
+            kits[place] = (spare_set, kit)
+    return kits
+
+
+# DEF
+def read_def(path):
+    text = open(path).read()
+    components = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^NETS\s+(\d+)\s*;(.*?)^END NETS", text, re.M | re.S)
+    if not components or not nets:
+        raise Unreadable(f"{path}: no COMPONENTS or NETS section")
+    cells = {}
+    for statement in components.group(2).split(";"):
+        statement = statement.strip()
+        if not statement:
+            continue
+        match = re.match(r"-\s+(\S+)\s+(\S+)(.*)$", statement, re.S)
+        if not match:
+            raise Unreadable(f"unparsed component '{statement[:80]}'")
+        name, master, rest = match.groups()
+        status = re.search(r"\+\s+(PLACED|FIXED|COVER|FIRM|UNPLACED)", rest)
+        cells[plain(name)] = (master, status.group(1) if status else "NONE")
+    pins = {}
+    for statement in re.split(r";\s*\n", nets.group(2)):
+        statement = statement.strip()
+        if not statement.startswith("-"):
+            continue
+        head = statement.split("+", 1)[0]
+        name = plain(head.split()[1])
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head):
+            pins[(plain(inst), pin)] = name
+    return cells, pins
+
+
+def kit_of(cluster, kits):
+    if cluster in kits and kits[cluster][0] == "targeted":
+        return cluster
+    general = [place for place, (spare_set, kit) in kits.items() if spare_set == "general"]
+    return general[0] if GENERAL.match(cluster) and general else None
+
+
+def read_chains(path):
+    chains = {}
+    with open(path) as handle:
+        handle.readline()
+        for line in handle:
+            chain, position, clock, instance = line.rstrip("\n").split("\t")
+            chains[plain(instance)] = (int(chain), clock)
+    return chains
+
+
+def main():
+    parser = argparse.ArgumentParser(description="spare cells of a layout against the spare table")
+    parser.add_argument("--table", required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--chains", required=True, help="the scan chain record")
+    parser.add_argument("--used", help="connection list of a metal ECO: the spares that it names may be used")
+    options = parser.parse_args()
+    try:
+        failures = check(options)
+    except (Unreadable, OSError, ValueError, KeyError) as error:
+        print(f"FAIL input: {error}")
+        print("check_spares: unreadable input")
+        return 2
+    print(f"check_spares: {failures} failed")
+    return 1 if failures else 0
+
+
+def check(options):
+    kits = read_table(options.table)
+    cells, pins = read_def(options.def_file)
+    chains = read_chains(options.chains)
+    allowed = set()
+    if options.used:
+        for line in open(options.used):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "connect" and fields[1].startswith("spare_"):
+                allowed.add(fields[1])
+    failures = 0
+
+    def verdict(item, problems, summary):
+        nonlocal failures
+        if problems:
+            failures += 1
+            print(f"FAIL {item}: {len(problems)} found, such as {'; '.join(problems[:4])}")
+        else:
+            print(f"PASS {item}: {summary}")
+
+    # CLUSTERS AGAINST THE TABLE
+    clusters = collections.defaultdict(collections.Counter)
+    for name, (master, status) in cells.items():
+        if name.startswith("spare_") and "_tie_" not in name:
+            clusters[name.split("_")[1]][master] += 1
+    problems = []
+    by_kit = collections.Counter()
+    for cluster, found in sorted(clusters.items()):
+        kit = kit_of(cluster, kits)
+        if kit is None:
+            problems.append(f"cluster {cluster} is in no kit of the table")
+            continue
+        by_kit[kit] += 1
+        if found != kits[kit][1]:
+            problems.append(f"cluster {cluster} holds {sum(found.values())} cells against {sum(kits[kit][1].values())} of its kit")
+    for kit in kits:
+        if by_kit[kit] == 0:
+            problems.append(f"no cluster of the {kit} kit")
+    spares = [name for name in cells if name.startswith("spare_")]
+    verdict("plan", problems, f"{len(clusters)} clusters ({', '.join(f'{kit} {count}' for kit, count in sorted(by_kit.items()))}), "
+                              f"{len(spares)} cells with ties")
+
+    # FIXED
+    problems = [f"{name} is {cells[name][1]}" for name in spares if cells[name][1] != "FIXED"]
+    verdict("fixed", problems, f"{len(spares)} spare cells fixed")
+
+    # TIES
+    # An unused spare has every input, a flop its D pin alone, on a tie of its own cluster, and drives nothing.
+    problems = []
+    used = []
+    pin_names = collections.defaultdict(list)
+    for (inst, pin), net in pins.items():
+        if inst.startswith("spare_"):
+            pin_names[inst].append((pin, net))
+    for name in spares:
+        if "_tie_" in name:
+            continue
+        cluster = name.split("_")[1]
+        master = cells[name][0]
+        connections = dict(pin_names.get(name, []))
+        flop = master.startswith("SDF")
+        inputs = ["D"] if flop else [pin for pin in connections if pin not in OUTPUTS]
+        tied = all(re.match(rf"^spare_{cluster}_low_\d+$", connections.get(pin, "")) for pin in inputs)
+        driving = not flop and any(pin in OUTPUTS for pin in connections)
+        if name in allowed:
+            used.append(name)
+            continue
+        if not inputs or not tied:
+            found = ", ".join(f"{pin} on {connections.get(pin, 'nothing')}" for pin in inputs) or "no input"
+            problems.append(f"{name} has {found}")
+        elif driving:
+            problems.append(f"{name} drives {', '.join(connections[p] for p in connections if p in OUTPUTS)}")
+    for name in allowed:
+        if name not in cells:
+            problems.append(f"the connection list names {name}, which the layout lacks")
+    logic = [name for name in spares if "_tie_" not in name]
+    verdict("ties", problems, f"{len(logic) - len(used)} spares tied low through their cluster's tie cell"
+                              + (f", {len(used)} used by the ECO" if used else ""))
+
+    # MASTERS
+    problems = []
+    for cluster, found in clusters.items():
+        kit = kit_of(cluster, kits)
+        if kit is not None:
+            extra = found - kits[kit][1]
+            problems += [f"{cluster} holds {master}" for master in extra]
+    verdict("masters", problems, "every spare keeps its planned master")
+
+    # SCAN CHAINS
+    problems = []
+    flops = [name for name in spares if cells[name][0].startswith("SDF")]
+    for name in flops:
+        chain = chains.get(name)
+        if chain is None:
+            problems.append(f"{name} is on no chain")
+        elif chain[1] != "clk" or not 0 <= chain[0] <= 15:
+            problems.append(f"{name} is on chain {chain[0]} of {chain[1]}")
+    verdict("chains", problems, f"{len(flops)} spare flops on clk chains 0 to 15")
+    return failures
+
+
+if __name__ == "__main__":
+    sys.exit(main())

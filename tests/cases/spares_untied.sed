@@ -1,0 +1,1 @@
+s/\( spare_west01_nand2_2 B \) //

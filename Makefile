@@ -16,6 +16,7 @@ include flow/reports.mk
 include tb/bench.mk
 include eco/eco.mk
 include flow/eco.mk
+include flow/masks.mk
 include model/model.mk
 
 SIGNOFF ?= signoff

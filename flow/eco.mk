@@ -39,22 +39,66 @@ $(ECO_PLAN): $(ECO_RESULTS)/eco_plan.sha256
 	@cat $(ECO_RESULTS)/eco_plan.log
 	@mv $@.new $@
 
+# SPARE MAP
+# In metal, every added cell of the edit list takes the nearest free spare of its function, and a gate
+# that took one more input keeps its cell behind a two-input spare. An edit farther than SPARE_REACH um
+# from its spare, or without one, stops the build. Revision B ships as the directed ECO, and the metal-only
+# build is made apart in build/eco_metal (make eco-metal).
+ECO_STYLE      ?= directed
+ECO_CONNECTIONS = $(ECO_RESULTS)/spare_map.tsv
+SPARE_REACH    ?= 40
+# After the first route, a touched net slower than ECO_SLEW_PS at SS takes a spare buffer within
+# ECO_BUFFER_REACH um, in up to ECO_BUFFER_ROUNDS rounds of buffering and routing.
+export ECO_SLEW_PS       ?= 120
+export ECO_BUFFER_ROUNDS ?= 2
+export ECO_BUFFER_REACH  ?= 20
+
+$(ECO_RESULTS)/spare_map.sha256: $(ECO_PLAN) FORCE
+	@$(call stamp,SPARE_REACH) $@ $(ECO_PLAN) $(ECO_BASE)/final.v $(ECO_BASE_DEF) $(FLOW_ROOT)/scripts/spare_map.py
+
+$(ECO_CONNECTIONS): $(ECO_RESULTS)/spare_map.sha256
+	$(PYTHON) $(FLOW_ROOT)/scripts/spare_map.py --plan $(ECO_PLAN) --netlist $(ECO_BASE)/final.v \
+	  --def $(ECO_BASE_DEF) --lib-dir $(PLATFORM_DIR)/lib --reach $(SPARE_REACH) \
+	  --out $@.new --report $(ECO_RESULTS)/spare_map.txt > $(ECO_RESULTS)/spare_map.log 2>&1 \
+	  || (cat $(ECO_RESULTS)/spare_map.log; rm -f $@.new; exit 1)
+	@cat $(ECO_RESULTS)/spare_map.log
+	@mv $@.new $@
+
+.PHONY: spare-map
+spare-map: $(ECO_CONNECTIONS)
+
 # ECO STAGE
-ECO_STAGE_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS ECO_RESERVE_REACH
+# ECO_STYLE=directed places new cells in the reserves and repairs them, as for release 1.1.
+ifeq ($(ECO_STYLE),metal)
+ECO_STAGE_SETTINGS = ECO_STYLE ECO_SLEW_PS ECO_BUFFER_ROUNDS ECO_BUFFER_REACH
+ECO_STAGE_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.tsv $(ECO_CONNECTIONS) \
+               $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/eco_metal.tcl
+else
+ECO_STAGE_SETTINGS = ECO_STYLE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS ECO_RESERVE_REACH
 ECO_STAGE_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.tsv $(ECO_PLAN) \
                $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/eco.tcl $(ECO_POST_ROUTE_TCL)
+endif
 
 $(ECO_RESULTS)/final.sha256: $(ECO_STAGE_INPUTS) FORCE
 	@$(call stamp,$(ECO_STAGE_SETTINGS)) $@ $(ECO_STAGE_INPUTS)
 
+# The spare flops already sit in their chains, so the metal ECO keeps the base's chain record.
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.sha256
-	@echo "flow: eco"
+	@echo "flow: eco ($(ECO_STYLE))"
 	@mkdir -p $(ECO_FINAL_DIR)
+ifeq ($(ECO_STYLE),metal)
+	@cp $(ECO_BASE)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
+	@cd $(FLOW_ROOT) && FLOW_INPUT_DB=$(ECO_BASE)/final.odb RESULTS_DIR=$(ECO_RESULTS) \
+	  ECO_CONNECTIONS=$(ECO_CONNECTIONS) \
+	  $(PNR_RUN) $(FLOW_ROOT)/flow/eco_metal.tcl > $(ECO_RESULTS)/eco.log 2>&1 \
+	  || (tail -n 30 $(ECO_RESULTS)/eco.log; rm -f $@; exit 1)
+else
 	@cd $(FLOW_ROOT) && FLOW_INPUT_DB=$(ECO_BASE)/final.odb RESULTS_DIR=$(ECO_RESULTS) \
 	  ECO_PLAN=$(ECO_PLAN) ECO_BASE_CHAINS=$(ECO_BASE)/scan_chains.tsv \
 	  SCAN_CHAINS=$(ECO_RESULTS)/scan_chains.tsv \
 	  $(PNR_RUN) $(FLOW_ROOT)/flow/eco.tcl > $(ECO_RESULTS)/eco.log 2>&1 \
 	  || (tail -n 30 $(ECO_RESULTS)/eco.log; rm -f $@; exit 1)
+endif
 
 # GDS
 $(ECO_GDS): $(ECO_RESULTS)/final.odb $(FLOW_ROOT)/scripts/gds_merge.py
@@ -103,17 +147,25 @@ eco-scan-shift: $(ECO_RESULTS)/final.odb
 # CELL COUNT
 # Cells added, removed, moved and resized between the base and the ECO layout. Fill, decap and tap
 # cells are reported apart and not counted.
-ECO_COUNT = $(PYTHON) $(FLOW_ROOT)/scripts/eco_count.py --base $(ECO_BASE_DEF) \
-  --eco $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --limit $(ECO_CELL_LIMIT)
+# In metal every cell counts, fill and taps too, and the limit is none.
+ifeq ($(ECO_STYLE),metal)
+ECO_COUNT = $(PYTHON) $(FLOW_ROOT)/scripts/eco_count.py --base $(ECO_BASE_DEF) --metal --limit 0
+ECO_COUNT_ARGS = --eco $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --connections $(ECO_CONNECTIONS)
+ECO_COUNT_CASES = $(FLOW_ROOT)/tests/cases/eco_count_moved.txt $(FLOW_ROOT)/tests/cases/eco_count_metal_moved.txt
+else
+ECO_COUNT = $(PYTHON) $(FLOW_ROOT)/scripts/eco_count.py --base $(ECO_BASE_DEF) --limit $(ECO_CELL_LIMIT)
+ECO_COUNT_ARGS = --eco $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
+ECO_COUNT_CASES = $(FLOW_ROOT)/tests/cases/eco_count_moved.txt
+endif
 
 eco-count: $(ECO_RESULTS)/final.odb
-	$(ECO_COUNT) --report $(ECO_RESULTS)/eco_count.txt
+	$(ECO_COUNT) $(ECO_COUNT_ARGS) --report $(ECO_RESULTS)/eco_count.txt
 
 # The count must reject a layout edited to move more cells than the limit allows.
 eco-count-cases: $(ECO_RESULTS)/final.odb
 	@mkdir -p $(ECO_RESULTS)/cases
 	@status=0; \
-	for case in $(FLOW_ROOT)/tests/cases/eco_count_*.txt; do \
+	for case in $(ECO_COUNT_CASES); do \
 	  name=$$(basename $$case .txt); \
 	  if $(ECO_COUNT) --case $$case > $(ECO_RESULTS)/cases/$$name.log 2>&1; then \
 	    echo "$$name: not rejected"; status=1; \
@@ -121,3 +173,32 @@ eco-count-cases: $(ECO_RESULTS)/final.odb
 	    echo "$$name: rejected, $$(grep '^FAIL' $(ECO_RESULTS)/cases/$$name.log | head -n 1)"; \
 	  fi; \
 	done; exit $$status
+
+# SPARES AFTER THE ECO
+# The spares that the connection list names may be used, and every other one must still be tied.
+.PHONY: eco-check-spares
+eco-check-spares: $(ECO_RESULTS)/final.odb
+	$(SPARE_CHECK) --def $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --chains $(ECO_RESULTS)/scan_chains.tsv \
+	  --used $(ECO_CONNECTIONS)
+
+# METAL-ONLY BUILD
+# Revision B on the spares alone, with its count, spare check and mask comparison. Its timing is not closed.
+ECO_METAL_DIR ?= $(FLOW_ROOT)/build/eco_metal
+eco_metal = $(MAKE) --no-print-directory ECO_STYLE=metal ECO_DIR=$(ECO_METAL_DIR)
+
+.PHONY: eco-metal eco-metal-count eco-metal-check-spares eco-metal-masks eco-metal-masks-case eco-metal-signoff-logic
+eco-metal:
+	$(eco_metal) eco
+eco-metal-count:
+	$(eco_metal) eco-count eco-count-cases
+eco-metal-check-spares:
+	$(eco_metal) eco-check-spares
+eco-metal-masks:
+	$(eco_metal) eco-masks
+eco-metal-masks-case:
+	$(eco_metal) eco-masks-case
+
+# The sign-off command's logic checks on the metal-only build: frozen placement and base layers, and the
+# proofs with the counter on renamed spare flops.
+eco-metal-signoff-logic: eco-metal $(ECO_NETLIST)
+	$(SIGNOFF) run signoff/swiftlet_stb_eco_metal.toml -j 4 --only frozen,equiv,rtl,structure --out build/signoff/eco_metal

@@ -27,6 +27,19 @@ def components(text, path):
     return found
 
 
+def net_wiring(text):
+    section = re.search(r"^NETS\s+\d+\s*;(.*?)^END NETS", text, flags=re.M | re.S)
+    if not section:
+        sys.exit("no NETS section")
+    wiring = {}
+    for statement in re.split(r";\s*\n", section.group(1)):
+        statement = statement.strip()
+        if statement.startswith("-"):
+            name = statement.split()[1]
+            wiring[name] = " ".join(statement.split())
+    return wiring
+
+
 def moved_copy(text, count):
     # Test case: the first standard cells of the layout move one site east.
     lines = text.split("\n")
@@ -56,6 +69,9 @@ def main():
     parser.add_argument("--limit", type=int, default=250)
     parser.add_argument("--report", help="file for the lists of changed cells")
     parser.add_argument("--case", help="test case: the base layout with cells moved stands for the ECO layout")
+    parser.add_argument("--metal", action="store_true",
+                        help="a metal-only change: fill, decap and tap cells count too, and nets are compared")
+    parser.add_argument("--connections", help="connection list of a metal ECO, for the spares that it uses")
     options = parser.parse_args()
 
     base_text = open(options.base).read()
@@ -95,6 +111,8 @@ def main():
             changes[kind].append(name)
 
     total = sum(len(names) for names in changes.values())
+    if options.metal:
+        total += sum(physical.values())
     for kind, names in changes.items():
         print(f"cells {kind}: {len(names)}")
     print(f"resized cells that also moved (counted once, as resized): {len(resized_moved)}")
@@ -107,6 +125,22 @@ def main():
                     handle.write(f"{kind}\t{name}\n")
             for name in resized_moved:
                 handle.write(f"resized and moved\t{name}\n")
+    if options.metal and not options.case:
+        base_nets = net_wiring(base_text)
+        eco_nets = net_wiring(eco_text)
+        rerouted = sum(1 for name in eco_nets if name in base_nets and eco_nets[name] != base_nets[name])
+        print(f"nets: {rerouted} of {len(base_nets)} changed in pins or wires, "
+              f"{len(set(eco_nets) - set(base_nets))} added, {len(set(base_nets) - set(eco_nets))} removed")
+    if options.connections:
+        spares = set()
+        pins = 0
+        for line in open(options.connections):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "connect":
+                pins += 1
+                if fields[1].startswith("spare_"):
+                    spares.add(fields[1])
+        print(f"spares used: {len(spares)}, pins connected again: {pins}")
     if total > options.limit:
         print(f"FAIL eco_count: {total} cells changed, above the limit of {options.limit}")
         return 1

@@ -8,9 +8,9 @@ def = "build/eco/flow/final/swiftlet_stb.def"
 gds = "build/eco/flow/final/swiftlet_stb.gds"
 
 # FROZEN BASE
-# The base of netlist freeze (commit 6f99b79) as make builds it. Ports, pins and their order and the outline
-# stay as they are, and so do the clock tree's cells, places and sinks, but for the eight counter flops that join
-# existing leaves.
+# The base with its spare cells, as make builds it. Ports, pins and their order and the outline stay as they are,
+# and so do the clock tree's cells, places and sinks, but for the eight counter flops that join existing leaves.
+# Revision B is the directed ECO: the metal-only build of signoff/swiftlet_stb_eco_metal.toml is not closed.
 [frozen]
 start = "build/flow/final/swiftlet_stb.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]

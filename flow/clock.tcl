@@ -39,10 +39,13 @@ if {[llength [get_pins $front_loads -filter "is_clock == true"]] > 0 && \
 detailed_placement
 
 # PROPAGATED CLOCKS
-# Port budgets follow the tree, so the constraints are read again with it.
+# Port budgets follow the tree, so the constraints are read again with it. The ports' delays are referred to
+# the register nearest the mean arrival, chosen when the constraints are read, so the wires are estimated
+# first: chosen without them, that register came out 12 ps early at FF on the wires, and hold repair padded
+# every input by as much (the fill bus inputs of the 1 GHz grade, run SP6).
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+read_sdc $::env(SDC_FILE)
 
 # TREE REPORT
 proc clock_arrival {pin scene} {

@@ -11,7 +11,10 @@ global_route -verbose \
   -congestion_report_file $results_dir/groute_congestion.rpt
 
 # TIMING ON GLOBAL ROUTES
+# The constraints are read again on the estimated wires, so that the ports' reference register is the one
+# nearest the mean arrival on them.
 estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1

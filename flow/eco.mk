@@ -42,9 +42,9 @@ $(ECO_PLAN): $(ECO_RESULTS)/eco_plan.sha256
 # SPARE MAP
 # In metal, every added cell of the edit list takes the nearest free spare of its function, and a gate
 # that took one more input keeps its cell behind a two-input spare. An edit farther than SPARE_REACH um
-# from its spare, or without one, stops the build. Revision B ships as the directed ECO, and the metal-only
-# build is made apart in build/eco_metal (make eco-metal).
-ECO_STYLE      ?= directed
+# from its spare, or without one, stops the build. Revision B ships in the spares style below, and the
+# metal-only build is made apart in build/eco_metal (make eco-metal).
+ECO_STYLE      ?= spares
 ECO_CONNECTIONS = $(ECO_RESULTS)/spare_map.tsv
 SPARE_REACH    ?= 40
 # After the first route, a touched net slower than ECO_SLEW_PS at SS takes a spare buffer within
@@ -68,11 +68,18 @@ $(ECO_CONNECTIONS): $(ECO_RESULTS)/spare_map.sha256
 spare-map: $(ECO_CONNECTIONS)
 
 # ECO STAGE
-# ECO_STYLE=directed places new cells in the reserves and repairs them, as for release 1.1.
-ifeq ($(ECO_STYLE),metal)
-ECO_STAGE_SETTINGS = ECO_STYLE ECO_SLEW_PS ECO_BUFFER_ROUNDS ECO_BUFFER_REACH
+# ECO_STYLE=directed places new cells beside the cells that they connect to and repairs them, as for
+# release 1.1. ECO_STYLE=spares takes the spares as in metal and then repairs their nets by sizing them and
+# adding buffers, which revision B ships with.
+ifeq ($(ECO_STYLE),spares)
+override ECO_REPAIR = 1
+override ECO_BUFFER_ROUNDS = 0
+endif
+export ECO_REPAIR ?= 0
+ifneq ($(filter metal spares,$(ECO_STYLE)),)
+ECO_STAGE_SETTINGS = ECO_STYLE ECO_SLEW_PS ECO_BUFFER_ROUNDS ECO_BUFFER_REACH ECO_REPAIR FILL_CELLS
 ECO_STAGE_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.tsv $(ECO_CONNECTIONS) \
-               $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/eco_metal.tcl
+               $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/eco_metal.tcl $(ECO_POST_ROUTE_TCL)
 else
 ECO_STAGE_SETTINGS = ECO_STYLE SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN FILL_CELLS ECO_RESERVE_REACH
 ECO_STAGE_INPUTS   = $(ECO_BASE)/final.odb $(ECO_BASE)/scan_chains.tsv $(ECO_PLAN) \
@@ -86,7 +93,7 @@ $(ECO_RESULTS)/final.sha256: $(ECO_STAGE_INPUTS) FORCE
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.sha256
 	@echo "flow: eco ($(ECO_STYLE))"
 	@mkdir -p $(ECO_FINAL_DIR)
-ifeq ($(ECO_STYLE),metal)
+ifneq ($(filter metal spares,$(ECO_STYLE)),)
 	@cp $(ECO_BASE)/scan_chains.tsv $(ECO_RESULTS)/scan_chains.tsv
 	@cd $(FLOW_ROOT) && FLOW_INPUT_DB=$(ECO_BASE)/final.odb RESULTS_DIR=$(ECO_RESULTS) \
 	  ECO_CONNECTIONS=$(ECO_CONNECTIONS) \
@@ -154,7 +161,7 @@ ECO_COUNT_ARGS = --eco $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --connections $(ECO_C
 ECO_COUNT_CASES = $(FLOW_ROOT)/tests/cases/eco_count_moved.txt $(FLOW_ROOT)/tests/cases/eco_count_metal_moved.txt
 else
 ECO_COUNT = $(PYTHON) $(FLOW_ROOT)/scripts/eco_count.py --base $(ECO_BASE_DEF) --limit $(ECO_CELL_LIMIT)
-ECO_COUNT_ARGS = --eco $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
+ECO_COUNT_ARGS = --eco $(ECO_FINAL_DIR)/$(DESIGN_NAME).def $(if $(filter spares,$(ECO_STYLE)),--connections $(ECO_CONNECTIONS))
 ECO_COUNT_CASES = $(FLOW_ROOT)/tests/cases/eco_count_moved.txt
 endif
 
@@ -175,11 +182,11 @@ eco-count-cases: $(ECO_RESULTS)/final.odb
 	done; exit $$status
 
 # SPARES AFTER THE ECO
-# The spares that the connection list names may be used, and every other one must still be tied.
+# In metal the spares that the connection list names may be used. Every other one must still be tied.
 .PHONY: eco-check-spares
 eco-check-spares: $(ECO_RESULTS)/final.odb
 	$(SPARE_CHECK) --def $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --chains $(ECO_RESULTS)/scan_chains.tsv \
-	  --used $(ECO_CONNECTIONS)
+	  $(if $(filter metal spares,$(ECO_STYLE)),--used $(ECO_CONNECTIONS))
 
 # METAL-ONLY BUILD
 # Revision B on the spares alone, with its count, spare check and mask comparison. Its timing is not closed.

@@ -31,6 +31,8 @@ proc cell_places {} {
 # outputs and base pins join new nets. Nothing is added, removed, moved or resized.
 step connect
 set places_before [cell_places]
+set repair_mode [expr {[info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR)}]
+if {$repair_mode} { remove_fillers }
 global_route -start_incremental
 
 # Spares and their ties may not be touched in the base, so they are free while their pins move.
@@ -76,6 +78,66 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || [$net getITermCount] == 1} { incr idle }
 }
 puts "eco: $idle spare ties drive nothing now"
+
+# LOCAL REPAIR
+# With ECO_REPAIR the spares that the ECO takes may be sized and their nets buffered, while every other
+# cell is held. New and resized cells are legalised with the rest locked, so revision B then adds and
+# moves cells, fewer than the directed ECO without spares.
+proc hold_all_but {free} {
+  global block
+  foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
+  foreach inst $free { $inst setDoNotTouch 0 }
+}
+
+set repaired {}
+if {$repair_mode} {
+  step repair
+  global_connect
+  set used {}
+  foreach {name pin net_name} $connected {
+    if {[string match spare_* $name]} { dict set used $name 1 }
+  }
+  set free [lmap name [dict keys $used] { $block findInst [escape $name] }]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+  hold_all_but $free
+  foreach inst $free { $inst setPlacementStatus PLACED }
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffering
+  repair_design
+  repair_timing -setup -setup_margin 0 -skip_cell_moves
+  repair_timing -hold -hold_margin -1 -hold_missed_only
+  set_case_analysis 0 [get_ports scan_en]
+  foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend repaired $inst
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+      }
+    }
+  }
+  foreach inst $free {
+    if {[lsearch -exact $repaired $inst] < 0} { $inst setPlacementStatus FIRM }
+  }
+  puts "eco: repair added or resized [llength $repaired] cells"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $repaired $inst] >= 0} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
+      lappend locked $inst $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $locked { $inst setPlacementStatus $status }
+  check_placement -verbose
+}
 
 # ROUTING
 # The touched nets lose their wires and the router connects them again. The router may still move
@@ -230,8 +292,36 @@ for {set round 1} {$round <= $::env(ECO_BUFFER_ROUNDS)} {incr round} {
   }
   route_touched $round
 }
+# ROUTED REPAIR
+# With ECO_REPAIR, and only where the routed ECO misses, on its own cells.
+if {$repair_mode} {
+  step routed_repair
+  unset_case_analysis [get_ports scan_en]
+  extracted_timing
+  unset_case_analysis [get_ports scan_en]
+  set routed_setup [worst_slack -max]
+  set routed_hold [worst_slack -min]
+  puts "eco: routed slack $routed_setup setup, $routed_hold hold"
+  if {($routed_setup < 0 || $routed_hold < 0) && $::env(ECO_POST_ROUTE_TCL) ne ""} {
+    set_extraction_rules_file $rc_rules
+    hold_all_but [concat $free $repaired]
+    set ::env(SETUP_SLACK_MARGIN) 0
+    set ::env(HOLD_SLACK_MARGIN) -1
+    source $::env(ECO_POST_ROUTE_TCL)
+    foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
 foreach object $kept { $object setDoNotTouch 1 }
 drt::check_drc -output_file $results_dir/eco_route_check.rpt
+
+# FILLERS
+if {$repair_mode} {
+  step fill
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+}
 
 # BASE LAYERS
 step check
@@ -239,10 +329,13 @@ set changed 0
 dict for {name place} [cell_places] {
   if {![dict exists $places_before $name] || [dict get $places_before $name] ne $place} { incr changed }
 }
-if {$changed || [dict size $places_before] != [llength [$block getInsts]]} {
+if {$repair_mode} {
+  puts "eco: $changed cells changed, [expr {[llength [$block getInsts]] - [dict size $places_before]}] added, fill included"
+} elseif {$changed || [dict size $places_before] != [llength [$block getInsts]]} {
   error "eco: $changed cells changed and [expr {[llength [$block getInsts]] - [dict size $places_before]}] added"
+} else {
+  puts "eco: every cell in its place, with its master"
 }
-puts "eco: every cell in its place, with its master"
 
 # LAYOUT AND NETLIST
 step write

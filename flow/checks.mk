@@ -119,7 +119,8 @@ check-supply-points:
 # SPARE CELLS
 # Every cluster against its kit in the spare table, fixed, tied low through its own tie cell and, for a flop,
 # on a clk chain. A metal ECO's connection list names the spares that it may use.
-SPARE_CHECK = $(PYTHON) $(FLOW_ROOT)/scripts/check_spares.py --table $(SPARE_TABLE)
+SPARE_CHECK = $(PYTHON) $(FLOW_ROOT)/scripts/check_spares.py --table $(SPARE_TABLE) \
+  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 .PHONY: check-spares check-spares-case
 check-spares:

@@ -86,6 +86,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True, help="the scan chain record")
     parser.add_argument("--used", help="connection list of a metal ECO: the spares that it names may be used")
+    parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the spares' pins and area")
     options = parser.parse_args()
     try:
         failures = check(options)
@@ -139,6 +140,31 @@ def check(options):
     verdict("plan", problems, f"{len(clusters)} clusters ({', '.join(f'{kit} {count}' for kit, count in sorted(by_kit.items()))}), "
                               f"{len(spares)} cells with ties")
 
+    # LIBRARY
+    sizes = {}
+    inputs_of = {}
+    for path in options.lef:
+        text = open(path).read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            sizes[match.group(1)] = float(size.group(1)) * float(size.group(2)) if size else 0.0
+            inputs_of[match.group(1)] = [pin for pin, direction in
+                                         re.findall(r"PIN (\S+)\s+DIRECTION (\S+)", match.group(2))
+                                         if direction == "INPUT" and pin not in ("VDD", "VSS")]
+
+    # AREA
+    if options.lef:
+        by_set = collections.defaultdict(lambda: [0, 0.0])
+        for name in spares:
+            cluster = name.split("_")[1]
+            kit = kit_of(cluster, kits)
+            spare_set = kits[kit][0] if kit else "unknown"
+            by_set[spare_set][0] += 1
+            by_set[spare_set][1] += sizes.get(cells[name][0], 0.0)
+        for spare_set, (count, area) in sorted(by_set.items()):
+            print(f"area {spare_set}: {count} cells with ties, {area:.1f} um2")
+        print(f"area all: {sum(v[0] for v in by_set.values())} cells with ties, {sum(v[1] for v in by_set.values()):.1f} um2")
+
     # FIXED
     problems = [f"{name} is {cells[name][1]}" for name in spares if cells[name][1] != "FIXED"]
     verdict("fixed", problems, f"{len(spares)} spare cells fixed")
@@ -158,7 +184,9 @@ def check(options):
         master = cells[name][0]
         connections = dict(pin_names.get(name, []))
         flop = master.startswith("SDF")
-        inputs = ["D"] if flop else [pin for pin in connections if pin not in OUTPUTS]
+        if not flop and master not in inputs_of:
+            raise Unreadable(f"no LEF gives the pins of {master}")
+        inputs = ["D"] if flop else inputs_of[master]
         tied = all(re.match(rf"^spare_{cluster}_low_\d+$", connections.get(pin, "")) for pin in inputs)
         driving = not flop and any(pin in OUTPUTS for pin in connections)
         if name in allowed:

@@ -18,7 +18,7 @@ PAIRS = [("AND2", "NAND2"), ("OR2", "NOR2"), ("AND3", "NAND3"), ("OR3", "NOR3"),
          ("OA211", "OAI211"), ("AO31", "AOI31"), ("OA31", "OAI31"), ("AO32", "AOI32"), ("AO221", "AOI221"),
          ("XOR2", "XNOR2"), ("BUF", "INV")]
 COMPLEMENT = dict(PAIRS + [(b, a) for a, b in PAIRS])
-SERIES = {"AND2": lambda a, b: a and b, "OR2": lambda a, b: a or b}
+SERIES = {"AND2": lambda a, b: a & b, "OR2": lambda a, b: a | b}
 
 
 class Failure(Exception):
@@ -98,13 +98,13 @@ def series_gate(functions, old_master, new_master, extra_pin, renames):
         raise Failure(f"the pins of {old_master} do not match its renames {renames}")
     for pin, (kind, operation) in itertools.product(old_inputs, SERIES.items()):
         same = True
-        for values in itertools.product([False, True], repeat=len(old_inputs) + 1):
+        for values in itertools.product([0, 1], repeat=len(old_inputs) + 1):
             old_values = dict(zip(old_inputs, values))
             term = values[-1]
             new_values = {renames[p]: v for p, v in old_values.items()}
             new_values[extra_pin] = term
             old_values[pin] = operation(old_values[pin], term)
-            if bool(eval(old_code, {}, {"v": old_values})) != bool(eval(new_code, {}, {"v": new_values})):
+            if eval(old_code, {}, {"v": old_values}) & 1 != eval(new_code, {}, {"v": new_values}) & 1:
                 same = False
                 break
         if same:

@@ -42,7 +42,7 @@ detailed_placement
 # Port budgets follow the tree, so the constraints are read again with it. The ports' delays are referred to
 # the register nearest the mean arrival, chosen when the constraints are read, so the wires are estimated
 # first: chosen without them, that register came out 12 ps early at FF on the wires, and hold repair padded
-# every input by as much (the fill bus inputs of the 1 GHz grade, run SP6).
+# every input by as much (the fill bus inputs of the 1 GHz grade, run SG1).
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)

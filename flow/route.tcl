@@ -15,6 +15,13 @@ detailed_route -output_drc $results_dir/route_drc.rpt -verbose 1
 # run R2), so the enable is left free while the routed design is repaired. It
 # has no input delay, so no path starts there.
 set_extraction_rules_file $platform_dir/rcx_patterns.rules
+
+# The constraints are read again on the extracted wires, so that the ports' reference register is the one
+# nearest the mean arrival on them, as after the tree and the global route.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $results_dir/route_first.spef
+read_spef $results_dir/route_first.spef
+read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
 if {$::env(POST_ROUTE_TCL) ne ""} {
   source $::env(POST_ROUTE_TCL)

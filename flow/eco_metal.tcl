@@ -79,97 +79,6 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $idle spare ties drive nothing now"
 
-# LOCAL REPAIR
-# With ECO_REPAIR the spares that the ECO takes may be sized and their nets buffered, while every other
-# cell is held. New and resized cells are legalised with the rest locked, so revision B then adds and
-# moves cells, fewer than the directed ECO without spares.
-proc hold_all_but {free} {
-  global block
-  foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
-  foreach inst $free { $inst setDoNotTouch 0 }
-}
-
-set repaired {}
-if {$repair_mode} {
-  step repair
-  global_connect
-  set used {}
-  foreach {name pin net_name} $connected {
-    if {[string match spare_* $name]} { dict set used $name 1 }
-  }
-  set free [lmap name [dict keys $used] { $block findInst [escape $name] }]
-  set masters_before [dict create]
-  foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
-  hold_all_but $free
-  foreach inst $free { $inst setPlacementStatus PLACED }
-  unset_case_analysis [get_ports scan_en]
-  estimate_parasitics -placement
-  repair_timing -setup -setup_margin 0 -skip_cell_moves -skip_buffering
-  repair_design
-  repair_timing -setup -setup_margin 0 -skip_cell_moves
-  repair_timing -hold -hold_margin -1 -hold_missed_only
-  set_case_analysis 0 [get_ports scan_en]
-  foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-      lappend repaired $inst
-      $inst setPlacementStatus PLACED
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
-      }
-    }
-  }
-  foreach inst $free {
-    if {[lsearch -exact $repaired $inst] < 0} { $inst setPlacementStatus FIRM }
-  }
-  puts "eco: repair added or resized [llength $repaired] cells"
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $repaired $inst] >= 0} continue
-    set status [$inst getPlacementStatus]
-    if {$status in {PLACED FIRM}} {
-      lappend locked $inst $status
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach {inst status} $locked { $inst setPlacementStatus $status }
-  check_placement -verbose
-}
-
-# ROUTING
-# The touched nets lose their wires and the router connects them again. The router may still move
-# neighbouring wires where it needs room.
-proc route_touched {round} {
-  global block touched results_dir
-  set cleared 0
-  foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  puts "eco: wires of $cleared nets cleared"
-  global_route -end_incremental -congestion_report_file $results_dir/eco_congestion_$round.rpt
-  detailed_route -output_drc $results_dir/eco_route_drc_$round.rpt -verbose 1
-}
-
-proc extracted_timing {} {
-  global results_dir rc_rules
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $results_dir/eco_routed.spef
-  read_spef $results_dir/eco_routed.spef
-  read_sdc $::env(SDC_FILE)
-}
-
-step routing
-route_touched 0
-
 # SPARE BUFFERS
 # A touched net whose driver now switches slower than ECO_SLEW_PS at SS gets the nearest free spare
 # buffer within ECO_BUFFER_REACH um of its driver, or, behind a buffer, of the middle of a net longer than
@@ -202,10 +111,16 @@ foreach {name pin net_name} $connected {
   dict lappend added_loads $net_name [list $name $pin]
 }
 
-for {set round 1} {$round <= $::env(ECO_BUFFER_ROUNDS)} {incr round} {
+proc spare_buffers {round routed} {
+  global block touched added_loads buffered
+
   step "buffers $round"
-  extracted_timing
-  puts "eco timing routed $round:"
+  if {$routed} {
+    extracted_timing
+  } else {
+    estimate_parasitics -placement
+  }
+  puts "eco timing before buffers $round:"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   set slow {}
@@ -226,8 +141,8 @@ for {set round 1} {$round <= $::env(ECO_BUFFER_ROUNDS)} {incr round} {
     }
   }
   puts "eco: round $round, [llength $slow] slow nets, [llength $buffers] free spare buffers"
-  if {![llength $slow]} break
-  global_route -start_incremental
+  if {![llength $slow]} { return 0 }
+  if {$routed} { global_route -start_incremental }
   foreach entry [lsort -real -decreasing -index 0 $slow] {
     lassign $entry slew net driver
     set source [$driver getInst]
@@ -290,8 +205,107 @@ for {set round 1} {$round <= $::env(ECO_BUFFER_ROUNDS)} {incr round} {
     puts [format "eco: %s (%.0f ps) takes %s for %d loads, %.1f um from its place" [$net getName] $slew \
             [$buffer getName] [llength $moved] [expr {$distance / 1000.0}]]
   }
-  route_touched $round
+  if {$routed} { route_touched $round }
+  return 1
 }
+
+# LOCAL REPAIR
+# With ECO_REPAIR the spares that the ECO takes may be sized and their nets buffered, while every other
+# cell is held. Setup repair only sizes and buffers: taking out a buffer or rebuilding logic would remove
+# spares that the edit list uses. New and resized cells are legalised with the rest locked, so revision B then adds and
+# moves cells, fewer than the directed ECO without spares.
+proc hold_all_but {free} {
+  global block
+  foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
+  foreach inst $free { $inst setDoNotTouch 0 }
+}
+
+set repaired {}
+if {$repair_mode} {
+  step repair
+  global_connect
+  set used {}
+  foreach {name pin net_name} $connected {
+    if {[string match spare_* $name]} { dict set used $name 1 }
+  }
+  set free [lmap name [dict keys $used] { $block findInst [escape $name] }]
+  set masters_before [dict create]
+  foreach inst [$block getInsts] { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+  hold_all_but $free
+  foreach inst $free { $inst setPlacementStatus PLACED }
+  unset_case_analysis [get_ports scan_en]
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0 -sequence size
+  repair_design
+  repair_timing -setup -setup_margin 0 -sequence size,buffer
+  repair_timing -hold -hold_margin -1 -hold_missed_only
+  set_case_analysis 0 [get_ports scan_en]
+  foreach inst [$block getInsts] { $inst setDoNotTouch 0 }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend repaired $inst
+      $inst setPlacementStatus PLACED
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { dict set touched [$net getName] 1 }
+      }
+    }
+  }
+  foreach name [dict keys $used] {
+    set inst [$block findInst [escape $name]]
+    if {$inst eq "NULL"} { error "eco: repair removed the spare $name" }
+    if {[lsearch -exact $repaired $inst] < 0} { $inst setPlacementStatus FIRM }
+  }
+  puts "eco: repair added or resized [llength $repaired] cells"
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $repaired $inst] >= 0} continue
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED FIRM}} {
+      lappend locked $inst $status
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach {inst status} $locked { $inst setPlacementStatus $status }
+  check_placement -verbose
+}
+
+# ROUTING
+# The touched nets lose their wires and the router connects them again. The router may still move
+# neighbouring wires where it needs room.
+proc route_touched {round} {
+  global block touched results_dir
+  set cleared 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco: wires of $cleared nets cleared"
+  global_route -end_incremental -congestion_report_file $results_dir/eco_congestion_$round.rpt
+  detailed_route -output_drc $results_dir/eco_route_drc_$round.rpt -verbose 1
+}
+
+proc extracted_timing {} {
+  global results_dir rc_rules
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $results_dir/eco_routed.spef
+  read_spef $results_dir/eco_routed.spef
+  read_sdc $::env(SDC_FILE)
+}
+
+step routing
+route_touched 0
+for {set round 1} {$round <= $::env(ECO_BUFFER_ROUNDS)} {incr round} {
+  if {![spare_buffers $round 1]} break
+}
+
 # ROUTED REPAIR
 # With ECO_REPAIR, and only where the routed ECO misses, on its own cells.
 if {$repair_mode} {

@@ -8,17 +8,14 @@ def = "build/eco/flow/final/swiftlet_stb.def"
 gds = "build/eco/flow/final/swiftlet_stb.gds"
 
 # FROZEN BASE
-# The base with its spare cells, as make builds it. Ports, pins and their order and the outline stay as they are,
-# and so do the clock tree's cells, places and sinks, but for the eight counter flops that join existing leaves.
-# Revision B is the directed ECO: the metal-only build of signoff/swiftlet_stb_eco_metal.toml is not closed.
+# The base with its spare cells, as make builds it. Ports, pins and their order, the outline and the clock tree's
+# cells, places and sinks stay as they are: the counter's flops are spare flops that already sit on leaves of the
+# tree. Revision B takes the spares and adds the repair buffers of its nets, so placement and base layers change;
+# signoff/swiftlet_stb_eco_metal.toml holds those too for the metal-only build, which is not closed.
 [frozen]
 start = "build/flow/final/swiftlet_stb.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-except = [
-  "commit_lost[0]$_DFFE_PP_", "commit_lost[1]$_DFFE_PP_", "commit_lost[2]$_DFFE_PP_", "commit_lost[3]$_DFFE_PP_",
-  "commit_lost[4]$_DFFE_PP_", "commit_lost[5]$_DFFE_PP_", "commit_lost[6]$_DFFE_PP_", "commit_lost[7]$_DFFE_PP_",
-]
-reason = "revision B is an ECO on the routed base of netlist freeze; its counter flops are new sinks of existing clock leaves"
+reason = "revision B is an ECO on the spare cells of the routed base, with repair buffers beside them"
 
 # REVISION B TARGETS
 # At most 250 cells are added or moved, and revision B keeps the base's throughput.

@@ -191,7 +191,7 @@ eco-check-spares: $(ECO_RESULTS)/final.odb
 # METAL-ONLY BUILD
 # Revision B on the spares alone, with its count, spare check and mask comparison. Its timing is not closed.
 ECO_METAL_DIR ?= $(FLOW_ROOT)/build/eco_metal
-eco_metal = $(MAKE) --no-print-directory ECO_STYLE=metal ECO_DIR=$(ECO_METAL_DIR)
+eco_metal = $(MAKE) --no-print-directory ECO_STYLE=metal ECO_REPAIR=0 ECO_BUFFER_ROUNDS=2 ECO_DIR=$(ECO_METAL_DIR)
 
 .PHONY: eco-metal eco-metal-count eco-metal-check-spares eco-metal-masks eco-metal-masks-case eco-metal-signoff-logic
 eco-metal:

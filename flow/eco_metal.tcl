@@ -252,10 +252,16 @@ if {$repair_mode} {
       }
     }
   }
+  # A spare that repair moved without sizing goes back to its site, so that only new and resized cells move.
   foreach name [dict keys $used] {
     set inst [$block findInst [escape $name]]
     if {$inst eq "NULL"} { error "eco: repair removed the spare $name" }
-    if {[lsearch -exact $repaired $inst] < 0} { $inst setPlacementStatus FIRM }
+    if {[lsearch -exact $repaired $inst] < 0} {
+      lassign [dict get $places_before [$inst getName]] master x y orient
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+    }
   }
   puts "eco: repair added or resized [llength $repaired] cells"
   set locked {}

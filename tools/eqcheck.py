@@ -42,6 +42,20 @@ def without_scan_outputs(text):
     return text[:header.start(1)] + ", ".join(ports) + text[header.end(1):]
 
 
+def renamed(text, path):
+    # Spare flops that take a register's function keep their own names in the layout, so the proof is given the
+    # synthesized register's name for each, which the synthesis stages pair with the RTL.
+    for line in open(path):
+        if not line.strip():
+            continue
+        instance, register = line.rstrip("\n").split("\t")
+        pattern = re.compile(r"(^\s*\w+\s+)" + re.escape(instance) + r"(\s*\()", re.M)
+        text, count = pattern.subn(lambda match: match.group(1) + "\\" + register + " " + match.group(2), text)
+        if count != 1:
+            sys.exit(f"eqcheck: {instance} found {count} times in the netlist")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -51,6 +65,7 @@ def main():
     parser.add_argument("--top", default="swiftlet_stb")
     parser.add_argument("--synth", default="gatesyn")
     parser.add_argument("--equiv", default="eqcheck")
+    parser.add_argument("--rename", help="lines of 'instance<TAB>register': instances of the netlist to call as the synthesized registers")
     options = parser.parse_args()
 
     # The checker refuses links and inputs in its own folder, so it runs in the real folder with inputs below it.
@@ -63,7 +78,10 @@ def main():
             os.remove(os.path.join(work, stale))
 
     with open(options.netlist) as source, open(os.path.join(inputs, "net.v"), "w") as copy:
-        copy.write(without_scan_outputs(source.read()))
+        text = without_scan_outputs(source.read())
+        if options.rename:
+            text = renamed(text, options.rename)
+        copy.write(text)
     hints = []
     if options.stages:
         shutil.copytree(options.stages, os.path.join(inputs, "stages"))

@@ -59,7 +59,8 @@ synth-timing: $(SYNTH_NETLIST)
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)
-	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --files $(RTL_FILES) --stages $(SYNTH_DIR)/stages --work $(EQUIV_DIR)
+	$(EQUIV_RUN) --netlist $(EQUIV_NETLIST) --files $(RTL_FILES) --stages $(SYNTH_DIR)/stages --work $(EQUIV_DIR) \
+	  $(if $(EQUIV_RENAME),--rename $(EQUIV_RENAME))
 
 # SCAN SHIFT
 # A pattern through every chain of the stitched netlist, and once through a chain cut on purpose, which

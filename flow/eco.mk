@@ -141,9 +141,13 @@ eco-views: $(ECO_GDS) $(ECO_FINAL_DIR)/$(DESIGN_NAME)_ss.lib $(ECO_FINAL_DIR)/$(
 # EQUIVALENCE
 # The routed ECO netlist against the patched RTL, through the equivalence target, with the patched RTL's
 # synthesis stages as the checker's hints.
+# On the spares, the counter's flops keep their spare names, and the spare map gives each its register.
 eco-equiv: $(ECO_RESULTS)/final.odb $(ECO_NETLIST)
+	awk -F'\t' '$$1 == "cell" && $$4 == "SDFH" { print $$7 "\t" $$2 }' $(ECO_RESULTS)/spare_map.txt \
+	  > $(ECO_RESULTS)/register_names.tsv 2>/dev/null || true
 	$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN_NAME).v \
-	  RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/eq
+	  RTL_FILES=$(ECO_RTL_FILES) SYNTH_DIR=$(ECO_SYNTH_DIR) EQUIV_DIR=$(ECO_DIR)/eq \
+	  $(if $(filter metal spares,$(ECO_STYLE)),EQUIV_RENAME=$(ECO_RESULTS)/register_names.tsv)
 
 # SCAN SHIFT
 # The shift simulation reads the chain record that the ECO stage rewrote with the new flops in it.
@@ -182,11 +186,12 @@ eco-count-cases: $(ECO_RESULTS)/final.odb
 	done; exit $$status
 
 # SPARES AFTER THE ECO
-# In metal the spares that the connection list names may be used. Every other one must still be tied.
+# In metal the spares that the connection list and the stage's list of spare buffers name may be used.
+# Every other one must still be tied.
 .PHONY: eco-check-spares
 eco-check-spares: $(ECO_RESULTS)/final.odb
 	$(SPARE_CHECK) --def $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --chains $(ECO_RESULTS)/scan_chains.tsv \
-	  $(if $(filter metal spares,$(ECO_STYLE)),--used $(ECO_CONNECTIONS))
+	  $(if $(filter metal spares,$(ECO_STYLE)),--used $(ECO_CONNECTIONS) $(ECO_RESULTS)/spare_buffers.tsv)
 
 # METAL-ONLY BUILD
 # Revision B on the spares alone, with its count, spare check and mask comparison. Its timing is not closed.

@@ -105,7 +105,9 @@ proc centre {insts} {
   list [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
 }
 
+# The spare buffers taken here are listed beside the connection list, for the spare check.
 set buffered 0
+set buffer_list [open $results_dir/spare_buffers.tsv w]
 set added_loads [dict create]
 foreach {name pin net_name} $connected {
   dict lappend added_loads $net_name [list $name $pin]
@@ -194,6 +196,7 @@ proc spare_buffers {round routed} {
         $iterm connect $net
       }
     }
+    puts $::buffer_list "connect\t[::eco_plain [$buffer getName]]\tA\t[::eco_plain [$net getName]]"
     set outlet [odb::dbNet_create $block "eco_spare_buffer_${round}_[incr buffered]"]
     [$buffer findITerm Y] connect $outlet
     foreach iterm $moved {
@@ -311,6 +314,8 @@ route_touched 0
 for {set round 1} {$round <= $::env(ECO_BUFFER_ROUNDS)} {incr round} {
   if {![spare_buffers $round 1]} break
 }
+
+close $buffer_list
 
 # ROUTED REPAIR
 # With ECO_REPAIR, and only where the routed ECO misses, on its own cells.

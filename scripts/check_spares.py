@@ -85,7 +85,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True, help="the scan chain record")
-    parser.add_argument("--used", help="connection list of a metal ECO: the spares that it names may be used")
+    parser.add_argument("--used", nargs="+", default=[], help="connection lists of a metal ECO: the spares that they name may be used")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the spares' pins and area")
     options = parser.parse_args()
     try:
@@ -103,8 +103,8 @@ def check(options):
     cells, pins = read_def(options.def_file)
     chains = read_chains(options.chains)
     allowed = set()
-    if options.used:
-        for line in open(options.used):
+    for path in options.used:
+        for line in open(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "connect" and fields[1].startswith("spare_"):
                 allowed.add(fields[1])

@@ -22,7 +22,7 @@ set front_register_pins [get_pins -of_objects [all_registers -clock reg_clk -edg
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
-  -max_skew $::env(CTS_SKEW_TARGET)
+  -max_skew $::env(CTS_MAX_SKEW)
 
 # FRONT END TREE
 # A clock with only a few registers can come out of the builder without a

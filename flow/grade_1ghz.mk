@@ -38,6 +38,3 @@ override export KEEP_PORT_BUFFERS = 1
 # (run G1). The bank read has over 200 ps of slack and the load pipe's bank address path the least margin
 # among the bank paths, so the banks get 55 ps: every picosecond less lead is one more for the address.
 override export CTS_MACRO_INSERTION = fakeram_256x128=55 fakeregfile_64x64=45
-# With the spare cells the grade's routed tree came out at 40.6 ps of register skew at SS, a spare flop at the
-# north end of way 0's pin channel 21 ps ahead of the mean, so its builder aims at 32 ps.
-override export CTS_SKEW_TARGET = 32

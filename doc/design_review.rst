@@ -453,3 +453,49 @@ Rows G1 to G5 are the cases that the grade's limits were reviewed for, and rows 
 review of the plan. That review also noted that the synchronizers into ``clk`` lose 111 ps of resolution time at
 1 GHz, for which no MTBF figure is derived (the requirements set none), and that the static drop must hold on each
 rail (run G1 gave 2.73% on VDD and 2.52% on VSS).
+
+Spare cells
+===========
+
+The spare plan (*Swiftlet-STB specification*, section Spare cells) was reviewed for the three cases below before
+the layouts were closed. Runs SP1 onward are those of the run table, and R11 is the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 35 26
+
+   * - #
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - SC1
+     - A spare flop that joins the ``reg_clk`` chain, or a ``clk`` chain through a ``reg_clk`` flop, puts a shift
+       path across the two clocks, whose hold the flow does not repair and no lockup latch covers.
+     - high
+     - Spare flops take the ``clk`` port's net before the tree and so sit on ungated leaves of the ``clk`` register
+       tree. The stitch sorts flops by the clock port that they trace to, so spare flops join chains 0 to 15 only,
+       and chain 16 keeps its 34 ``reg_clk`` flops.
+     - own spare check (item chains) on the placed and routed layouts of both grades; scan shift through all 17
+       chains; sign-off slack in shift mode
+   * - SC2
+     - Revision B's counter is built on spare flops that keep their ``spare_*`` names, while the patched RTL names
+       the registers ``commit_lost``. The equivalence checks must pair them, and the frozen check must see no cell
+       added or moved.
+     - high
+     - The sign-off command's ``equiv`` pairs the renamed flops with the patched RTL's registers and passes 6 of 6
+       on revision B with its counter on spare flops (SP8). The own proof did not: ``eqcheck`` found no partner
+       for them and ended inconclusive, so ``make eco-equiv`` now gives it each spare flop's register name from
+       the spare map, and it proves the netlist equal. The frozen check keeps the clock tree with no exception,
+       since no flop is added. In the metal-only build ``frozen`` also keeps placement and base layers.
+     - sign-off ``equiv`` and ``frozen`` of revision B (SP8, R11); ``make eco-equiv``; ``make
+       eco-metal-signoff-logic`` on the metal-only build
+   * - SC3
+     - Without general spares in the pin channels, a later fix at a bank's pins would take a spare from the central
+       channel, a detour of about 120 um against the 30 to 45 ps of slack that the paths there keep.
+     - medium
+     - Three general clusters sit in each pin channel, at a quarter, half and three quarters of the bank height,
+       so no point of a channel is more than 21 um from one along the channel (at its ends), against 120 um
+       from the central channel.
+     - own spare check (item plan: 24 of the 65 general clusters in the pin channels); spare table in the
+       specification

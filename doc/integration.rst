@@ -121,6 +121,28 @@ LSU and L2 owners can place either revision in the same slot. Where revision B's
 README's results table says so.
 
 
+Spare cells
+===========
+
+Both layouts that go to masks, the base and the 1 GHz grade, carry 1,084 spare cells (about 124 um2), fixed in
+place and named ``spare_CLUSTER_FUNCTION_N`` (``get_cells spare_*`` finds them). Every spare input is tied low
+through a tie cell of its own cluster, and outputs are open. *Swiftlet-STB specification*, section Spare cells,
+lists the kits.
+
+* The targeted kits stand beside the cells of the bank arbitration, the counter and the yield, and revision B
+  takes 176 of them.
+* The general pool is for fixes that are not yet known: 65 clusters of ``INV``, ``BUF``, ``NAND2``, ``NOR2``,
+  ``AOI22``, ``OAI22``, ``AO22`` (a two-input multiplexer with the cluster's inverter), ``XOR2``, a delay cell and
+  a scan flop, over the west and east regions, the central channel and three in each pin channel.
+* A spare flop already sits on an ungated leaf of the ``clk`` register tree and in the ``clk`` scan chain that
+  covers its place, with its D pin tied, so a fix can take it with no change to the tree or the chains. The scan
+  chain record (``scan_chains.tsv`` in the build) lists it.
+* A chip-level fix that reaches into the block takes spares of the needed function within about 40 um of the
+  cells that it connects to, moves pins and routes the touched nets again; ``scripts/spare_map.py`` and
+  ``flow/eco_metal.tcl`` do that for revision B and serve as the pattern. Such a fix changes metal and via
+  masks only if no cell is added: revision B's metal-only build changes V1 and M2 to M7, and no layer below the first
+  metal (``make eco-metal-masks``). Revision B as shipped adds repair buffers, so it changes every mask.
+
 1 GHz grade
 ===========
 

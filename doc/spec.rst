@@ -528,6 +528,9 @@ which we estimate makes them 10 to 25 ps later than the leaf's other sinks at SS
 losses, which gains setup margin, and the launch of ``commit_first[w]``, whose margin is several hundred
 ps. It can widen the register skew, so the skew must be measured again after the ECO.
 
+From release 1.3 revision B takes its cells from the spare cells of the base (section Spare cells), and the
+counter's flops are spare flops on ungated leaves and in the chains that cover them.
+
 The ECO stage as built departs from this plan in placement. The eight counter flops sit beside the commit control,
 on the ungated leaves 83, 87, 89 and 91, and all of them join scan chain 9. The register skew is measured again
 after the ECO by the clock check of the sign-off suite.
@@ -808,6 +811,211 @@ None was found.
 With the plan the grade signed off (run G4) at +12.8 ps of setup at functional SS, on the fill bus input
 ``fb_in_data[166]`` into its first stage, and +9.5 ps of hold at FF, with 91.5 mW on the workload and 2.73% of
 static drop.
+
+With the spare cells the fill bus inputs first lost margin (+4.3 ps, run SG1). Their hold need is set by the
+minimum input delay of 0, referred to the register nearest the mean clock arrival, against the first stage's
+late clock at FF, which arrives about 5 ps after the mean as in release 1.2. The flow had chosen that reference
+register when it read the constraints, before the wires were estimated, and on the wires it was 11.6 ps early at
+FF, so hold repair padded the inputs with delay cells that cost about three times as much at SS. The constraints
+are now read again on the wires before each repair (section Spare cells). The data inputs then carry no padding,
+and the grade signed off at +7.3 ps on ``fb_in_data[161]`` and +9.4 ps of hold (run SP8). What is left is set by
+the fill bus valid: its gate's clock pin is fed near the root, about 210 ps ahead of the reference register, and
+its enable comes from the port with 610 ps outside the block.
+
+The same build fails the own clock check of the grade by 0.6 ps (40.6 ps of register skew at SS against 40 ps),
+with a general-pool spare flop at the north end of way 0's pin channel 21 ps ahead of the mean. A tree builder
+aimed at 32 ps brought the routed skew to 29.9 ps, but put the fill bus valid's gate 5.7 ps short at sign-off,
+because its clock pin then came earlier against the reference register (run SG3). The grade keeps release 1.2's
+tree settings, and the skew miss stays open.
+
+Spare cells
+===========
+
+The base goes to masks before the performance team's trace study ends, so both layouts that go to masks carry
+spare cells, and revision B is planned as a change of the metal masks alone on them (what was reached is under
+Revision B in metal below). Spares are placed by the flow, like scan, and are no part of the RTL. The kits are
+listed in ``flow/spares.tsv``.
+
+Placement and naming
+--------------------
+
+Spares go in after global placement, before the scan stitch and the clock tree. Each is fixed on the free site
+nearest its kit's point before legalization, so that only movable cells make room, and taps, end caps, halos and
+the ECO reserves stay clear. A spare is named ``spare_CLUSTER_FUNCTION_N``, and ``get_cells spare_*`` finds all of
+them. Logic spares and their ties may not be touched, so that no repair sizes, buffers or removes them. Spare flops
+are fixed but stay free, because the tree builder stops on a sink that may not be touched and hold repair must
+reach their scan inputs. The own spare check (``make check-spares``) holds every cluster to its kit.
+
+* Every spare input is tied low through a ``TIELOx1`` of its own cluster, and every 24 inputs of a cluster take a
+  further tie. No spare input goes to a rail. Outputs are left open.
+* A spare flop is a scan flop (``SDFHx1``) whose D pin alone is tied. Its clock pin takes the ``clk`` port's net
+  before the tree, so the tree builder hangs it on an ungated leaf of the ``clk`` register tree, and the stitch
+  puts it into the ``clk`` chain that covers its place (0 to 15). Chain 16 on ``reg_clk`` takes none, so no chain
+  mixes clocks.
+
+Targeted set
+------------
+
+The targeted set follows from revision B's edit list, as the directed ECO of release 1.1 built it: 129 logic cells,
+37 gates that took one more input and 73 repair buffers. In metal a gate that takes one more input keeps its cell,
+and a two-input spare (an AND or an OR) in front of one of its inputs gives the same function. Repair uses spare
+buffers and delay cells.
+
+The plan was to put a kit beside each bank's load block and address select in the way's pin channels. The first
+spare run (SP1) put one there for each pin channel, and the edit list mapped onto them showed the gates that
+revision B touches for all 16 banks in the central channel, at x = 137 to 147 um and y = 94 to 124 um, where the
+load ports' bank compares and the banks' load blocks meet at the mouth of way 1's pin channel. The pin-channel kits
+lay 100 um and more from them (mean 102 um, largest 207 um). So the bank kits sit in the central channel on either
+side of that point, and the counter, the yield and the load ports' compares get kits beside the cells that they
+connect to. The points are those of the edit list on the base's global placement, which both layouts share up to
+the spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 8 68
+
+   * - Kit
+     - Point (um)
+     - Cells
+     - Functions and counts, and what they serve
+   * - ``bankwest``, ``bankeast``
+     - (139, 106), (150, 106)
+     - 108 each
+     - The banks' load blocks and address selects. In each half: ``AND2`` 22 and ``OR2`` 11 (the terms, and the
+       series gates of the gates that took one more input), ``OAI21`` 10, ``OA21`` 8, ``INV`` 10, ``AO21`` 7,
+       ``NOR2`` 6, ``AO211`` 3, ``OA211`` 3, ``NAND2``, ``AND3``, ``AND4`` and ``AOI21`` 2 each, one each of
+       ``OAI31``, ``AOI31``, ``OA31``, ``NOR3``, ``OR3``, ``OR4``, ``AO221``, ``AOI211``, ``AOI221``, ``OA22`` and
+       ``AO31`` or ``AOI32``, and for repair ``BUFx4`` 6 and ``HB1`` 3.
+   * - ``decode``
+     - (45, 65)
+     - 18
+     - The load ports' word decode beside the load pipes: ``AND4`` 5, ``INV`` 8, ``AND2`` 2, ``BUFx4`` 3.
+   * - ``compare``
+     - (50, 93)
+     - 20
+     - The load ports' bank compares for the yield: ``XNOR2`` 8, ``AND4`` 4 (drive 2), ``AND2`` 2, ``INV`` 2,
+       ``BUFx4`` 4.
+   * - ``ways``
+     - (62, 120)
+     - 9
+     - The yield's way terms: ``AND2`` 4, ``INV`` 3, ``BUFx4`` 2.
+   * - ``keep``
+     - (90, 104)
+     - 14
+     - The counter's keep gates and the cancel: ``AOI21`` 4, ``AND2`` 3, ``OR2`` 2, ``INV`` 2, ``BUFx4`` 3.
+   * - ``counter``
+     - (128, 106)
+     - 37
+     - The eight counter flops (``SDFHx1``) and their next-state logic: ``AO32`` 8, ``INV`` 9, ``AND3`` 4,
+       ``AOI21`` 2, ``BUFx4`` 4, ``HB1`` 2.
+   * - ``yield``
+     - (135, 104)
+     - 23
+     - The yield and the grant mask: ``AND2`` 6, ``AO22`` 3, ``INV`` 4, ``AND3`` 2, ``NAND3`` 2, ``OR2`` 2,
+       ``BUFx4`` 3, ``HB1`` 1.
+
+The kits hold 337 cells and 36 ties. They are drawn in LVT, as the directed ECO's cells were, and the flops in
+RVT like the base's.
+
+The edit list copies a base gate that feeds both the address select and the load grant, and the copy takes the
+function that synthesis gave the gate. Those functions vary from one netlist to the next (run SP4 asked for an
+``OR4`` and a third ``OA211``), so the bank kits carry one or two of each function seen in runs SP1 to SP4. A
+function without a free spare in reach can also be built from the spare of its complement and an inverter.
+
+General pool
+------------
+
+The general pool is for fixes that are not yet known. A cluster holds one each of ``INVx1``, ``BUFx2``,
+``NAND2x1``, ``NOR2x1``, ``AOI22x1``, ``OAI22x1``, ``AO22x1``, ``XOR2x1``, ``HB1xp67`` (delay) and ``SDFHx1``, with
+one tie cell. The kit has no two-input multiplexer, so ``AO22x1`` with the cluster's inverter on the select
+stands in for one. Clusters sit on a regular grid:
+
+* west region: four columns 15.75 um apart and rows 27 um apart, 26 clusters (two grid points fall on the
+  store-data macros),
+* east region: 7 clusters, 27 um apart,
+* central channel: 8 clusters, at each pin channel's mouth and between the strips,
+* pin channels: 3 clusters in each of the eight, at a quarter, half and three quarters of the bank height.
+
+That is 65 clusters, 650 spares and 65 ties, about 0.9% of the base's placed cells. A point in a pin channel is at
+most 21 um from a cluster along the channel (10.5 um between two clusters), so a later fix there takes a spare from
+its own channel rather than from the central channel, about 120 um away.
+
+What the spares cost, by the own layout and spare checks on the routed layouts of the release build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Figure
+     - Release 1.2
+     - Base with spares
+     - 1 GHz grade with spares
+   * - Spares and ties
+     - none
+     - 987 and 101, 124.6 um\ :sup:`2`
+     - 987 and 101, 124.6 um\ :sup:`2`
+   * - Cell area (fill aside)
+     - 9,663 um\ :sup:`2` (base), 9,129 um\ :sup:`2` (grade)
+     - 9,631 um\ :sup:`2`
+     - 8,919 um\ :sup:`2`
+   * - Routed utilization (at most 57.2%)
+     - 56.9% (base), 56.0% (grade)
+     - 56.9%
+     - 55.6%
+   * - SLVT share (at most 35%)
+     - 0.2% (base), 0.8% (grade)
+     - 0.2%
+     - 0.8%
+
+The spares add 0.22% of the core in each layout. The area came back at its cause, not from the pool: the ports'
+delays are referred to the register nearest the mean clock arrival, and the flow had chosen that register before
+the wires were estimated, one that the wires then made about 12 ps early at FF. Hold repair padded every input by
+as much with delay cells. The constraints are now read again on the estimated wires after the tree and at the
+global route, and on the extracted wires before the routed repair (runs SG1, SP7).
+
+The base carries more cells than the grade (68,075 placed in release 1.2's grade against 73,409 in its base) because
+setup repair buffers the slower cells that synthesis takes at 900 MHz: 16,697 buffers against 12,284, and 3,523
+remapped gates against 2,211. The grade has the more hold cells (4,923 against 4,508).
+
+
+Revision B in metal
+-------------------
+
+The ECO stage keeps every cell of the base in its place with its master, fill and taps too, and changes only
+connections and wires. ``scripts/eco_plan.py`` writes the edit list against the routed base netlist as before, and
+``scripts/spare_map.py`` maps it onto the spares:
+
+* Every added cell takes the nearest free spare of its function within 40 um of the base cells that it connects
+  to. A cell that joins only other new cells takes the centre of those. Pairs are taken nearest first.
+* A base gate that took one more input in the directed ECO keeps its cell, and a spare AND or OR in front of the
+  input gives the same function, found by truth table.
+* An edit with no free spare of its function in reach takes the spare of its complement and an inverter.
+* A counter flop is a spare flop: its D pin leaves the tie, and its output net, which already runs to the next
+  scan input, takes the counter's loads. The flop stays on its leaf and in its chain.
+* An edit farther than 40 um from its spare, or without one, stops the build.
+
+The stage then cuts the ties of the spares that it takes, moves the pins, clears the wires of every touched net
+and routes them again, incrementally. After the first route, a touched net whose driver switches slower than
+120 ps at SS takes the nearest free spare buffer within 20 um. A base driver keeps its own loads and hands those
+that the ECO added to the buffer, so that its paths see one more pin. Two rounds of buffering and routing follow.
+Nothing is sized and no cell is added, so a miss that the spares cannot mend stays a miss.
+
+Three attempts did not close revision B in metal (runs SP3 to SP6). With every edit on a spare and two rounds
+of spare buffers, setup stays 59.6 ps short at the router's extraction (run SP8), with no cell added, moved or
+resized and only V1 and M2 to M7 changed. Each gate that took one more input in the directed ECO is a gate in
+series in metal, one level more on the load-block and address-select paths, which kept 60 to 100 ps in the base,
+and the base's flops and gates that now drive the spares' nets cannot be sized. The metal-only build is kept as
+``make eco-metal`` in ``build/eco_metal``.
+
+Revision B therefore ships in the spares style: the same map onto the spares, then the local repair of release
+1.1, which may size the spares that the edit list takes and add buffers beside them but holds every other cell.
+Setup repair only sizes and buffers, because taking out a buffer or rebuilding logic would remove spares in use,
+and a spare that repair moved without sizing goes back to its site. The counter is built on eight spare flops
+that keep their ``spare_counter_sdfh_N`` names. The sign-off command's equivalence pairs them with the patched
+RTL's registers, and the own proof (``make eco-equiv``) takes their registers' names from the spare map. Revision B
+adds 229 buffers and resizes 19 spares (248 cells by the own count, 238 by the sign-off's, within 250), and keeps
+ports, pins, their order, the outline and the clock tree unchanged (run SP8).
+
 
 Verification
 ============

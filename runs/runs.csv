@@ -57,3 +57,14 @@ G3,43c67b1 (port buffers given back after repair; banks 55 ps ahead),GDS; sign-o
 G4,43c67b1 flow in the grade's build folder (layout equal to G3's),whole sign-off run of the grade with --record,12.8 (sign-off; functional SS),0,9.5 (sign-off; FF),56928 (first routes),0 beyond stock classes (69167 stock markers); 0 router markers,56.0%,68075,swiftlet_stb_1ghz SIGNOFF PASS (28 passed); wrote its 16 figures to runs/signoff.csv; power 91.5 mW; drop 2.73% VDD / 2.52% VSS; every own check passed; control mutant 103 survives (slot 2's timeout)
 R9,1f714c6 (clean checkout),whole sign-off run of both revisions and the grade (make signoff); stopped,,,,,,,,layout-cases failed: its baseline read the DEF as a settings file; stopped before the sign-off runs; fixed in 3df0d46
 R10,3df0d46 (clean checkout; release 1.2),whole sign-off run of both revisions and the grade (make signoff),31.6 (revision A) / 30.9 (revision B) / 12.8 (grade; sign-off; functional SS),0 / 0 / 0,10.3 / 10.3 / 9.5 (sign-off; FF),30084 (first routes of revision A) / 56928 (grade),0 beyond stock classes in all three (71116 / 71474 / 69167 stock markers); 0 router markers,56.9% / 57.0% / 56.0%,73409 / 73611 / 68075,all three SIGNOFF PASS with their record checks; every own check passed; suite 31 passed 0 failed in 88 minutes
+SP1,9a2259b (scratch folder; kits in the pin channels),global route and GDS; sign-off structure equiv rtl,25.5 (global route),0,11.5 (global route),30047 (first routes); 45 in round 1,not checked,56.8% own check,71917,first spare plan beside release 1.2: 1132 spares and ties (128.3 um2); spare flops add 27 ps of insertion; sign-off logic checks did not run (tie net named as its tie cell); dry map of the edit list: bank mean 101.8 um and 105 edits beyond 40 um
+SP2,9a2259b kits moved beside the edited gates (scratch folder),GDS; sign-off structure equiv rtl,0.5 (global route),0,6.6 (global route),,not checked,,,structure 7 of 7 and equiv and rtl 6 of 6 with unused spares; dry map bank mean 8.4 um; 10 edits without a spare of their function and 6 beyond 40 um
+SP3,e4c1d35 kits (scratch folder),metal ECO to GDS,-242.0 (router's extraction),-9.069,5.9,,0 router markers,,,first metal-only ECO: every edit on a spare; routed in 30 s; one AND4 138 um away; weak spares and base flops on long nets (up to 516 ps slew)
+SP4,e4c1d35 kits with BUFx4 (scratch folder),metal ECO with spare buffers,-66.3 (router's extraction; -260.6 before buffers),-1.117,10.3,,0 router markers,,,one round of spare buffers on nets over 120 ps; OR4 and a third OA211 asked for by copies
+SP5,e4c1d35 kits (scratch folder),base to GDS; sign-off slack and electrical; metal ECO,39.2 (sign-off; functional SS),0,8.4 (sign-off; FF),,not checked,57.0% own check,72894,base sign-off timing passed with spares; metal ECO -78.8 ps after two rounds
+SP6,97fdbad (scratch folder),metal ECO; directed ECO; spares-style ECO,-55.2 metal / +18.8 directed / +0.3 spares style (router's extraction),,6.0,,0 router markers,,,metal: 82 endpoints missed; the second round of buffers lost 34 ps; directed without spares 245 added (262 by the sign-off's count); spares style 218 added; spare map's series gates wrong (AND for OR) until ba6ebe3
+SG1,e4c1d35 kits (grade build),1 GHz grade to GDS; sign-off slack and electrical,4.3 (sign-off; functional SS),0,8.8 (sign-off; FF),,not checked,,,fill bus input 8.5 ps below release 1.2; the ports' reference register chosen before the wires were estimated was 11.6 ps early at FF and hold repair padded every input
+SP7,96055b8 (scratch folder),base to GDS; sign-off slack and electrical,62.5 (sign-off; functional SS),0,8.7 (sign-off; FF),,not checked,56.9% own check,71704,constraints read again on the estimated wires: 2296 fewer setup buffers and 97 fewer hold cells than release 1.2
+SG2,96055b8 (grade build),1 GHz grade to GDS; sign-off slack,-7.0 (sign-off; functional SS),,9.0 (sign-off; FF),,not checked,,,fill bus valid into its first stage's clock gate: the routed repair still read the early reference and padded the data inputs; fixed in 22d23f2
+SP8,661d78c (release build),base grade and revision B to GDS; sign-off subsets with --record,32.8 (base) / 18.8 (revision B) / 7.3 (grade; sign-off; functional SS),0,6.9 / 6.8 / 9.4 (sign-off; FF),,not checked,56.9% / 55.6% own check,72729 / 66742,revision B in the spares style: 229 added 19 resized (248 own count; 238 sign-off count) equiv 6 of 6 frozen 5 of 5; metal-only build 0 cells changed and setup -59.6 ps after two rounds of spare buffers (router's extraction); masks: V1 and M2 to M7 differ
+SG3,631b9bd (grade build),1 GHz grade to GDS with the tree builder aimed at 32 ps; sign-off slack,-5.7 (sign-off; functional SS),-0.006,9.0 (sign-off; FF),,not checked,,,own clock check passed (register skew 29.9 / 28.5 ps) but fb_in_valid into the fill bus gate missed setup; taken back in f4da630

@@ -11,8 +11,9 @@ fill bus crosses the block with its two pipeline stages. The block is built flat
 
 Two revisions are delivered. In revision A (the base) a store commit beats a load to the same bank. Revision B
 lets the load win unless the commits to that way's banks have lost twice running, which a two-bit counter per way
-tracks. Revision B is built as an ECO on the frozen base layout, from patches in `eco/` that make applies to a copy
-of the RTL and testbench.
+tracks. Revision B is built as an ECO on the base layout, from patches in `eco/` that make applies to a copy of the
+RTL and testbench. Both layouts that go to masks carry 987 spare cells with 101 tie cells (124.6 um2), which the
+flow places after global placement, and revision B takes 176 of them for its logic and its counter flops.
 
 The 1 GHz grade is the base built again from the same RTL and testbench at a core period of 1.000 ns, with
 release 1.1's outline, pins and pin order, so that the chip floorplan and the LSU and L2 owners' pin order hold for
@@ -108,7 +109,39 @@ are the base's, and the outline is release 1.1's as fixed figures, which the flo
 period take faster cells (36% LVT and 0.8% SLVT routed, against 17% and 0.2%), so the grade's routed utilization
 stays at 56.0%. The grade's limits and plan were reviewed (doc/design_review.rst, rows G1 to G13).
 
+The spare cells (runs SP1 to SP8, `runs/sp1_spare_cells.rst`) go into both layouts after global placement:
+targeted kits beside the cells that revision B's edit list touches, and a general pool of 65 clusters on a grid
+over the west and east regions, the central channel and three in each pin channel. The first plan's kits in the
+pin channels lay 100 um and more from those cells, which all stand in the central channel at the mouth of way 1's
+pin channel, so the kits moved there. Each spare input is tied low through its cluster's tie cell, spare flops sit
+on ungated leaves of the `clk` register tree and in the `clk` chains, and `make check-spares` holds each cluster to
+its kit (a layout with one spare input cut from its tie is refused). The constraints are now read again on the
+estimated or extracted wires after the tree, at the global route and before the routed repair: the ports' delays
+are referred to the register nearest the mean clock arrival, which the flow had chosen before the wires were
+known, and hold repair padded every input by about 12 ps at FF. That padding had set the 1 GHz grade's thin margin
+on the fill bus inputs. With the spares the base uses 56.9% of the core as before, and the grade 55.6%.
+
+Revision B is built from the same edit list on the spares (`ECO_STYLE=spares`): each added cell takes the nearest
+free spare of its function within 40 um, a gate that took one more input keeps its cell behind a spare AND or OR,
+and the counter is built on eight spare flops that keep their `spare_*` names. Local repair then sizes the taken
+spares and adds buffers beside them. The sign-off command's equivalence pairs the renamed counter flops with the
+patched RTL's registers (equiv 6 of 6). Revision B adds 229 buffers and resizes 19 spares, 238 cells by the
+sign-off's count and 248 by the own count.
+
 `signoff/pending` is empty. Still open, with their figures:
+
+- Revision B as a change of the metal masks alone. `make eco-metal` builds it in `build/eco_metal` on the same
+  spares, with no cell added, moved or resized and no change below the first metal (the mask comparison lists
+  V1 and M2 to M7; the sign-off command's frozen check keeps placement and base layers, 7 of 7, with 1,585 nets
+  rerouted, and its equiv and rtl pass 6 of 6 with the counter on renamed spare flops), but its setup misses by 59.6 ps at the router's extraction after two rounds of spare
+  buffers. Each gate that took one more input in the directed ECO is a gate in series in metal, one level more on
+  the load-block and address-select paths, and the base gates and flops that now drive the spares' nets cannot be
+  sized. Three attempts (SP3, SP5, SP6) did not close it, so revision B ships with repair buffers, as the
+  fallback allows.
+- The 1 GHz grade's own clock check fails by 0.6 ps: 40.6 ps of register skew at SS against the 40 ps bound,
+  between a general-pool spare flop at the north end of way 0's pin channel (21 ps ahead of the mean) and a queue
+  flop. A tree builder aimed at 32 ps closed the skew (29.9 ps) but left the fill bus valid's gate enable 5.7 ps
+  short at sign-off (run SG3), so the grade keeps release 1.2's tree settings and is signed off with this miss.
 
 - The first routes of global routing still overflow by 30,084 tracks in the base (41% of run R4's) and by 37,000 to
   57,000 in the grade, though the congestion rounds remove it. In the grade the nets of the 200 worst paths are
@@ -141,6 +174,23 @@ scan flops that replace plain ones after synthesis:
 Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 292.8 x 195.2 um. The frozen
 netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
 above.
+
+## Release 1.3
+
+Release 1.3 is declared at commit @@R11COMMIT@@. Run R11, `make signoff` on a clean checkout of that commit
+(@@R11TIME@@ minutes on 15 cores), ended with:
+
+@@R11RESULT@@
+
+What changed from release 1.2: both layouts carry spare cells, placed by the flow after global placement with
+their own check; the constraints are read again on the wires before each repair, which gives the grade's fill bus
+inputs back the margin that hold padding took; revision B is built on the base's spares with local repair
+(`ECO_STYLE=spares`), and the metal-only build, its count and the mask comparison are made beside it. The RTL, the
+testbench, the constraints and the locked limits are those of release 1.2. The runs that led there are recorded in
+`runs/sp1_spare_cells.rst` (SP1 to SP8, SG1 and SG2) and `runs/r11_release.rst` (R11). Release 1.2 stays buildable
+from its own commit, 3df0d46: the lock is unchanged, a clean checkout of it passes `signoff lock`, and its `make
+signoff` rebuilds all three without spares, as run R10 did; its figures are reproduced from that commit, not from
+this one.
 
 ## Release 1.2
 
@@ -204,9 +254,10 @@ after c9d8c08 change documents, run records and that step of the suite only.
 
 ## Netlist freeze
 
-The base netlist and layout are frozen at commit 6f99b79 (run R5): revision B's ECO starts from the base database
-that make builds from it. Later changes to the base need a reason from a report, a review or a failing test. The
-commits after it leave the RTL, the constraints and the flow of the base unchanged.
+The base netlist and layout were frozen at commit 6f99b79 (run R5): revision B's ECO starts from the base database
+that make builds from it. The freeze was lifted from 9a2259b on for the spare cells alone, with the constraints
+read again on the wires that came with them (96055b8, 22d23f2), and is set again at the release 1.3 commit. Later
+changes to the base need a reason from a report, a review or a failing test.
 
 ## Building
 
@@ -214,11 +265,13 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan check and its bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; fourteen more seeds of the random run and a mutant that they must catch; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
-| `make signoff` | both revisions and the 1 GHz grade from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree and supply-point checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base, its views, cell count, equivalence, scan shift, reset and clock checks and its own whole sign-off run; and the grade's views, floorplan, scan shift, reset, equivalence, layout, clock and supply checks and its whole sign-off run, which starts once the base's has ended |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and spare checks and their bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; fourteen more seeds of the random run and a mutant that they must catch; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
+| `make signoff` | both revisions and the 1 GHz grade from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree, supply-point and spare checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base's spares, its views, cell count, spare check, equivalence, scan shift, reset and clock checks and its own whole sign-off run, and the metal-only build with its count, spare check and mask comparison and their bad inputs; and the grade's views, floorplan, scan shift, reset, equivalence, layout, clock, supply and spare checks and its whole sign-off run, which starts once the base's has ended |
 | `make views` | synthesis and the whole flow of the base to GDS, with the hand-off views in `build/flow/final` |
 | `make grade-views`, `make grade-TARGET` | the 1 GHz grade to GDS with its views in `build/grade_1ghz/flow/final`, or any target of the base on the grade (`grade-place`, `grade-signoff-run`, `grade-check-layout`) |
-| `make eco-views` | revision B by ECO on the base, with its hand-off views in `build/eco/flow/final` |
+| `make eco-views` | revision B by ECO on the base's spares, with its hand-off views in `build/eco/flow/final` (`ECO_STYLE=directed` builds it as in release 1.1, without spares) |
+| `make eco-metal`, `make eco-metal-masks` | revision B as a metal-only change in `build/eco_metal` (timing not closed), and the comparison of its GDS with the base's layer by layer |
+| `make check-spares`, `make eco-check-spares` | the spare cells of the base (or the grade with `grade-`) and of revision B against the spare table |
 | `make bench`, `make bench-b` | the twelve testbench runs on the base RTL, and on revision B's patched RTL |
 | `make bench-seeds`, `make bench-seeds-case` | fourteen more seeds of the random run, and the snoop timeout mutant that they must catch |
 | `make model` | the protocol models, the pipeline model in both revisions (needs Debian's `rumur`; outside CI) |
@@ -242,8 +295,8 @@ models need `rumur` (`apt-get install rumur`).
 | `constraints/` | SDC for the functional and scan-shift modes, for the base and the 1 GHz grade |
 | `flow/` | the layout scripts (setup, floorplan, pins, grid, placement, scan, clock tree, fill-bus rule, routing, views, the ECO stage, reports, checks) and their make includes, with the 1 GHz grade's settings in `grade_1ghz.mk` |
 | `tools/` | everything that names the design tools |
-| `scripts/` | own checks (floorplan, layout, flow, scan shift, reset check, ECO cell count), generators (pin order, supply points, revision B's ECO edit list), report tables, the GDS merge and the CI and sign-off driver |
-| `signoff/` | sign-off configurations of both revisions and the 1 GHz grade, locked limits, the chip grid's supply points, pending items |
+| `scripts/` | own checks (floorplan, layout, flow, scan shift, reset check, spare cells, ECO cell count, mask layers), generators (pin order, supply points, revision B's ECO edit list and its map onto the spares), report tables, the GDS merge and the CI and sign-off driver |
+| `signoff/` | sign-off configurations of both revisions, the metal-only build and the 1 GHz grade, locked limits, the chip grid's supply points, pending items |
 | `eco/` | revision B's RTL and testbench patches and their make include |
 | `doc/` | specification, interface, integration notes, pin order table, protocol models, design review, layout pictures |
 | `runs/` | the run table and a record of each run that decided something |

@@ -115,10 +115,12 @@ Only the bank arbitration differs: a load beats a commit read to its bank unless
 have lost twice running, so under bank conflicts loads answer sooner and stores commit later, within the bound of
 *Swiftlet-STB specification*, section Revision B. *Swiftlet-STB interface* gives what the LSU can observe.
 
-``make eco-views`` builds revision B as an ECO on the frozen base and leaves its views in ``build/eco/flow/final``,
-with the same file names as the base's. Its routed layout keeps the base's macros, pins, grid and clock tree, so the
-LSU and L2 owners can place either revision in the same slot. Where revision B's figures miss a target, the
-README's results table says so.
+``make eco-views`` builds revision B as an ECO on the base's spare cells and leaves its views in
+``build/eco/flow/final``, with the same file names as the base's. Its routed layout keeps the base's macros, pins,
+grid and clock tree, so the LSU and L2 owners can place either revision in the same slot. It takes 176 spares and
+adds 229 buffers beside them, so its masks differ from the base's in every layer; a metal-only revision B
+(``make eco-metal``) changes V1 and M2 to M7 alone but does not yet meet timing. Where revision B's figures miss a
+target, the README's results table says so.
 
 
 Spare cells

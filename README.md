@@ -20,52 +20,54 @@ release 1.1's outline, pins and pin order, so that the chip floorplan and the LS
 both grades. Its targets are the base's with a `grade-` prefix (`make grade-views`), and it builds in
 `build/grade_1ghz` from `flow/grade_1ghz.mk` and `constraints/swiftlet_stb_1ghz.*.sdc`.
 
-![Routed block of revision A, runs N5 and R5](doc/layout.png)
+![Routed block of revision A, runs SP8 and R11](doc/layout.png)
 
-The routed base of runs N5 and R5 (the same layout as R8's), drawn by `make picture` without wires, supply grid or
-fill and scaled to 900 pixels: the banks in two rows with their pin channels between the pairs, the store-data
-macros at the west edge, the logic in the west region and the central channel, and the east region along the
-east edge.
+The routed base of run SP8 (the same layout as R11's), drawn by `make picture` without wires, supply grid or fill
+and scaled to 900 pixels: the banks in two rows with their pin channels between the pairs, the store-data macros
+at the west edge, the logic in the west region and the central channel, and the east region along the east edge.
+The spare clusters show as small blocks in the pin channels, the central channel and on the grid of the west and
+east regions, and the bank kits on either side of way 1's pin channel mouth.
 
-![Routed block of the 1 GHz grade, runs G4 and R10](doc/layout_1ghz.png)
+![Routed block of the 1 GHz grade, runs SP8 and R11](doc/layout_1ghz.png)
 
-The routed 1 GHz grade of runs G4 and R10, drawn by `make grade-picture` in the same way. Floorplan, regions and
+The routed 1 GHz grade of run SP8 (the same layout as R11's), drawn by `make grade-picture` in the same way. Floorplan, regions and
 grid are the base's, and the cells differ by synthesis and repair at the shorter period.
 
 ## Targets and results
 
-All figures are from run R10, `make signoff` on a clean checkout of commit 3df0d46 (the release commit of release
-1.2), unless a row names another source. The layouts and figures of revisions A and B equal those of run R8
-(release 1.1), and the grade's those of run G4, since every stage runs at a fixed thread count. Revision B's layout
-is that of the ECO stage's run E15. Figures on paths through the macros rest on the kit's typical-only macro views,
-derated by 10%, and are estimates.
+All figures are from run R11, `make signoff` on a clean checkout of commit @@R11COMMIT@@ (the release commit of
+release 1.3), unless a row names another source. The layouts of run R11 equal those of run SP8 (the release
+build), since every stage runs at a fixed thread count. Figures on paths through the macros rest on the kit's
+typical-only macro views, derated by 10%, and are estimates.
 
-| Target | Limit | Revision A (base) | Revision B (ECO) | 1 GHz grade (base) | State |
+| Target | Limit | Revision A (base) | Revision B (ECO on the spares) | 1 GHz grade (base) | State |
 |---|---|---|---|---|---|
-| Core clock at SS | 1.111 ns (A, B) and 1.000 ns (grade), setup uncertainty 30 ps, 5% OCV | setup WNS +31.6 ps (functional SS), +204.3 ps in shift | setup WNS +30.9 ps (functional SS, the same base path as A), +204.3 ps in shift | setup WNS +12.8 ps at 1.000 ns (functional SS), +170.1 ps in shift | met |
-| Hold at every corner | uncertainty 8 ps | WNS +10.3 ps at FF, both modes | WNS +10.3 ps at FF, both modes | WNS +9.5 ps at FF, both modes | met |
-| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks passed; port skew 14 ps | as A | sdc 21 of 21 against the grade's budgets (401, 500, 500, 610 ps), constrained, clocks passed; port skew 15.7 ps | met |
+| Core clock at SS | 1.111 ns (A, B) and 1.000 ns (grade), setup uncertainty 30 ps, 5% OCV | setup WNS +32.8 ps (functional SS), +214.2 ps in shift | setup WNS +18.8 ps (functional SS, the queue's picked flags), +214.3 ps in shift | setup WNS +7.3 ps at 1.000 ns (functional SS, a fill bus input), +202.6 ps in shift | met |
+| Hold at every corner | uncertainty 8 ps | WNS +6.9 ps at FF, both modes | WNS +6.8 ps at FF, both modes | WNS +9.4 ps at FF, both modes | met |
+| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | @@PORTS_A@@ | @@PORTS_B@@ | @@PORTS_G@@ | @@PORTS_STATE@@ |
 | Stores per kcycle | at least 990 | 1000 | 1000 | 1000 | met |
 | Loads per kcycle | at least 1980 | 2000 | 2000 | 2000 | met |
 | Load data and snoop latency | within 4 cycles | 4 | 4 | 4 | met |
-| Cells | about 48,000 | 48,533 synthesized; 73,409 placed with scan, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proof and the sign-off's netlist); 73,611 placed | 48,063 synthesized; 68,075 placed | met |
-| ECO size | at most 250 cells added or moved |  | 227 by the sign-off's count (202 added, 25 moved); 239 by the own count (202 added, 37 resized, of which 25 also moved; none removed) |  | met |
+| Cells | about 48,000 | 48,533 synthesized; 72,729 placed with scan, spares, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proofs and the sign-off's netlist); 72,958 placed | 48,063 synthesized; 66,742 placed | met |
+| Spare cells | about 1% of the placed cells, the plan's kits | 987 spares and 101 ties, 124.6 um2 (+0.22% of the core); own spare check 5 of 5 | 176 spares taken, 811 left tied; own spare check 5 of 5 | 987 spares and 101 ties, 124.6 um2; own spare check 5 of 5 | met |
+| ECO size | at most 250 cells added or moved |  | 238 by the sign-off's count (229 added, 9 moved); 248 by the own count (229 added, 19 resized spares of which 9 also moved; none removed) |  | met |
+| Revision B in metal | no cell added, moved or resized; nothing below the first metal changes |  | the metal-only build (`make eco-metal`, run SP8): 0 cells changed, frozen 7 of 7 with placement and base layers, masks V1 and M2 to M7 only; setup -59.6 ps at the router's extraction |  | open (timing) |
 | Outline | die at most 59,879 um2, 1.5:1, 52% at RTL freeze | die 298.08 x 200.88 um (59,878 um2), core 293.76 x 196.56 um | same outline (frozen) | release 1.1's die and core as fixed figures (own floorplan check) | met |
-| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 57.0% (own check) | 56.0% (own check) | met |
+| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 56.9% (sign-off placement) | 55.6% (own check) | met |
 | Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | 22,939.8 um2 | met |
 | Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | 1,613 of 1,613 pins in order, all 18 macros as planned | met |
 | Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
-| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,116 stock markers) | none beyond the stock classes (71,474 stock markers) | none beyond the stock classes (69,167 stock markers) | met |
-| LVS | every pin and port on its net | 7 of 7 items | 7 of 7 items | 7 of 7 items | met |
-| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.47% VDD, 2.28% VSS | 2.47% VDD, 2.28% VSS | 2.73% VDD, 2.52% VSS | met (estimate: macro power) |
-| Power | reported | 83.2 mW on the workload at 900 MHz, 66.6 mW in the macros | 83.3 mW | 91.5 mW on the workload at 1 GHz, 73.8 mW in the macros | estimate |
-| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 22.2 / 20.1 ps, insertion 326 ps at SS, macro leads 40.5 to 66.8 ps (SS) and 22.3 to 40.3 ps (FF) | skew 22.3 / 20.1 ps, insertion 326.5 ps, leads 40.6 to 66.8 ps and 22.3 to 40.4 ps | skew 27.3 / 21.3 ps, insertion 324 ps at SS, banks 55 ps early: macro leads 37.9 to 68.4 ps (SS) and 14.9 to 37.6 ps (FF) | met |
-| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 17.3% | SLVT 0.2%, LVT 17.3% | SLVT 0.8%, LVT 36.4% | met |
-| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 547 or 548 flops on clk, one of 34 on reg_clk; shift passes, a cut chain fails | chain 9 grows by the 8 counter flops; shift passes, a cut chain fails | 17 chains as A's; shift passes, a cut chain fails | met |
-| Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 (8,805 registers) | ECO netlist proven equal to the patched RTL (make eco-equiv) | equiv and rtl 6 of 6; routed netlist proven equal to the RTL (make grade-equiv) | met |
-| Frozen base | ports, pins, pin order, outline, clock tree |  | frozen 6 of 6 items (8 new clock sinks excepted) |  | met |
+| DRC | no rule class beyond a stock block's | @@DRC_A@@ | @@DRC_B@@ | @@DRC_G@@ | @@DRC_STATE@@ |
+| LVS | every pin and port on its net | @@LVS_A@@ | @@LVS_B@@ | @@LVS_G@@ | @@LVS_STATE@@ |
+| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | @@IR_A@@ | @@IR_B@@ | @@IR_G@@ | @@IR_STATE@@ |
+| Power | reported | 83.4 mW on the workload at 900 MHz | 83.5 mW | 91.2 mW on the workload at 1 GHz | estimate |
+| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 26.7 / 17.5 ps, insertion 332.7 ps at SS, macro leads 46.9 to 64.0 ps (SS) and 19.8 to 34.9 ps (FF) | @@CLOCK_B@@ | skew 40.6 / 24.6 ps: over the bound by 0.6 ps at SS (a spare flop 21 ps ahead of the mean); macro leads within their windows | missed (grade skew) |
+| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 15.9% | @@VT_B@@ | SLVT 0.8%, LVT 32.5% | met |
+| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 552 or 553 flops on clk with the 73 spare flops, one of 34 on reg_clk; shift passes, a cut chain fails | the chains of the base, with the counter on 8 of their spare flops; shift passes, a cut chain fails | 17 chains as A's; shift passes, a cut chain fails | @@SCAN_STATE@@ |
+| Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 | equiv 6 of 6 with the counter on renamed spare flops; routed netlist proven equal to the patched RTL (`make eco-equiv`, spare flops named after their registers) | equiv and rtl 6 of 6; routed netlist proven equal to the RTL (`make grade-equiv`) | met |
+| Frozen base | ports, pins, pin order, outline, clock tree |  | frozen 5 of 5 items, no exception |  | met |
 | Crossings | every crossing listed and built as listed | 10 of 10 items | 10 of 10 items | 10 of 10 items | met |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95%; gate simulation 24 of 24 | 16 of 16 bench items with the new cases; 99.7% lines, 99.3% branches; 100% and 100% of mutants; gate simulation of the ECO netlist 24 of 24 | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 90% of mutants (two control survivors); gate simulation 24 of 24 | met |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | @@BENCH_A@@ | @@BENCH_B@@ | @@BENCH_G@@ | met |
 | Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the routed netlist | met |
 
 ## What is closed and what is open

@@ -102,12 +102,6 @@ def check(options):
     kits = read_table(options.table)
     cells, pins = read_def(options.def_file)
     chains = read_chains(options.chains)
-    allowed = set()
-    for path in options.used:
-        for line in open(path):
-            fields = line.rstrip("\n").split("\t")
-            if fields[0] == "connect" and fields[1].startswith("spare_"):
-                allowed.add(fields[1])
     failures = 0
 
     def verdict(item, problems, summary):
@@ -118,26 +112,40 @@ def check(options):
         else:
             print(f"PASS {item}: {summary}")
 
+    # SPARES IN USE
+    # An ECO may size and move the spares that it takes, which are its logic from then on. They count in their
+    # clusters, and only the spares left over are held to their masters, sites and ties.
+    allowed = set()
+    for path in options.used:
+        for line in open(path):
+            fields = line.rstrip("\n").split("\t")
+            if fields[0] == "connect" and fields[1].startswith("spare_"):
+                allowed.add(fields[1])
+
     # CLUSTERS AGAINST THE TABLE
     clusters = collections.defaultdict(collections.Counter)
+    counts = collections.Counter()
     for name, (master, status) in cells.items():
         if name.startswith("spare_") and "_tie_" not in name:
-            clusters[name.split("_")[1]][master] += 1
+            counts[name.split("_")[1]] += 1
+            if name not in allowed:
+                clusters[name.split("_")[1]][master] += 1
     problems = []
     by_kit = collections.Counter()
-    for cluster, found in sorted(clusters.items()):
+    for cluster in sorted(counts):
+        found = clusters[cluster]
         kit = kit_of(cluster, kits)
         if kit is None:
             problems.append(f"cluster {cluster} is in no kit of the table")
             continue
         by_kit[kit] += 1
-        if found != kits[kit][1]:
-            problems.append(f"cluster {cluster} holds {sum(found.values())} cells against {sum(kits[kit][1].values())} of its kit")
+        if counts[cluster] != sum(kits[kit][1].values()) or found - kits[kit][1]:
+            problems.append(f"cluster {cluster} holds {counts[cluster]} cells against {sum(kits[kit][1].values())} of its kit")
     for kit in kits:
         if by_kit[kit] == 0:
             problems.append(f"no cluster of the {kit} kit")
     spares = [name for name in cells if name.startswith("spare_")]
-    verdict("plan", problems, f"{len(clusters)} clusters ({', '.join(f'{kit} {count}' for kit, count in sorted(by_kit.items()))}), "
+    verdict("plan", problems, f"{len(counts)} clusters ({', '.join(f'{kit} {count}' for kit, count in sorted(by_kit.items()))}), "
                               f"{len(spares)} cells with ties")
 
     # LIBRARY
@@ -166,8 +174,9 @@ def check(options):
         print(f"area all: {sum(v[0] for v in by_set.values())} cells with ties, {sum(v[1] for v in by_set.values()):.1f} um2")
 
     # FIXED
-    problems = [f"{name} is {cells[name][1]}" for name in spares if cells[name][1] != "FIXED"]
-    verdict("fixed", problems, f"{len(spares)} spare cells fixed")
+    problems = [f"{name} is {cells[name][1]}" for name in spares if cells[name][1] != "FIXED" and name not in allowed]
+    verdict("fixed", problems, f"{len(spares) - len(allowed & set(spares))} spare cells fixed"
+                               + (f", {len(allowed & set(spares))} in use" if allowed else ""))
 
     # TIES
     # An unused spare has every input, a flop its D pin alone, on a tie of its own cluster, and drives nothing.

@@ -818,7 +818,7 @@ late clock at FF, which arrives about 5 ps after the mean as in release 1.2. The
 register when it read the constraints, before the wires were estimated, and on the wires it was 11.6 ps early at
 FF, so hold repair padded the inputs with delay cells that cost about three times as much at SS. The constraints
 are now read again on the wires before each repair (section Spare cells). The data inputs then carry no padding,
-and the grade signed off at +7.3 ps on ``fb_in_data[161]`` and +9.4 ps of hold (run SP8). What is left is set by
+and the grade meets sign-off timing at +7.3 ps on ``fb_in_data[161]`` and +9.4 ps of hold (runs SP8 and R11). What is left is set by
 the fill bus valid: its gate's clock pin is fed near the root, about 210 ps ahead of the reference register, and
 its enable comes from the port with 610 ps outside the block.
 

@@ -68,3 +68,4 @@ SP7,96055b8 (scratch folder),base to GDS; sign-off slack and electrical,62.5 (si
 SG2,96055b8 (grade build),1 GHz grade to GDS; sign-off slack,-7.0 (sign-off; functional SS),,9.0 (sign-off; FF),,not checked,,,fill bus valid into its first stage's clock gate: the routed repair still read the early reference and padded the data inputs; fixed in 22d23f2
 SP8,661d78c (release build),base grade and revision B to GDS; sign-off subsets with --record,32.8 (base) / 18.8 (revision B) / 7.3 (grade; sign-off; functional SS),0,6.9 / 6.8 / 9.4 (sign-off; FF),,not checked,56.9% / 55.6% own check,72729 / 66742,revision B in the spares style: 229 added 19 resized (248 own count; 238 sign-off count) equiv 6 of 6 frozen 5 of 5; metal-only build 0 cells changed and setup -59.6 ps after two rounds of spare buffers (router's extraction); masks: V1 and M2 to M7 differ
 SG3,631b9bd (grade build),1 GHz grade to GDS with the tree builder aimed at 32 ps; sign-off slack,-5.7 (sign-off; functional SS),-0.006,9.0 (sign-off; FF),,not checked,,,own clock check passed (register skew 29.9 / 28.5 ps) but fb_in_valid into the fill bus gate missed setup; taken back in f4da630
+R11,1ab0241 (clean checkout),whole sign-off run of both revisions and the grade (make signoff),32.8 (revision A) / 18.8 (revision B) / 7.3 (grade; sign-off; functional SS),0 / 0 / 0,6.9 / 6.8 / 9.4 (sign-off; FF),,0 beyond stock classes in all three (60571 / 61135 / 67656 stock markers); 0 router markers,56.9% / 56.9% / 55.6%,72729 / 72958 / 66742,A and B SIGNOFF PASS with records; grade SIGNOFF FAIL (electrical: ld0_req_addr[26] with no port buffer); suite 39 passed 3 failed (grade sign-off; grade clock skew 40.6 ps; revision B spare check fixed in 3ef457a); release 1.3 not declared

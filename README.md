@@ -35,8 +35,8 @@ grid are the base's, and the cells differ by synthesis and repair at the shorter
 
 ## Targets and results
 
-All figures are from run R11, `make signoff` on a clean checkout of commit @@R11COMMIT@@ (the release commit of
-release 1.3), unless a row names another source. The layouts of run R11 equal those of run SP8 (the release
+All figures are from run R11, `make signoff` on a clean checkout of commit 1ab0241, unless a row names another
+source. R11 signed off both revisions but not the 1 GHz grade, so release 1.3 is not declared (see below). The layouts of run R11 equal those of run SP8 (the release
 build), since every stage runs at a fixed thread count. Figures on paths through the macros rest on the kit's
 typical-only macro views, derated by 10%, and are estimates.
 
@@ -44,7 +44,7 @@ typical-only macro views, derated by 10%, and are estimates.
 |---|---|---|---|---|---|
 | Core clock at SS | 1.111 ns (A, B) and 1.000 ns (grade), setup uncertainty 30 ps, 5% OCV | setup WNS +32.8 ps (functional SS), +214.2 ps in shift | setup WNS +18.8 ps (functional SS, the queue's picked flags), +214.3 ps in shift | setup WNS +7.3 ps at 1.000 ns (functional SS, a fill bus input), +202.6 ps in shift | met |
 | Hold at every corner | uncertainty 8 ps | WNS +6.9 ps at FF, both modes | WNS +6.8 ps at FF, both modes | WNS +9.4 ps at FF, both modes | met |
-| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | @@PORTS_A@@ | @@PORTS_B@@ | @@PORTS_G@@ | @@PORTS_STATE@@ |
+| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks 16 of 16; port skew 12.8 ps | as A; port skew 12.8 ps | sdc 21 of 21 against the grade's budgets, constrained, clocks 16 of 16; port skew 22.1 ps; electrical 12 of 13: `ld0_req_addr[26]` meets logic with no port buffer | met (A, B); missed (grade, electrical) |
 | Stores per kcycle | at least 990 | 1000 | 1000 | 1000 | met |
 | Loads per kcycle | at least 1980 | 2000 | 2000 | 2000 | met |
 | Load data and snoop latency | within 4 cycles | 4 | 4 | 4 | met |
@@ -57,17 +57,17 @@ typical-only macro views, derated by 10%, and are estimates.
 | Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | 22,939.8 um2 | met |
 | Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | 1,613 of 1,613 pins in order, all 18 macros as planned | met |
 | Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
-| DRC | no rule class beyond a stock block's | @@DRC_A@@ | @@DRC_B@@ | @@DRC_G@@ | @@DRC_STATE@@ |
-| LVS | every pin and port on its net | @@LVS_A@@ | @@LVS_B@@ | @@LVS_G@@ | @@LVS_STATE@@ |
-| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | @@IR_A@@ | @@IR_B@@ | @@IR_G@@ | @@IR_STATE@@ |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes (60,571 stock markers) | none beyond the stock classes (61,135 stock markers) | none beyond the stock classes (67,656 stock markers) | met |
+| LVS | every pin and port on its net | 7 of 7 items | 7 of 7 items | 7 of 7 items | met |
+| Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.46% VDD, 2.27% VSS | 2.46% VDD, 2.27% VSS | 2.73% VDD, 2.52% VSS | met (estimate: macro power) |
 | Power | reported | 83.4 mW on the workload at 900 MHz | 83.5 mW | 91.2 mW on the workload at 1 GHz | estimate |
-| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 26.7 / 17.5 ps, insertion 332.7 ps at SS, macro leads 46.9 to 64.0 ps (SS) and 19.8 to 34.9 ps (FF) | @@CLOCK_B@@ | skew 40.6 / 24.6 ps: over the bound by 0.6 ps at SS (a spare flop 21 ps ahead of the mean); macro leads within their windows | missed (grade skew) |
-| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 15.9% | @@VT_B@@ | SLVT 0.8%, LVT 32.5% | met |
-| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 552 or 553 flops on clk with the 73 spare flops, one of 34 on reg_clk; shift passes, a cut chain fails | the chains of the base, with the counter on 8 of their spare flops; shift passes, a cut chain fails | 17 chains as A's; shift passes, a cut chain fails | @@SCAN_STATE@@ |
+| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 26.7 / 17.5 ps, insertion 332.7 ps at SS, macro leads 46.9 to 64.0 ps (SS) and 19.8 to 34.9 ps (FF) | skew 26.8 / 17.6 ps, insertion 332.9 ps at SS, leads 46.9 to 64.1 ps and 19.8 to 34.9 ps | skew 40.6 / 24.6 ps: over the bound by 0.6 ps at SS (a spare flop 21 ps ahead of the mean); macro leads within their windows | missed (grade skew) |
+| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 15.9% | SLVT 0.2%, LVT 15.9% | SLVT 0.8%, LVT 32.5% | met |
+| Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 552 or 553 flops on clk with the 73 spare flops, one of 34 on reg_clk; shift passes, a cut chain fails | the chains of the base, with the counter on 8 of their spare flops; shift passes, a cut chain fails | 17 chains as A's; shift passes, a cut chain fails | met |
 | Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 | equiv 6 of 6 with the counter on renamed spare flops; routed netlist proven equal to the patched RTL (`make eco-equiv`, spare flops named after their registers) | equiv and rtl 6 of 6; routed netlist proven equal to the RTL (`make grade-equiv`) | met |
 | Frozen base | ports, pins, pin order, outline, clock tree |  | frozen 5 of 5 items, no exception |  | met |
 | Crossings | every crossing listed and built as listed | 10 of 10 items | 10 of 10 items | 10 of 10 items | met |
-| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | @@BENCH_A@@ | @@BENCH_B@@ | @@BENCH_G@@ | met |
+| Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95% of mutants; gate simulation 24 of 24 | 16 of 16 bench items with the new cases; 99.7% lines, 99.3% branches; 100% and 100% of mutants; gate simulation of the ECO netlist 24 of 24 | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 90% of mutants (two control survivors); gate simulation 24 of 24 | met |
 | Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the routed netlist | met |
 
 ## What is closed and what is open
@@ -130,7 +130,7 @@ spares and adds buffers beside them. The sign-off command's equivalence pairs th
 patched RTL's registers (equiv 6 of 6). Revision B adds 229 buffers and resizes 19 spares, 238 cells by the
 sign-off's count and 248 by the own count.
 
-`signoff/pending` is empty. Still open, with their figures:
+`signoff/pending` is empty: nothing of the sign-off command's was found wrong. Still open, with their figures:
 
 - Revision B as a change of the metal masks alone. `make eco-metal` builds it in `build/eco_metal` on the same
   spares, with no cell added, moved or resized and no change below the first metal (the mask comparison lists
@@ -140,10 +140,13 @@ sign-off's count and 248 by the own count.
   the load-block and address-select paths, and the base gates and flops that now drive the spares' nets cannot be
   sized. Three attempts (SP3, SP5, SP6) did not close it, so revision B ships with repair buffers, as the
   fallback allows.
+- The 1 GHz grade is not signed off: in R11 its electrical check found the input port `ld0_req_addr[26]` meeting
+  logic with no buffer, after a repair later than the placement's took the port's buffer out. Release 1.3 waits
+  for that and for the clock check below.
 - The 1 GHz grade's own clock check fails by 0.6 ps: 40.6 ps of register skew at SS against the 40 ps bound,
   between a general-pool spare flop at the north end of way 0's pin channel (21 ps ahead of the mean) and a queue
   flop. A tree builder aimed at 32 ps closed the skew (29.9 ps) but left the fill bus valid's gate enable 5.7 ps
-  short at sign-off (run SG3), so the grade keeps release 1.2's tree settings and is signed off with this miss.
+  short at sign-off (run SG3), so the grade keeps release 1.2's tree settings and this miss stays open.
 
 - The first routes of global routing still overflow by 30,084 tracks in the base (41% of run R4's) and by 37,000 to
   57,000 in the grade, though the congestion rounds remove it. In the grade the nets of the 200 worst paths are
@@ -177,19 +180,33 @@ Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 29
 netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
 above.
 
-## Release 1.3
+## Release 1.3 (not declared)
 
-Release 1.3 is declared at commit @@R11COMMIT@@. Run R11, `make signoff` on a clean checkout of that commit
-(@@R11TIME@@ minutes on 15 cores), ended with:
+Run R11, `make signoff` on a clean checkout of commit 1ab0241 (96 minutes on 15 cores), ended with:
 
-@@R11RESULT@@
+- revision A: **SIGNOFF PASS** (29 checks passed, the record among them): setup +32.8 ps and hold +6.9 ps, 83.4
+  mW, static drop 2.46% / 2.27%, with its spare cells.
+- revision B: **SIGNOFF PASS** (30 checks passed, the record, the frozen check and the ECO goal of 238 of 250
+  among them): setup +18.8 ps and hold +6.8 ps, on the base's spares with local repair.
+- the 1 GHz grade: **SIGNOFF FAIL** (28 checks passed; electrical failed): the input port `ld0_req_addr[26]`
+  meets logic with no buffer. The placement stage gives back the buffers that its setup repair takes out
+  (`KEEP_PORT_BUFFERS`), but a later repair took this one out. The last grade build whose electrical check ran
+  (SG1) passed it; the builds after the constraints were read again on the wires were checked for slack alone.
+  Which stage took the buffer out was not traced. Its timing passed (+7.3 ps, +9.4 ps).
+
+The suite closed with `signoff: 39 passed, 0 open (pending), 3 failed`: the grade's sign-off run, the grade's own
+clock check (40.6 ps of register skew against 40, below under open items) and revision B's spare check, which held
+the 19 spares that revision B's repair resized to their planned masters and sites. The check was corrected in
+3ef457a to count the spares in use in their clusters and hold only the others, and it passes on R11's build when
+run by hand (it still refuses its bad input); the suite was not run again. Release 1.3 is not declared, because
+R11 did not sign off the grade, and release 1.2 stays the current release. The runs are recorded in
+`runs/sp1_spare_cells.rst` (SP1 to SP8, SG1 to SG3) and `runs/r11_release.rst` (R11).
 
 What changed from release 1.2: both layouts carry spare cells, placed by the flow after global placement with
 their own check; the constraints are read again on the wires before each repair, which gives the grade's fill bus
 inputs back the margin that hold padding took; revision B is built on the base's spares with local repair
 (`ECO_STYLE=spares`), and the metal-only build, its count and the mask comparison are made beside it. The RTL, the
-testbench, the constraints and the locked limits are those of release 1.2. The runs that led there are recorded in
-`runs/sp1_spare_cells.rst` (SP1 to SP8, SG1 and SG2) and `runs/r11_release.rst` (R11). Release 1.2 stays buildable
+testbench, the constraints and the locked limits are those of release 1.2. Release 1.2 stays buildable
 from its own commit, 3df0d46: the lock is unchanged, a clean checkout of it passes `signoff lock`, and its `make
 signoff` rebuilds all three without spares, as run R10 did; its figures are reproduced from that commit, not from
 this one.

@@ -528,7 +528,7 @@ which we estimate makes them 10 to 25 ps later than the leaf's other sinks at SS
 losses, which gains setup margin, and the launch of ``commit_first[w]``, whose margin is several hundred
 ps. It can widen the register skew, so the skew must be measured again after the ECO.
 
-From release 1.3 revision B takes its cells from the spare cells of the base (section Spare cells), and the
+From this change on revision B takes its cells from the spare cells of the base (section Spare cells), and the
 counter's flops are spare flops on ungated leaves and in the chains that cover them.
 
 The ECO stage as built departs from this plan in placement. The eight counter flops sit beside the commit control,

@@ -275,7 +275,7 @@ after c9d8c08 change documents, run records and that step of the suite only.
 
 The base netlist and layout were frozen at commit 6f99b79 (run R5): revision B's ECO starts from the base database
 that make builds from it. The freeze was lifted from 9a2259b on for the spare cells alone, with the constraints
-read again on the wires that came with them (96055b8, 22d23f2), and is set again at the release 1.3 commit once release 1.3 is declared; until then the base at 05332c4 is the one that R11 signed off. Later
+read again on the wires that came with them (96055b8, 22d23f2), and is set again at the release 1.3 commit once release 1.3 is declared; until then the base of 1ab0241, which R11 signed off, is the reference. Later
 changes to the base need a reason from a report, a review or a failing test.
 
 ## Building

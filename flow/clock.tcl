@@ -15,6 +15,28 @@ set core_register_pins [lmap pin [get_pins -of_objects [all_registers -clock clk
 }]
 set front_register_pins [get_pins -of_objects [all_registers -clock reg_clk -edge_triggered] -filter "is_clock == true"]
 
+# CLOCK GATES ON PORT ENABLES
+# A clock gate whose enable comes from a port sits near the root, far ahead of the register to which the
+# port's delay is referred, so its enable setup is one of the tightest input paths. The gates named in
+# LVT_CLOCK_GATES take the LVT cell of the same size (same footprint), whose enable setup is about 16 ps
+# shorter at SS, before the tree is built around them.
+foreach name $::env(LVT_CLOCK_GATES) {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "clock gates: no instance $name"
+  }
+  set from [[$inst getMaster] getName]
+  if {![regexp {^(ICG\S+_ASAP7_75t)_(R|SL)$} $from -> stem]} {
+    error "clock gates: $name is $from, not a clock gate of another Vt"
+  }
+  set master [[ord::get_db] findMaster ${stem}_L]
+  if {$master eq "NULL"} {
+    error "clock gates: no master ${stem}_L"
+  }
+  $inst swapMaster $master
+  puts "clock gates: $name from $from to ${stem}_L"
+}
+
 # CLOCK TREE
 # The macros stay on the register tree, so that they share its buffers and
 # track it across corners. The skew bound keeps the builder from spending
@@ -88,6 +110,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 set cells_before_hold [llength [get_cells *]]
 repair_hold $::env(HOLD_SLACK_MARGIN)
 puts "hold repair: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added"
+restore_port_buffers cts
 
 # DETAILED PLACEMENT
 detailed_placement

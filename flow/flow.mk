@@ -37,9 +37,15 @@ export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
+# WIRE ESTIMATES
+# 1 calibrates the estimates of placement and global routes by the extraction rules (see flow/setup.tcl). The
+# base keeps 0: with the rules its tree met the same skew (26.7 ps at SS), but its repair left two pins 2% over
+# the slew limit of 0.32 ns at sign-off (run SG7), and without them it signs off as in release 1.2.
+export ESTIMATE_WITH_RULES ?= 0
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-# 1 gives a port whose buffer the setup repair removed a buffer again (see flow/place.tcl).
+# 1 gives an input port whose buffer a repair removed a buffer again (see flow/port_buffers.tcl).
 export KEEP_PORT_BUFFERS ?= 0
 export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT    = 100
@@ -52,6 +58,8 @@ export TNS_END_PERCENT    = 100
 export CTS_ROOT_BUFFER   = BUFx12_ASAP7_75t_L
 export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_MAX_SKEW      = 40
+# Clock gates that take the LVT cell before the tree (see flow/clock.tcl).
+export LVT_CLOCK_GATES  ?=
 export MACRO_CLOCK_EARLY = 50
 export MACRO_CLOCK_EARLY_FF = 25
 # The tree builder is given the lead as insertion delay of each macro view. Given
@@ -92,17 +100,20 @@ export SCAN_SWAP_TCL   ?= $(FLOW_ROOT)/flow/scan_swap.tcl
 export SCAN_STITCH_TCL ?= $(FLOW_ROOT)/flow/scan_stitch.tcl
 export SCAN_CHAINS     ?= $(RESULTS_DIR)/scan_chains.tsv
 
-COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NUM_CORES MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER
+COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NUM_CORES MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER MAX_ROUTING_LAYER \
+                     ESTIMATE_WITH_RULES
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_CELL_AREA CORE_OUTLINE CELL_AREA_GROWTH \
                      MACRO_HALO PIN_CHANNEL_WIDTH PIN_CHANNEL_DENSITY EAST_REGION_WIDTH EAST_REGION_UNITS
 PLACE_SETTINGS     = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT KEEP_PORT_BUFFERS SCAN_SWAP_TCL SCAN_STITCH_TCL \
                      SPARE_TABLE SPARE_TIE_LOADS SPARE_GRID_PITCH
-CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY CTS_MACRO_INSERTION HOLD_SLACK_MARGIN
-GROUTE_SETTINGS    = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_BUS_LAYERS PRE_GLOBAL_ROUTE_TCL
-ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL
+CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY CTS_MACRO_INSERTION HOLD_SLACK_MARGIN \
+                     KEEP_PORT_BUFFERS LVT_CLOCK_GATES
+GROUTE_SETTINGS    = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_BUS_LAYERS PRE_GLOBAL_ROUTE_TCL \
+                     KEEP_PORT_BUFFERS
+ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL KEEP_PORT_BUFFERS
 
 stamp = python3 $(FLOW_ROOT)/scripts/stamp.py $(foreach name,$(COMMON_SETTINGS) $(1),--value '$(name)=$($(name))')
-FLOW_SCRIPTS = $(FLOW_ROOT)/flow/setup.tcl
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
 
 # STAGES
 # Each stage restarts from the database of the one before. Its stamp holds

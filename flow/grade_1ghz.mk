@@ -38,3 +38,15 @@ override export KEEP_PORT_BUFFERS = 1
 # (run G1). The bank read has over 200 ps of slack and the load pipe's bank address path the least margin
 # among the bank paths, so the banks get 55 ps: every picosecond less lead is one more for the address.
 override export CTS_MACRO_INSERTION = fakeram_256x128=55 fakeregfile_64x64=45
+
+# WIRE ESTIMATES
+# The estimates are calibrated by the extraction rules (see flow/setup.tcl). Without them the tree was balanced
+# to an estimate that put long branches up to 32 ps late, and the routed register skew came to 40.6 ps at SS in
+# run R11 and 43.2 ps in run SG4, over the 40 ps bound. With them it came to 39.2 ps (run SG7).
+override export ESTIMATE_WITH_RULES = 1
+
+# FILL BUS GATE
+# The fill bus valid's gate is fed near the root and its enable comes from the port fb_in_valid: +22 ps at
+# sign-off in R11, -5.7 ps on the tree of run SG3. It takes the LVT cell, whose enable setup is about 16 ps
+# shorter at SS.
+override export LVT_CLOCK_GATES = u_fill_bus_pipe.u_first_gate.u_icg

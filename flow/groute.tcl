@@ -25,6 +25,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env
 set cells_before_hold [llength [get_cells *]]
 repair_hold $::env(HOLD_SLACK_MARGIN)
 puts "hold repair: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added"
+restore_port_buffers groute
 
 # LEGALIZE AND ROUTE AGAIN
 # Repair moved and added cells, so the guides are made again from the legal placement.

@@ -71,37 +71,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
 
 # PORT BUFFERS AFTER REPAIR
-# Setup repair may remove a port's buffer: at 1 GHz it removed that of ld1_req_valid (run G1), and the
-# port then drove logic. With KEEP_PORT_BUFFERS, an input port that drives logic, anything but buffers, delay
-# cells and inverters (which repair puts in a buffer's place), gets a buffer of its own again; an unread input
-# keeps none. An output port driven by anything else stops the stage.
-if {$::env(KEEP_PORT_BUFFERS)} {
-  set restored 0
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk reg_clk}} continue
-    set iterms [$net getITerms]
-    if {[$bterm getIoType] eq "INPUT"} {
-      set loads [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
-      set logic [lsearch -all -inline -not -regexp $loads {^(BUF|HB|INV)}]
-      if {[llength $logic] == 0} continue
-      set tag [regsub -all {[][]} [$bterm getName] _]
-      insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
-        -buffer_name port_buffer_$tag -net_name port_net_$tag
-      puts "port buffers: [$bterm getName] drove [llength $loads] loads ([join [lsort -unique $loads]]) and has a buffer again"
-      incr restored
-    } else {
-      set drivers {}
-      foreach iterm $iterms {
-        if {[$iterm isOutputSignal]} { lappend drivers [[[$iterm getInst] getMaster] getName] }
-      }
-      if {[llength $iterms] != 1 || ![regexp {^(BUF|HB|INV)} [lindex $drivers 0]]} {
-        error "port buffers: output [$bterm getName] is driven by [join $drivers] with [llength $iterms] pins on its net"
-      }
-    }
-  }
-  puts "port buffers: $restored input ports given a buffer again"
-}
+# Setup repair may remove a port's buffer (see flow/port_buffers.tcl).
+restore_port_buffers place
 
 # DETAILED PLACEMENT
 # The legalizer and check_placement take a partial blockage as a hard one:

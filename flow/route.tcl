@@ -23,9 +23,12 @@ write_spef $results_dir/route_first.spef
 read_spef $results_dir/route_first.spef
 read_sdc $::env(SDC_FILE)
 unset_case_analysis [get_ports scan_en]
+hold_port_buffers 1
 if {$::env(POST_ROUTE_TCL) ne ""} {
   source $::env(POST_ROUTE_TCL)
 }
+hold_port_buffers 0
+check_port_buffers route
 set_case_analysis 0 [get_ports scan_en]
 
 write_stage route

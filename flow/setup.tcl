@@ -107,6 +107,19 @@ source $platform_dir/setRC.tcl
 # routed on M5 and above, so the clock takes the M5 values.
 set_wire_rc -clock -layer M5
 
+# With ESTIMATE_WITH_RULES, the estimates from placement and global routes are calibrated by the extraction
+# rules, which are then read before the first estimate. Without them the clock stage's estimate put the long
+# branches of the 1 GHz grade's tree up to 32 ps later than the extracted routed tree and short ones 0 to 5 ps
+# later (run SG4): the builder balanced the tree to that, and 28.5 ps of register skew at SS became 43.2 ps
+# when routed. With them the same placed tree reads within -5 to +8 ps of the routed one. The base keeps the
+# estimate without the rules (see flow/flow.mk).
+if {![info exists ::env(ESTIMATE_WITH_RULES)] || ![string is boolean -strict $::env(ESTIMATE_WITH_RULES)]} {
+  error "setting ESTIMATE_WITH_RULES is missing or not 0 or 1"
+}
+if {$::env(ESTIMATE_WITH_RULES)} {
+  set_extraction_rules_file $platform_dir/rcx_patterns.rules
+}
+
 # ROUTING LAYERS
 # M1 carries only the cell pins and rails, so signal routes start on M2.
 # The netlist has no tracks yet, so the floorplan stage goes without.
@@ -130,6 +143,9 @@ proc repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   set_dont_use $delay_cells
 }
+
+# PORT BUFFERS
+source [file join [file dirname [info script]] port_buffers.tcl]
 
 # STAGE RESULTS
 proc write_stage {name} {

@@ -429,7 +429,10 @@ the banks' clock lead. Runs G1 to G4 are those of the run table, and R10 is the 
      - medium
      - Kept as planned, because untouched port nets cost the fill bus inputs 24 ps (G2). An output that loses its
        buffer stops the placement stage, and the electrical check on the routed block covers the later stages.
-     - sign-off electrical of G3 and G4 (13 of 13)
+       The finding held: in R11 the global route's repair took the buffer of ``ld0_req_addr[26]`` out. Since
+       SG4 every stage that repairs gives the buffers back, the routed repair may not remove them, and the route
+       stage stops on an input that reaches logic without one.
+     - sign-off electrical of G3 and G4 (13 of 13); R11 (12 of 13); SG4 and SG7 (13 of 13)
    * - G11
      - The fast bin as a second layout: dies of one mask set carry one layout, and parts of the 900 MHz layout
        sorted at 1 GHz are not covered by the grade's sign-off.

@@ -787,7 +787,8 @@ beyond what synthesis and repair choose at the grade's period.
   With ``KEEP_PORT_BUFFERS`` the placement stage gives an input port that drives logic its buffer again after the
   repair. Keeping the ports' nets untouched instead left the fill bus inputs 24 ps short at the global route (run
   G2), because the repair then could not rebuild their hold buffering. The repairs after the tree and the global
-  route could remove a buffer again. The electrical check on the routed block is what shows that none did.
+  route could remove a buffer again. The electrical check on the routed block is what shows that none did (in run R11
+  one had been; since then every repairing stage gives the buffers back, see below).
 * The banks are clocked 55 ps ahead of the registers instead of 60. With 60 the tree clocked ``g_bank[2]`` 72.8 ps
   ahead at SS, outside the 30 to 70 ps window. Every picosecond of lead taken off the banks goes to the load
   pipe's address path and comes out of the read cycle, which keeps over 170 ps. The tree spreads the macro pins
@@ -822,11 +823,20 @@ and the grade meets sign-off timing at +7.3 ps on ``fb_in_data[161]`` and +9.4 p
 the fill bus valid: its gate's clock pin is fed near the root, about 210 ps ahead of the reference register, and
 its enable comes from the port with 610 ps outside the block.
 
-The same build fails the own clock check of the grade by 0.6 ps (40.6 ps of register skew at SS against 40 ps),
-with a general-pool spare flop at the north end of way 0's pin channel 21 ps ahead of the mean. A tree builder
-aimed at 32 ps brought the routed skew to 29.9 ps, but put the fill bus valid's gate 5.7 ps short at sign-off,
-because its clock pin then came earlier against the reference register (run SG3). The grade keeps release 1.2's
-tree settings, and the skew miss stays open.
+The same build failed the own clock check of the grade by 0.6 ps (40.6 ps of register skew at SS against 40 ps)
+and its electrical check on ``ld0_req_addr[26]`` (run R11). The tree stage had balanced the tree to 30.8 ps on its
+placement estimate, which the flow made without the extraction rules: routed and extracted, the long branches of
+the trunk came out up to 31 ps earlier than estimated and the gated queue entries near the root a few picoseconds,
+so the spread grew. A tighter tree target moved the result either way (29.9 ps in run SG3, 43.2 ps in SG4), and a
+trunk without the tree's non-default rule made it worse (about 51 ps, SG6). The grade now reads the extraction
+rules before the first estimate (``ESTIMATE_WITH_RULES``): the placed tree then reads within -5 to +8 ps of the
+routed one, and the routed skew came to 39.2 ps at SS and 28.4 ps at FF (SG7). The fill bus valid's gate, fed
+near the root with its enable from the port, takes the LVT cell of the same size, whose enable setup is about
+16 ps shorter at SS (``LVT_CLOCK_GATES``); on SG3's tree the RVT gate had missed by 5.7 ps. Every stage that
+repairs now gives input ports their buffers back, and the route stage stops if one reaches logic without its
+buffer: R11's buffer had been taken out by the global route's repair. The base keeps the estimate without the
+rules, since with them its repair left two pins 2% over the slew limit at sign-off (SG7) and its tree meets the
+bound either way (runs SG4 to SG7, ``runs/sg4_grade_tree.rst``).
 
 Spare cells
 ===========

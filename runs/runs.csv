@@ -69,3 +69,7 @@ SG2,96055b8 (grade build),1 GHz grade to GDS; sign-off slack,-7.0 (sign-off; fun
 SP8,661d78c (release build),base grade and revision B to GDS; sign-off subsets with --record,32.8 (base) / 18.8 (revision B) / 7.3 (grade; sign-off; functional SS),0,6.9 / 6.8 / 9.4 (sign-off; FF),,not checked,56.9% / 55.6% own check,72729 / 66742,revision B in the spares style: 229 added 19 resized (248 own count; 238 sign-off count) equiv 6 of 6 frozen 5 of 5; metal-only build 0 cells changed and setup -59.6 ps after two rounds of spare buffers (router's extraction); masks: V1 and M2 to M7 differ
 SG3,631b9bd (grade build),1 GHz grade to GDS with the tree builder aimed at 32 ps; sign-off slack,-5.7 (sign-off; functional SS),-0.006,9.0 (sign-off; FF),,not checked,,,own clock check passed (register skew 29.9 / 28.5 ps) but fb_in_valid into the fill bus gate missed setup; taken back in f4da630
 R11,1ab0241 (clean checkout),whole sign-off run of both revisions and the grade (make signoff),32.8 (revision A) / 18.8 (revision B) / 7.3 (grade; sign-off; functional SS),0 / 0 / 0,6.9 / 6.8 / 9.4 (sign-off; FF),,0 beyond stock classes in all three (60571 / 61135 / 67656 stock markers); 0 router markers,56.9% / 56.9% / 55.6%,72729 / 72958 / 66742,A and B SIGNOFF PASS with records; grade SIGNOFF FAIL (electrical: ld0_req_addr[26] with no port buffer); suite 39 passed 3 failed (grade sign-off; grade clock skew 40.6 ps; revision B spare check fixed in 3ef457a); release 1.3 not declared
+SG4,924858e with the port buffer and gate changes (scratch folder),1 GHz grade to GDS with the tree aimed at 32 ps; sign-off slack and electrical,11.3 (sign-off; functional SS),0,9.1 (sign-off; FF),,not checked,,,port buffers given back at every repairing stage (2 at placement; 0 at the tree and the global route) and kept from the routed repair; electrical 13 of 13; LVT fill bus gate; own clock check failed (43.2 ps at SS against 28.5 ps at the tree stage)
+SG5,same as SG4 with the router's own tree repair after routing (scratch folders),1 GHz grade to GDS at 40 and 32 ps,,,,,not checked,,,register skew 44.1 ps (40 ps; its round undone) and 36.6 ps (32 ps; one round kept); the repair's skew counts gates and macros (92 ps); not taken
+SG6,same as SG4 without the tree's non-default rule (scratch folders),1 GHz grade to GDS at 40 and 32 ps,,,,,not checked,,,register skew 51.4 and 50.8 ps; at 40 ps one bank's lead 28.4 ps outside its window; the rule was not the cause
+SG7,ac97d7d (scratch folders and release build),1 GHz grade at 40 and 32 ps and base to GDS with the estimates calibrated by the extraction rules; sign-off slack and electrical,10.7 (grade at 40 ps) / 7.2 (grade at 32 ps) / 38.0 (base; sign-off; functional SS),0,7.6 / 2.8 / 8.6 (sign-off; FF),,not checked,,,grade register skew 39.2 / 28.4 ps at 40 ps (taken) and 38.3 / 32.7 ps at 32 ps; electrical 13 of 13 on the grade; base 26.7 ps but electrical failed (2 pins over the 0.32 ns slew limit) so the base keeps its estimate and builds as in R11

@@ -159,7 +159,9 @@ Power on the workload                       83.4 mW                             
   tree builder at 32 ps (631b9bd): the routed skew came to 29.9 ps at SS and 28.5 ps at FF, but the fill bus
   valid's gate enable missed setup by 5.7 ps at sign-off (``fb_in_valid`` to ``u_first_gate.u_icg``, the only
   one of 20,123 endpoints), since the gate's clock pin came earlier against the reference register. The change
-  was taken back (f4da630), and the skew miss stays open.
+  was taken back (f4da630), and the skew miss stayed open. Runs SG4 to SG7 (``runs/sg4_grade_tree.rst``) found
+  the spare flop was no outlier (a snoop flop sat at the same arrival) and traced the growth from the tree
+  stage's estimate to the routed tree.
 * The grade's fill bus inputs are the worst setup paths at +7.3 ps (``fb_in_data[161]``), against +12.8 ps in
   release 1.2. Their data paths now carry no delay cell from the padding, and the margin that is left is set by
   the fill bus valid's gate: its clock pin is fed near the root, about 210 ps ahead of the reference register, and

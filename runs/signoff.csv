@@ -18,19 +18,19 @@ swiftlet_stb,wire_length_um,1.0524e+06
 swiftlet_stb_1ghz,bench_cycles,3478
 swiftlet_stb_1ghz,bench_loads_per_kcycle,2000
 swiftlet_stb_1ghz,bench_stores_per_kcycle,1000
-swiftlet_stb_1ghz,cell_area_um2,8918.75
+swiftlet_stb_1ghz,cell_area_um2,9355.87
 swiftlet_stb_1ghz,core_area_um2,57741.5
 swiftlet_stb_1ghz,die_area_um2,59878.3
 swiftlet_stb_1ghz,excepted_endpoints,348
 swiftlet_stb_1ghz,exceptions,14
-swiftlet_stb_1ghz,hold_slack_ns,0.009419
+swiftlet_stb_1ghz,hold_slack_ns,0.007599
 swiftlet_stb_1ghz,max_delays_ns,6
 swiftlet_stb_1ghz,period_ns,1
-swiftlet_stb_1ghz,power_mw,91.2065
-swiftlet_stb_1ghz,setup_slack_ns,0.007281
+swiftlet_stb_1ghz,power_mw,91.9129
+swiftlet_stb_1ghz,setup_slack_ns,0.01067
 swiftlet_stb_1ghz,synth_cells,48063
 swiftlet_stb_1ghz,timed_endpoints,41852
-swiftlet_stb_1ghz,wire_length_um,1.07769e+06
+swiftlet_stb_1ghz,wire_length_um,1.08835e+06
 swiftlet_stb_eco,bench_commit_wait_edges,257
 swiftlet_stb_eco,bench_cycles,3401
 swiftlet_stb_eco,bench_loads_per_kcycle,2000

@@ -91,6 +91,27 @@ Macro pins ahead of the register mean at SS (own check)                     36.4
 
 The grade takes SG7 at 40 ps: it meets the skew bound and keeps the most hold.
 
+The calibrated estimate changed the grade's repair too. Against R11's grade (the own layout check and the
+sign-off record of the build of ac97d7d, which SG7 at 40 ps equals byte for byte):
+
+==========================================  ===================  ===================
+Figure (routed grade)                       R11                  SG7 (40 ps)
+==========================================  ===================  ===================
+Cell area (sign-off record)                 8,919 um2            9,356 um2
+Routed utilization (own check)              55.6%                56.4%
+Cells (own check, fill and taps aside)      66,742               67,610
+Setup repair buffers (``rebuffer``)         9,303                10,717
+Remapped gates (``remap``)                  1,671                4,035
+Hold cells (``hold``)                       5,612                4,116
+LVT / SLVT share (own check)                32.5% / 0.8%         18.2% / 0.8%
+Power on the workload (sign-off)            91.2 mW              91.9 mW
+Wire length (sign-off)                      1,077,690 um         1,088,350 um
+==========================================  ===================  ===================
+
+The setup repair buffers and remaps more and swaps fewer cells to LVT, and the better balanced tree needs 1,496
+fewer hold cells; the cell area is 4.9% larger and the core 0.8 points fuller, within the 57.2% bound. Why the
+repair chose RVT buffering over LVT swaps under the calibrated estimate was not looked into.
+
 The base with the calibrated estimate
 -------------------------------------
 

@@ -73,3 +73,4 @@ SG4,924858e with the port buffer and gate changes (scratch folder),1 GHz grade t
 SG5,same as SG4 with the router's own tree repair after routing (scratch folders),1 GHz grade to GDS at 40 and 32 ps,,,,,not checked,,,register skew 44.1 ps (40 ps; its round undone) and 36.6 ps (32 ps; one round kept); the repair's skew counts gates and macros (92 ps); not taken
 SG6,same as SG4 without the tree's non-default rule (scratch folders),1 GHz grade to GDS at 40 and 32 ps,,,,,not checked,,,register skew 51.4 and 50.8 ps; at 40 ps one bank's lead 28.4 ps outside its window; the rule was not the cause
 SG7,ac97d7d (scratch folders and release build),1 GHz grade at 40 and 32 ps and base to GDS with the estimates calibrated by the extraction rules; sign-off slack and electrical,10.7 (grade at 40 ps) / 7.2 (grade at 32 ps) / 38.0 (base; sign-off; functional SS),0,7.6 / 2.8 / 8.6 (sign-off; FF),,not checked,,,grade register skew 39.2 / 28.4 ps at 40 ps (taken) and 38.3 / 32.7 ps at 32 ps; electrical 13 of 13 on the grade; base 26.7 ps but electrical failed (2 pins over the 0.32 ns slew limit) so the base keeps its estimate and builds as in R11
+R12,1eb63e0 (clean checkout),whole sign-off run of both revisions and the grade (make signoff),32.8 (revision A) / 18.8 (revision B) / 10.7 (grade; sign-off; functional SS),0 / 0 / 0,6.9 / 6.8 / 7.6 (sign-off; FF),,0 beyond stock classes in all three (60571 / 61135 / 71618 stock markers); 0 router markers,56.9% / 56.9% / 56.4%,72729 / 72958 / 67610,all three SIGNOFF PASS with records; suite 42 passed 0 failed; grade register skew 39.2 / 28.4 ps; release 1.3 declared

@@ -830,7 +830,8 @@ the trunk came out up to 31 ps earlier than estimated and the gated queue entrie
 so the spread grew. A tighter tree target moved the result either way (29.9 ps in run SG3, 43.2 ps in SG4), and a
 trunk without the tree's non-default rule made it worse (about 51 ps, SG6). The grade now reads the extraction
 rules before the first estimate (``ESTIMATE_WITH_RULES``): the placed tree then reads within -5 to +8 ps of the
-routed one, and the routed skew came to 39.2 ps at SS and 28.4 ps at FF (SG7). The fill bus valid's gate, fed
+routed one, and the routed skew came to 39.2 ps at SS and 28.4 ps at FF (SG7, and the release run R12), with
+sign-off timing at +10.7 ps on ``fb_in_data[261]`` and +7.6 ps of hold. The fill bus valid's gate, fed
 near the root with its enable from the port, takes the LVT cell of the same size, whose enable setup is about
 16 ps shorter at SS (``LVT_CLOCK_GATES``); on SG3's tree the RVT gate had missed by 5.7 ps. Every stage that
 repairs now gives input ports their buffers back, and the route stage stops if one reaches logic without its
@@ -967,11 +968,11 @@ What the spares cost, by the own layout and spare checks on the routed layouts o
    * - Cell area (fill aside)
      - 9,663 um\ :sup:`2` (base), 9,129 um\ :sup:`2` (grade)
      - 9,631 um\ :sup:`2`
-     - 8,919 um\ :sup:`2`
+     - 8,919 um\ :sup:`2` (R11); 9,356 um\ :sup:`2` with the calibrated estimate (SG7, R12)
    * - Routed utilization (at most 57.2%)
      - 56.9% (base), 56.0% (grade)
      - 56.9%
-     - 55.6%
+     - 55.6% (R11); 56.4% (SG7, R12)
    * - SLVT share (at most 35%)
      - 0.2% (base), 0.8% (grade)
      - 0.2%
@@ -981,7 +982,9 @@ The spares add 0.22% of the core in each layout. The area came back at its cause
 delays are referred to the register nearest the mean clock arrival, and the flow had chosen that register before
 the wires were estimated, one that the wires then made about 12 ps early at FF. Hold repair padded every input by
 as much with delay cells. The constraints are now read again on the estimated wires after the tree and at the
-global route, and on the extracted wires before the routed repair (runs SG1, SP7).
+global route, and on the extracted wires before the routed repair (runs SG1, SP7). The grade's later wire
+estimate, calibrated by the extraction rules to balance its tree (section 1 GHz grade, Plan), took 4.9% more
+cell area in repair; the grade stays 0.8 points inside the bound.
 
 The base carries more cells than the grade (68,075 placed in release 1.2's grade against 73,409 in its base) because
 setup repair buffers the slower cells that synthesis takes at 900 MHz: 16,697 buffers against 12,284, and 3,523

@@ -20,49 +20,49 @@ release 1.1's outline, pins and pin order, so that the chip floorplan and the LS
 both grades. Its targets are the base's with a `grade-` prefix (`make grade-views`), and it builds in
 `build/grade_1ghz` from `flow/grade_1ghz.mk` and `constraints/swiftlet_stb_1ghz.*.sdc`.
 
-![Routed block of revision A, runs SP8 and R11](doc/layout.png)
+![Routed block of revision A, runs SP8, R11 and R12](doc/layout.png)
 
-The routed base of run SP8 (the same layout as R11's), drawn by `make picture` without wires, supply grid or fill
+The routed base of run SP8 (the same layout as R11's and R12's), drawn by `make picture` without wires, supply grid or fill
 and scaled to 900 pixels: the banks in two rows with their pin channels between the pairs, the store-data macros
 at the west edge, the logic in the west region and the central channel, and the east region along the east edge.
 The spare clusters show as small blocks in the pin channels, the central channel and on the grid of the west and
 east regions, and the bank kits on either side of way 1's pin channel mouth.
 
-![Routed block of the 1 GHz grade, runs SP8 and R11](doc/layout_1ghz.png)
+![Routed block of the 1 GHz grade, runs SG7 and R12](doc/layout_1ghz.png)
 
-The routed 1 GHz grade of run SP8 (the same layout as R11's), drawn by `make grade-picture` in the same way. Floorplan, regions and
+The routed 1 GHz grade of run SG7 (the same layout as R12's), drawn by `make grade-picture` in the same way. Floorplan, regions and
 grid are the base's, and the cells differ by synthesis and repair at the shorter period.
 
 ## Targets and results
 
-All figures are from run R11, `make signoff` on a clean checkout of commit 1ab0241, unless a row names another
-source. R11 signed off both revisions but not the 1 GHz grade, so release 1.3 is not declared (see below). The layouts of run R11 equal those of run SP8 (the release
-build), since every stage runs at a fixed thread count. Figures on paths through the macros rest on the kit's
+All figures are from run R12, `make signoff` on a clean checkout of commit 1eb63e0 (release 1.3), unless a row
+names another source. The base's and revision B's final DEFs are byte for byte those of run R11 (whose layouts
+equal SP8's), and the grade's that of run SG7, since every stage runs at a fixed thread count. Figures on paths through the macros rest on the kit's
 typical-only macro views, derated by 10%, and are estimates.
 
 | Target | Limit | Revision A (base) | Revision B (ECO on the spares) | 1 GHz grade (base) | State |
 |---|---|---|---|---|---|
-| Core clock at SS | 1.111 ns (A, B) and 1.000 ns (grade), setup uncertainty 30 ps, 5% OCV | setup WNS +32.8 ps (functional SS), +214.2 ps in shift | setup WNS +18.8 ps (functional SS, the queue's picked flags), +214.3 ps in shift | setup WNS +7.3 ps at 1.000 ns (functional SS, a fill bus input), +202.6 ps in shift | met |
-| Hold at every corner | uncertainty 8 ps | WNS +6.9 ps at FF, both modes | WNS +6.8 ps at FF, both modes | WNS +9.4 ps at FF, both modes | met |
-| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks 16 of 16; port skew 12.8 ps | as A; port skew 12.8 ps | sdc 21 of 21 against the grade's budgets, constrained, clocks 16 of 16; port skew 22.1 ps; electrical 12 of 13: `ld0_req_addr[26]` meets logic with no port buffer | met (A, B); missed (grade, electrical) |
+| Core clock at SS | 1.111 ns (A, B) and 1.000 ns (grade), setup uncertainty 30 ps, 5% OCV | setup WNS +32.8 ps (functional SS), +214.2 ps in shift | setup WNS +18.8 ps (functional SS, the queue's picked flags), +214.3 ps in shift | setup WNS +10.7 ps at 1.000 ns (functional SS, a fill bus input), +140.5 ps in shift (the register port's read) | met |
+| Hold at every corner | uncertainty 8 ps | WNS +6.9 ps at FF, both modes | WNS +6.8 ps at FF, both modes | WNS +7.6 ps at FF, both modes | met |
+| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks 16 of 16; port skew 12.8 ps | as A; port skew 12.8 ps | sdc 21 of 21 against the grade's budgets, constrained, clocks 16 of 16; port skew 23.5 ps; electrical 13 of 13 | met |
 | Stores per kcycle | at least 990 | 1000 | 1000 | 1000 | met |
 | Loads per kcycle | at least 1980 | 2000 | 2000 | 2000 | met |
 | Load data and snoop latency | within 4 cycles | 4 | 4 | 4 | met |
-| Cells | about 48,000 | 48,533 synthesized; 72,729 placed with scan, spares, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proofs and the sign-off's netlist); 72,958 placed | 48,063 synthesized; 66,742 placed | met |
+| Cells | about 48,000 | 48,533 synthesized; 72,729 placed with scan, spares, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proofs and the sign-off's netlist); 72,958 placed | 48,063 synthesized; 67,610 placed | met |
 | Spare cells | about 1% of the placed cells, the plan's kits | 987 spares and 101 ties, 124.6 um2 (+0.22% of the core); own spare check 5 of 5 | 176 spares taken, 811 left tied; own spare check 5 of 5 | 987 spares and 101 ties, 124.6 um2; own spare check 5 of 5 | met |
 | ECO size | at most 250 cells added or moved |  | 238 by the sign-off's count (229 added, 9 moved); 248 by the own count (229 added, 19 resized spares of which 9 also moved; none removed) |  | met |
 | Revision B in metal | no cell added, moved or resized; nothing below the first metal changes |  | the metal-only build (`make eco-metal`, run SP8): 0 cells changed, frozen 7 of 7 with placement and base layers, masks V1 and M2 to M7 only; setup -59.6 ps at the router's extraction |  | open (timing) |
 | Outline | die at most 59,879 um2, 1.5:1, 52% at RTL freeze | die 298.08 x 200.88 um (59,878 um2), core 293.76 x 196.56 um | same outline (frozen) | release 1.1's die and core as fixed figures (own floorplan check) | met |
-| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 56.9% (sign-off placement) | 55.6% (own check) | met |
+| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 56.9% (sign-off placement) | 56.4% (own check) | met |
 | Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | 22,939.8 um2 | met |
 | Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | 1,613 of 1,613 pins in order, all 18 macros as planned | met |
 | Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
-| DRC | no rule class beyond a stock block's | none beyond the stock classes (60,571 stock markers) | none beyond the stock classes (61,135 stock markers) | none beyond the stock classes (67,656 stock markers) | met |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes (60,571 stock markers) | none beyond the stock classes (61,135 stock markers) | none beyond the stock classes (71,618 stock markers) | met |
 | LVS | every pin and port on its net | 7 of 7 items | 7 of 7 items | 7 of 7 items | met |
 | Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.46% VDD, 2.27% VSS | 2.46% VDD, 2.27% VSS | 2.73% VDD, 2.52% VSS | met (estimate: macro power) |
-| Power | reported | 83.4 mW on the workload at 900 MHz | 83.5 mW | 91.2 mW on the workload at 1 GHz | estimate |
-| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 26.7 / 17.5 ps, insertion 332.7 ps at SS, macro leads 46.9 to 64.0 ps (SS) and 19.8 to 34.9 ps (FF) | skew 26.8 / 17.6 ps, insertion 332.9 ps at SS, leads 46.9 to 64.1 ps and 19.8 to 34.9 ps | skew 40.6 / 24.6 ps: over the bound by 0.6 ps at SS (a spare flop 21 ps ahead of the mean); macro leads within their windows | missed (grade skew) |
-| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 15.9% | SLVT 0.2%, LVT 15.9% | SLVT 0.8%, LVT 32.5% | met |
+| Power | reported | 83.4 mW on the workload at 900 MHz | 83.5 mW | 91.9 mW on the workload at 1 GHz | estimate |
+| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 26.7 / 17.5 ps, insertion 332.7 ps at SS, macro leads 46.9 to 64.0 ps (SS) and 19.8 to 34.9 ps (FF) | skew 26.8 / 17.6 ps, insertion 332.9 ps at SS, leads 46.9 to 64.1 ps and 19.8 to 34.9 ps | skew 39.2 / 28.4 ps, macro leads 36.4 to 60.5 ps (SS) and 11.1 to 32.6 ps (FF) | met |
+| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 15.9% | SLVT 0.2%, LVT 15.9% | SLVT 0.8%, LVT 18.2% | met |
 | Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 552 or 553 flops on clk with the 73 spare flops, one of 34 on reg_clk; shift passes, a cut chain fails | the chains of the base, with the counter on 8 of their spare flops; shift passes, a cut chain fails | 17 chains as A's; shift passes, a cut chain fails | met |
 | Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 | equiv 6 of 6 with the counter on renamed spare flops; routed netlist proven equal to the patched RTL (`make eco-equiv`, spare flops named after their registers) | equiv and rtl 6 of 6; routed netlist proven equal to the RTL (`make grade-equiv`) | met |
 | Frozen base | ports, pins, pin order, outline, clock tree |  | frozen 5 of 5 items, no exception |  | met |
@@ -103,13 +103,15 @@ path is now the base's own, and the change from 1,252 cells to 239 by the own co
 sign-off steps of `make signoff` and `make ci` pass only on the command's own verdict: a log that ends with
 SIGNOFF OPEN counts as not passed, and one with no verdict line fails (`make ci-verdict-cases` shows both).
 
-The 1 GHz grade (runs G1 to G4) is built from the frozen RTL and the released testbench with the base's flow,
-two changes aside. After the setup repair the placement stage gives a buffer back to any input port that lost
-its own, and the banks are clocked 55 ps ahead of the registers instead of 60. Floorplan, regions, grid and tree structure
-are the base's, and the outline is release 1.1's as fixed figures, which the floorplan check compares. Release
-1.1's flow already met the grade's setup and hold at sign-off (run G1), because synthesis and repair at the shorter
-period take faster cells (36% LVT and 0.8% SLVT routed, against 17% and 0.2%), so the grade's routed utilization
-stays at 56.0%. The grade's limits and plan were reviewed (doc/design_review.rst, rows G1 to G13).
+The 1 GHz grade (runs G1 to G4, SG1 to SG7) is built from the frozen RTL and the released testbench with the
+base's flow, four changes aside. Every stage that repairs gives a buffer back to any input port that lost its own,
+and the routed repair may not take one out; the banks are clocked 55 ps ahead of the registers instead of 60; the
+wire estimates of placement and global routing are calibrated by the extraction rules (`ESTIMATE_WITH_RULES`);
+and the fill bus valid's clock gate, whose enable comes from a port, takes the LVT cell. Floorplan, regions, grid
+and tree structure are the base's, and the outline is release 1.1's as fixed figures, which the floorplan check
+compares. Release 1.1's flow already met the grade's setup and hold at sign-off (run G1), because synthesis and
+repair at the shorter period take faster cells (36% LVT and 0.8% SLVT routed in release 1.2, against 17% and
+0.2%). The grade's limits and plan were reviewed (doc/design_review.rst, rows G1 to G13).
 
 The spare cells (runs SP1 to SP8, `runs/sp1_spare_cells.rst`) go into both layouts after global placement:
 targeted kits beside the cells that revision B's edit list touches, and a general pool of 65 clusters on a grid
@@ -121,7 +123,7 @@ its kit (a layout with one spare input cut from its tie is refused). The constra
 estimated or extracted wires after the tree, at the global route and before the routed repair: the ports' delays
 are referred to the register nearest the mean clock arrival, which the flow had chosen before the wires were
 known, and hold repair padded every input by about 12 ps at FF. That padding had set the 1 GHz grade's thin margin
-on the fill bus inputs. With the spares the base uses 56.9% of the core as before, and the grade 55.6%.
+on the fill bus inputs. With the spares the base uses 56.9% of the core as before, and the grade 55.6% (56.4% with the calibrated estimate below).
 
 Revision B is built from the same edit list on the spares (`ECO_STYLE=spares`): each added cell takes the nearest
 free spare of its function within 40 um, a gate that took one more input keeps its cell behind a spare AND or OR,
@@ -129,6 +131,16 @@ and the counter is built on eight spare flops that keep their `spare_*` names. L
 spares and adds buffers beside them. The sign-off command's equivalence pairs the renamed counter flops with the
 patched RTL's registers (equiv 6 of 6). Revision B adds 229 buffers and resizes 19 spares, 238 cells by the
 sign-off's count and 248 by the own count.
+
+The grade's two misses of run R11 are closed (runs SG4 to SG7, `runs/sg4_grade_tree.rst`). The port buffer of
+`ld0_req_addr[26]` had been taken out by the global route's repair, after the placement had given it back; every
+stage that repairs now gives the buffers back, the routed repair may not remove them, and the route stage stops if
+an input port reaches logic without one. The routed register skew of 40.6 ps came from the tree stage's wire
+estimate, made without the extraction rules, which put long trunk branches up to 31 ps later than the routed tree
+and gated leaves near the root a few picoseconds: the builder balanced the tree to that. With the rules read
+before the first estimate the placed tree reads within -5 to +8 ps of the routed one, and the grade's routed skew
+is 39.2 ps at SS. The spare flop that run SP8 named as the cause was no outlier. The fill bus valid's gate, which
+missed by 5.7 ps on another tree (SG3), takes the LVT cell, and the grade signs off at +10.7 ps and +7.6 ps.
 
 `signoff/pending` is empty: nothing of the sign-off command's was found wrong. Still open, with their figures:
 
@@ -140,13 +152,17 @@ sign-off's count and 248 by the own count.
   the load-block and address-select paths, and the base gates and flops that now drive the spares' nets cannot be
   sized. Three attempts (SP3, SP5, SP6) did not close it, so revision B ships with repair buffers, as the
   fallback allows.
-- The 1 GHz grade is not signed off: in R11 its electrical check found the input port `ld0_req_addr[26]` meeting
-  logic with no buffer, after a repair later than the placement's took the port's buffer out. Release 1.3 waits
-  for that and for the clock check below.
-- The 1 GHz grade's own clock check fails by 0.6 ps: 40.6 ps of register skew at SS against the 40 ps bound,
-  between a general-pool spare flop at the north end of way 0's pin channel (21 ps ahead of the mean) and a queue
-  flop. A tree builder aimed at 32 ps closed the skew (29.9 ps) but left the fill bus valid's gate enable 5.7 ps
-  short at sign-off (run SG3), so the grade keeps release 1.2's tree settings and this miss stays open.
+- The base builds its tree on the wire estimate without the extraction rules. Calibrated, its tree met the same
+  skew (26.7 ps) but its repair left two pins 2% over the 0.32 ns slew limit at sign-off (run SG7), which was not
+  taken further; without the rules it signs off as in release 1.2, 13.3 ps inside its skew bound.
+- The grade's register skew is 39.2 ps at SS against the 40 ps bound. The build repeats exactly at its thread
+  count, so R12 reproduced SG7's figure, but a change to the grade's netlist or flow can take it over: the routed
+  tree still spreads 4.6 ps more than the tree stage estimated. The router's own repair of a routed tree did not
+  serve (its skew counts the clock gates' and macros' pins), and a tighter tree target moved the result either
+  way (runs SG3 to SG7).
+- With the calibrated estimate the grade's repair took 4.9% more cell area (9,356 um2, 56.4% of the core, within
+  57.2%), buffering and remapping more and swapping fewer cells to LVT (18.2% against 32.5%); why it chose so was
+  not looked into.
 
 - The first routes of global routing still overflow by 30,084 tracks in the base (41% of run R4's) and by 37,000 to
   57,000 in the grade, though the congestion rounds remove it. In the grade the nets of the 200 worst paths are
@@ -180,36 +196,33 @@ Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 29
 netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
 above.
 
-## Release 1.3 (not declared)
+## Release 1.3
 
-Run R11, `make signoff` on a clean checkout of commit 1ab0241 (96 minutes on 15 cores), ended with:
+Release 1.3 is declared at commit 1eb63e0. Run R12, `make signoff` on a clean checkout of that commit (90 minutes
+on 15 cores), ended with:
 
 - revision A: **SIGNOFF PASS** (29 checks passed, the record among them): setup +32.8 ps and hold +6.9 ps, 83.4
   mW, static drop 2.46% / 2.27%, with its spare cells.
 - revision B: **SIGNOFF PASS** (30 checks passed, the record, the frozen check and the ECO goal of 238 of 250
-  among them): setup +18.8 ps and hold +6.8 ps, on the base's spares with local repair.
-- the 1 GHz grade: **SIGNOFF FAIL** (28 checks passed; electrical failed): the input port `ld0_req_addr[26]`
-  meets logic with no buffer. The placement stage gives back the buffers that its setup repair takes out
-  (`KEEP_PORT_BUFFERS`), but a later repair took this one out. The last grade build whose electrical check ran
-  (SG1) passed it; the builds after the constraints were read again on the wires were checked for slack alone.
-  Which stage took the buffer out was not traced. Its timing passed (+7.3 ps, +9.4 ps).
+  among them): setup +18.8 ps and hold +6.8 ps, on the base's spares with local repair (the fallback; the
+  metal-only build stays open, above).
+- the 1 GHz grade: **SIGNOFF PASS** (29 checks passed, the record among them): setup +10.7 ps and hold +7.6 ps at
+  1.000 ns, 91.9 mW, static drop 2.73% / 2.52%, with its spare cells.
 
-The suite closed with `signoff: 39 passed, 0 open (pending), 3 failed`: the grade's sign-off run, the grade's own
-clock check (40.6 ps of register skew against 40, below under open items) and revision B's spare check, which held
-the 19 spares that revision B's repair resized to their planned masters and sites. The check was corrected in
-3ef457a to count the spares in use in their clusters and hold only the others, and it passes on R11's build when
-run by hand (it still refuses its bad input); the suite was not run again. Release 1.3 is not declared, because
-R11 did not sign off the grade, and release 1.2 stays the current release. The runs are recorded in
-`runs/sp1_spare_cells.rst` (SP1 to SP8, SG1 to SG3) and `runs/r11_release.rst` (R11).
+Every own check passed on all three, and the suite closed with `signoff: 42 passed, 0 open (pending), 0 failed`
+(`runs/r12_release.rst`). The first candidate, run R11 at 1ab0241, signed off both revisions but not the grade
+(`runs/r11_release.rst`); the grade's fixes are recorded in `runs/sg4_grade_tree.rst`. The commits after 1eb63e0
+change run records and documents only.
 
 What changed from release 1.2: both layouts carry spare cells, placed by the flow after global placement with
 their own check; the constraints are read again on the wires before each repair, which gives the grade's fill bus
 inputs back the margin that hold padding took; revision B is built on the base's spares with local repair
-(`ECO_STYLE=spares`), and the metal-only build, its count and the mask comparison are made beside it. The RTL, the
-testbench, the constraints and the locked limits are those of release 1.2. Release 1.2 stays buildable
-from its own commit, 3df0d46: the lock is unchanged, a clean checkout of it passes `signoff lock`, and its `make
-signoff` rebuilds all three without spares, as run R10 did; its figures are reproduced from that commit, not from
-this one.
+(`ECO_STYLE=spares`), and the metal-only build, its count and the mask comparison are made beside it; in the grade,
+input ports keep their buffers through every repair, the wire estimates are calibrated by the extraction rules,
+and the fill bus valid's gate is an LVT cell. The RTL, the testbench, the constraints and the locked limits are
+those of release 1.2. Release 1.2 stays buildable from its own commit, 3df0d46: the lock is unchanged, a clean
+checkout of it passes `signoff lock`, and its `make signoff` rebuilds all three without spares, as run R10 did;
+its figures are reproduced from that commit, not from this one.
 
 ## Release 1.2
 
@@ -275,8 +288,9 @@ after c9d8c08 change documents, run records and that step of the suite only.
 
 The base netlist and layout were frozen at commit 6f99b79 (run R5): revision B's ECO starts from the base database
 that make builds from it. The freeze was lifted from 9a2259b on for the spare cells alone, with the constraints
-read again on the wires that came with them (96055b8, 22d23f2), and is set again at the release 1.3 commit once release 1.3 is declared; until then the base of 1ab0241, which R11 signed off, is the reference. Later
-changes to the base need a reason from a report, a review or a failing test.
+read again on the wires that came with them (96055b8, 22d23f2), and is set again at the release 1.3 commit,
+1eb63e0, whose base R12 built byte for byte as R11 did. Later changes to the base need a reason from a report, a
+review or a failing test.
 
 ## Building
 

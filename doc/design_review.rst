@@ -461,7 +461,7 @@ Spare cells
 ===========
 
 The spare plan (*Swiftlet-STB specification*, section Spare cells) was reviewed for the three cases below before
-the layouts were closed. Runs SP1 onward are those of the run table, and R11 is the release run.
+the layouts were closed. Runs SP1 onward are those of the run table, R11 was the first release candidate and R12 the release run.
 
 .. list-table::
    :header-rows: 1
@@ -487,11 +487,11 @@ the layouts were closed. Runs SP1 onward are those of the run table, and R11 is 
        added or moved.
      - high
      - The sign-off command's ``equiv`` pairs the renamed flops with the patched RTL's registers and passes 6 of 6
-       on revision B with its counter on spare flops (SP8). The own proof did not: ``eqcheck`` found no partner
+       on revision B with its counter on spare flops (SP8). The own proof did not: its equivalence checker found no partner
        for them and ended inconclusive, so ``make eco-equiv`` now gives it each spare flop's register name from
        the spare map, and it proves the netlist equal. The frozen check keeps the clock tree with no exception,
        since no flop is added. In the metal-only build ``frozen`` also keeps placement and base layers.
-     - sign-off ``equiv`` and ``frozen`` of revision B (SP8, R11); ``make eco-equiv``; ``make
+     - sign-off ``equiv`` and ``frozen`` of revision B (SP8, R11, R12); ``make eco-equiv``; ``make
        eco-metal-signoff-logic`` on the metal-only build
    * - SC3
      - Without general spares in the pin channels, a later fix at a bank's pins would take a spare from the central

@@ -34,4 +34,25 @@ bus valid's gate, now on the LVT cell, is no longer among the worst. Its worst h
 bus's output flops (+7.6 ps). Its mutant check leaves the two control survivors of release 1.2 (90%, 18 of 20),
 of which ``compare_slot[2]`` is caught by the own check of more seeds (``make bench-seeds-case`` passed).
 
+Excerpt of the sign-off logs (the verdict and figures lines of each of the three runs, lines wrapped):
+
+.. code-block:: text
+
+   figures: bench_stores_per_kcycle=1000 bench_loads_per_kcycle=2000 bench_cycles=3401 synth_cells=48533
+       die_area_um2=59878 core_area_um2=57741 cell_area_um2=9631.2 wire_length_um=1.0524e+06 power_mw=83.416
+       period_ns=1.111 setup_slack_ns=0.032832 hold_slack_ns=0.006933 timed_endpoints=41852 exceptions=14
+       excepted_endpoints=348 max_delays_ns=6.222
+   SIGNOFF PASS swiftlet_stb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: bench_stores_per_kcycle=1000 bench_loads_per_kcycle=2000 bench_cycles=3401
+       bench_commit_wait_edges=257 synth_cells=49123 die_area_um2=59878 core_area_um2=57741 cell_area_um2=9651.6
+       wire_length_um=1.0572e+06 power_mw=83.487 period_ns=1.111 setup_slack_ns=0.018827 hold_slack_ns=0.006833
+       timed_endpoints=41868 exceptions=14 excepted_endpoints=348 max_delays_ns=6.222 eco_cells=238
+   SIGNOFF PASS swiftlet_stb_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   figures: bench_stores_per_kcycle=1000 bench_loads_per_kcycle=2000 bench_cycles=3478 synth_cells=48063
+       die_area_um2=59878 core_area_um2=57741 cell_area_um2=9355.9 wire_length_um=1.0883e+06 power_mw=91.913
+       period_ns=1 setup_slack_ns=0.01067 hold_slack_ns=0.007599 timed_endpoints=41852 exceptions=14
+       excepted_endpoints=348 max_delays_ns=6
+   SIGNOFF PASS swiftlet_stb_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: 42 passed, 0 open (pending), 0 failed
+
 Release 1.3 is declared at 1eb63e0.

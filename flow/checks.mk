@@ -135,3 +135,17 @@ check-spares-case:
 	    > $(LAYOUT_CHECK_DIR)/spares_untied.log 2>&1; then \
 	  echo "spares_untied: not rejected"; exit 1; \
 	else echo "spares_untied: rejected, $$(grep -m 1 '^FAIL' $(LAYOUT_CHECK_DIR)/spares_untied.log | cut -c1-160)"; fi
+
+# PORT BUFFER CASE
+# The route stage's port buffer check passes on a database of the flow and refuses it with one input port's
+# buffer taken out (flow/port_buffers_case.tcl). PORT_BUFFER_DB names the database, the placed one by default.
+PORT_BUFFER_DB ?= $(RESULTS_DIR)/place.odb
+.PHONY: check-port-buffers-case
+check-port-buffers-case: $(PORT_BUFFER_DB)
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	@cd $(FLOW_ROOT) && KEEP_PORT_BUFFERS=1 FLOW_INPUT_DB=$(PORT_BUFFER_DB) $(PNR_RUN) $(FLOW_ROOT)/flow/port_buffers_case.tcl \
+	  > $(LAYOUT_CHECK_DIR)/port_buffers_case.log 2>&1; status=$$?; \
+	grep '^port buffer' $(LAYOUT_CHECK_DIR)/port_buffers_case.log; \
+	if [ $$status -ne 0 ] && ! grep -q '^port buffer case' $(LAYOUT_CHECK_DIR)/port_buffers_case.log; then \
+	  tail -n 20 $(LAYOUT_CHECK_DIR)/port_buffers_case.log; fi; \
+	exit $$status

@@ -212,7 +212,10 @@ on 15 cores), ended with:
 Every own check passed on all three, and the suite closed with `signoff: 42 passed, 0 open (pending), 0 failed`
 (`runs/r12_release.rst`). The first candidate, run R11 at 1ab0241, signed off both revisions but not the grade
 (`runs/r11_release.rst`); the grade's fixes are recorded in `runs/sg4_grade_tree.rst`. The commits after 1eb63e0
-change run records and documents only.
+change run records and documents, and add the port buffer check's bad input to CI and the suite (96269ea): on a
+copy of the grade's database with one input port's buffer taken out the route stage's check stops, as it does on
+R11's routed grade (`ld0_req_addr[26]`), while R12's routed grade passes it. The RTL, the constraints and the
+flow are those of 1eb63e0.
 
 What changed from release 1.2: both layouts carry spare cells, placed by the flow after global placement with
 their own check; the constraints are read again on the wires before each repair, which gives the grade's fill bus
@@ -298,8 +301,8 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and spare checks and their bad inputs; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; fourteen more seeds of the random run and a mutant that they must catch; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
-| `make signoff` | both revisions and the 1 GHz grade from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree, supply-point and spare checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base's spares, its views, cell count, spare check, equivalence, scan shift, reset and clock checks and its own whole sign-off run, and the metal-only build with its count, spare check and mask comparison and their bad inputs; and the grade's views, floorplan, scan shift, reset, equivalence, layout, clock, supply and spare checks and its whole sign-off run, which starts once the base's has ended |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and spare checks and their bad inputs; the grade's port buffer check and its bad input; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; fourteen more seeds of the random run and a mutant that they must catch; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
+| `make signoff` | both revisions and the 1 GHz grade from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree, supply-point and spare checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base's spares, its views, cell count, spare check, equivalence, scan shift, reset and clock checks and its own whole sign-off run, and the metal-only build with its count, spare check and mask comparison and their bad inputs; and the grade's views, floorplan, scan shift, reset, equivalence, layout, clock, supply, spare and port buffer checks and its whole sign-off run, which starts once the base's has ended |
 | `make views` | synthesis and the whole flow of the base to GDS, with the hand-off views in `build/flow/final` |
 | `make grade-views`, `make grade-TARGET` | the 1 GHz grade to GDS with its views in `build/grade_1ghz/flow/final`, or any target of the base on the grade (`grade-place`, `grade-signoff-run`, `grade-check-layout`) |
 | `make eco-views` | revision B by ECO on the base's spares, with its hand-off views in `build/eco/flow/final` (`ECO_STYLE=directed` builds it as in release 1.1, without spares) |

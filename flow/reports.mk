@@ -80,3 +80,21 @@ report-detours:
 	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	        $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef \
 	  --out $(REPORTS_DIR)/detours.txt
+
+# REPAIR CELLS
+# Cells that each repairing stage added, found by name in the stage netlists, with the net that they serve
+# and the sign-off slack of the path through it. The slack comes from the routed database on the slow
+# corner's extracted wires (SLACK_SPEF, for instance a sign-off run's parasitics/SS.spef).
+REPAIR_DB     ?= $(RESULTS_DIR)/route.odb
+SLACK_SPEF    ?=
+REPAIR_STAGES ?= place cts groute route
+
+.PHONY: report-repair-cells
+report-repair-cells:
+	@$(call need_file,$(REPAIR_DB))
+	@$(call need_file,$(SLACK_SPEF))
+	@mkdir -p $(REPORTS_DIR)
+	@$(call report_run,FLOW_INPUT_DB=$(REPAIR_DB) SLACK_SPEF=$(SLACK_SPEF),report_cell_slack)
+	$(PYTHON) $(FLOW_ROOT)/scripts/repair_cells.py --slack $(REPORTS_DIR)/cell_slack.tsv \
+	  $(foreach stage,$(REPAIR_STAGES),--stage $(stage)=$(RESULTS_DIR)/$(stage).v) \
+	  --out $(REPORTS_DIR)/repair_cells.txt

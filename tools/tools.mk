@@ -23,6 +23,10 @@ export POST_ROUTE_TCL ?= $(TOOLS_DIR)/post_route.tcl
 export PRE_GLOBAL_ROUTE_TCL ?= $(TOOLS_DIR)/pre_global_route.tcl
 export ECO_POST_ROUTE_TCL ?= $(TOOLS_DIR)/eco_post_route.tcl
 
+# REPORTS
+# Power on a test's activity, which the router simulates from the test's port dump (flow/reports.mk).
+POWER_ACTIVITY_TCL ?= $(TOOLS_DIR)/power_activity.tcl
+
 # FOLDERS
 TOP ?= swiftlet_stb
 RTL_FILES ?= rtl/files.f

@@ -98,3 +98,76 @@ report-repair-cells:
 	$(PYTHON) $(FLOW_ROOT)/scripts/repair_cells.py --slack $(REPORTS_DIR)/cell_slack.tsv \
 	  $(foreach stage,$(REPAIR_STAGES),--stage $(stage)=$(RESULTS_DIR)/$(stage).v) \
 	  --out $(REPORTS_DIR)/repair_cells.txt
+
+# STANDARD-CELL POWER BY CLASS
+# The per-instance power of a routed database at TT, on the activity of a test, sorted into classes of cell
+# beside the sign-off workload's table. The test's port dump is taken with the simulator at the core period of
+# POWER_SDC, and the router plays it through the netlist. Its script is kept with the tools (POWER_ACTIVITY_TCL).
+POWER_DB            ?= $(RESULTS_DIR)/final.odb
+POWER_SDC           ?= $(SDC_FILE)
+POWER_TEST          ?= +test=random +seed=1
+POWER_VCD           ?= $(REPORTS_DIR)/power_random.vcd
+POWER_SCOPE         ?= swiftlet_stb_tb/dut
+# Empty: the database is extracted with the platform's rules. Else a typical SPEF of the same database.
+POWER_SPEF          ?=
+POWER_TABLE         ?= $(REPORTS_DIR)/power_random.tsv
+POWER_SIGNOFF_TABLE ?= $(FLOW_ROOT)/$(SIGNOFF_OUT)/power/instances.tsv
+POWER_ACTIVITY_TCL  ?=
+POWER_CASES          = $(FLOW_ROOT)/tests/cases/power_table_truncated.tsv
+power_title          = $(DESIGN_NAME) $(if $(GRADE),grade $(GRADE),base)
+power_vcd_log        = $(basename $(POWER_VCD))_test.log
+
+.PHONY: report-power-vcd report-power-random report-power-classes report-power-classes-case
+
+report-power-vcd: $(BENCH_LIST)
+	@$(call need_file,$(POWER_SDC))
+	@mkdir -p $(dir $(POWER_VCD))
+	@rm -f $(POWER_VCD)
+	@period=$$(awk '$$1 == "create_clock" && $$3 == "clk" { print $$5 / 1000 }' $(POWER_SDC)); \
+	test -n "$$period" || { echo "reports: no period of clk in $(POWER_SDC)"; exit 1; }; \
+	cd $(FLOW_ROOT) && $(SIM_RUN) -f $(BENCH_LIST) --top $(BENCH_TOP) $(POWER_TEST) +period_ns=$$period \
+	  +vcd=$(POWER_VCD) > $(power_vcd_log) 2>&1 || { tail -n 20 $(power_vcd_log); exit 1; }; \
+	last=$$(grep -E '^BENCH (PASS|FAIL)' $(power_vcd_log) | tail -n 1); \
+	test "$$last" = "BENCH PASS" || { echo "reports: the test $(POWER_TEST) did not pass"; exit 1; }; \
+	test -s $(POWER_VCD) || { echo "reports: the test wrote no $(POWER_VCD)"; exit 1; }; \
+	echo "$(POWER_VCD): $(POWER_TEST) at $$period ns"
+
+report-power-random:
+	@test -n "$(POWER_ACTIVITY_TCL)" || { echo "reports: POWER_ACTIVITY_TCL is not set"; exit 1; }
+	@$(call need_file,$(POWER_DB))
+	@$(call need_file,$(POWER_SDC))
+	@$(call need_file,$(POWER_VCD))
+	@$(if $(POWER_SPEF),$(call need_file,$(POWER_SPEF)))
+	@mkdir -p $(REPORTS_DIR) $(dir $(POWER_TABLE))
+	@rm -f $(POWER_TABLE)
+	@cd $(FLOW_ROOT) && FLOW_INPUT_DB=$(POWER_DB) SDC_FILE=$(POWER_SDC) POWER_VCD=$(POWER_VCD) \
+	  POWER_SCOPE=$(POWER_SCOPE) POWER_SPEF=$(POWER_SPEF) POWER_TABLE=$(POWER_TABLE) \
+	  $(PNR_RUN) $(POWER_ACTIVITY_TCL) > $(basename $(POWER_TABLE)).log 2>&1 \
+	  || (tail -n 20 $(basename $(POWER_TABLE)).log; exit 1)
+	@grep '^power activity:' $(basename $(POWER_TABLE)).log || { echo "reports: no pin activity count"; exit 1; }
+	$(PYTHON) $(FLOW_ROOT)/scripts/power_classes.py $(POWER_TABLE) --out $(basename $(POWER_TABLE)).txt \
+	  --title "$(power_title): standard-cell power at TT on $(POWER_TEST)"
+
+report-power-classes:
+	@$(call need_file,$(POWER_SIGNOFF_TABLE))
+	@$(call need_file,$(POWER_TABLE))
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) $(FLOW_ROOT)/scripts/power_classes.py $(POWER_SIGNOFF_TABLE) $(POWER_TABLE) \
+	  --names "sign-off workload" "$(POWER_TEST)" --out $(REPORTS_DIR)/power_classes.txt \
+	  --title "$(power_title): standard-cell power at TT by class of cell"
+
+# A table cut off inside its last line must be refused, and the same table without that line read.
+report-power-classes-case:
+	@mkdir -p $(REPORTS_DIR)/cases
+	@status=0; \
+	for case in $(POWER_CASES); do \
+	  name=$$(basename $$case .tsv); \
+	  if $(PYTHON) $(FLOW_ROOT)/scripts/power_classes.py $$case > $(REPORTS_DIR)/cases/$$name.log 2>&1; then \
+	    echo "$$name: not refused"; status=1; \
+	  else \
+	    echo "$$name: refused, $$(tail -n 1 $(REPORTS_DIR)/cases/$$name.log)"; \
+	  fi; \
+	  head -n -1 $$case > $(REPORTS_DIR)/cases/$$name.whole.tsv; \
+	  $(PYTHON) $(FLOW_ROOT)/scripts/power_classes.py $(REPORTS_DIR)/cases/$$name.whole.tsv > /dev/null \
+	    || { echo "$$name: refused without its last line"; status=1; }; \
+	done; exit $$status

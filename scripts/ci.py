@@ -23,6 +23,7 @@ SUITES = {
             ("equivalence", "make equiv EQUIV_NETLIST=build/flow/place.v", ["place"]),
             ("early", "make signoff-early", ["place"], "partial"),
             ("verdict-cases", "make ci-verdict-cases", []),
+            ("power-classes-case", "make report-power-classes-case", []),
             ("floorplan", "make check-floorplan", ["place"]),
             ("floorplan-cases", "make check-floorplan-cases", ["place"]),
             ("spares", "make check-spares LAYOUT_DEF=build/flow/place.def", ["place"]),

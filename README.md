@@ -314,6 +314,7 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 | `make synth`, `make place`, `make cts`, `make route` | the flow up to a stage; each stage restarts from the saved database of the one before when its inputs change |
 | `make report-growth`, `make report-congestion` | cell growth by class, and global-route congestion by area, layer and bus, of a finished build |
 | `make report-paths`, `make report-detours` | the worst setup path of each endpoint by path class with its macro, cell and wire delay (`PATHS_DB` names the database), and the routed length of the worst paths' nets against the half-perimeter of their pins |
+| `make report-power-vcd`, `make report-power-random`, `make report-power-classes` | the random run's port dump, the routed block's standard-cell power at TT on it by class of cell (`POWER_DB`, `POWER_SDC` and `POWER_VCD` name the inputs), and the same beside the sign-off workload's table (`POWER_SIGNOFF_TABLE`) |
 | `make picture` | pictures of the placed and the routed block |
 
 The project needs the `signoff` command for sign-off, Verilator, OpenROAD, KLayout's Python module, ImageMagick's

@@ -119,14 +119,14 @@ power_vcd_log        = $(basename $(POWER_VCD))_test.log
 
 .PHONY: report-power-vcd report-power-random report-power-classes report-power-classes-case
 
-report-power-vcd: $(BENCH_LIST)
+report-power-vcd: $(BENCH_LIST) $(FLOW_ROOT)/flow/port_dump.sv
 	@$(call need_file,$(POWER_SDC))
 	@mkdir -p $(dir $(POWER_VCD))
 	@rm -f $(POWER_VCD)
 	@period=$$(awk '$$1 == "create_clock" && $$3 == "clk" { print $$5 / 1000 }' $(POWER_SDC)); \
 	test -n "$$period" || { echo "reports: no period of clk in $(POWER_SDC)"; exit 1; }; \
-	cd $(FLOW_ROOT) && $(SIM_RUN) -f $(BENCH_LIST) --top $(BENCH_TOP) $(POWER_TEST) +period_ns=$$period \
-	  +vcd=$(POWER_VCD) > $(power_vcd_log) 2>&1 || { tail -n 20 $(power_vcd_log); exit 1; }; \
+	cd $(FLOW_ROOT) && $(SIM_RUN) -f $(BENCH_LIST) $(FLOW_ROOT)/flow/port_dump.sv --top $(BENCH_TOP) --top port_dump \
+	  $(POWER_TEST) +period_ns=$$period +vcd=$(POWER_VCD) > $(power_vcd_log) 2>&1 || { tail -n 20 $(power_vcd_log); exit 1; }; \
 	last=$$(grep -E '^BENCH (PASS|FAIL)' $(power_vcd_log) | tail -n 1); \
 	test "$$last" = "BENCH PASS" || { echo "reports: the test $(POWER_TEST) did not pass"; exit 1; }; \
 	test -s $(POWER_VCD) || { echo "reports: the test wrote no $(POWER_VCD)"; exit 1; }; \

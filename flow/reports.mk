@@ -119,7 +119,9 @@ power_vcd_log        = $(basename $(POWER_VCD))_test.log
 
 .PHONY: report-power-vcd report-power-random report-power-classes report-power-classes-case
 
-report-power-vcd: $(BENCH_LIST) $(FLOW_ROOT)/flow/port_dump.sv
+# The bench's file list comes from an include that is read after this one, so it is made from the recipe.
+report-power-vcd:
+	@$(MAKE) --no-print-directory $(BENCH_LIST)
 	@$(call need_file,$(POWER_SDC))
 	@mkdir -p $(dir $(POWER_VCD))
 	@rm -f $(POWER_VCD)

@@ -27,6 +27,13 @@ export ECO_POST_ROUTE_TCL ?= $(TOOLS_DIR)/eco_post_route.tcl
 # Power on a test's activity, which the router simulates from the test's port dump (flow/reports.mk).
 POWER_ACTIVITY_TCL ?= $(TOOLS_DIR)/power_activity.tcl
 
+# REPAIR OPTIONS
+# Options of the router's own setup repair, which the tree and global route stages pass on. Without -few_cells
+# the repair sizes and buffers the whole netlist for the few endpoints that fail: at the tree stage of release
+# 1.3 that added 9,836 buffers and resized 47,568 cells for 16 endpoints, most of them on paths that met by far.
+export TREE_REPAIR_OPTIONS   ?= -few_cells
+export GROUTE_REPAIR_OPTIONS ?= -few_cells
+
 # FOLDERS
 TOP ?= swiftlet_stb
 RTL_FILES ?= rtl/files.f

@@ -68,6 +68,7 @@ detailed_placement
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_sdc $::env(SDC_FILE)
+reserve_revision_b_paths
 
 # TREE REPORT
 proc clock_arrival {pin scene} {
@@ -106,7 +107,7 @@ report_wns -digits 1
 # Sizing alone closes the misses after the tree. Given buffers too, repair
 # bought a few tens of picoseconds with some 27,000 of them (+7% of cell area).
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
-  -skip_buffering
+  -skip_buffering {*}$::env(TREE_REPAIR_OPTIONS)
 set cells_before_hold [llength [get_cells *]]
 repair_hold $::env(HOLD_SLACK_MARGIN)
 puts "hold repair: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added"

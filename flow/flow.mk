@@ -38,17 +38,22 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # WIRE ESTIMATES
-# 1 calibrates the estimates of placement and global routes by the extraction rules (see flow/setup.tcl). The
-# base keeps 0: with the rules its tree met the same skew (26.7 ps at SS), but its repair left two pins 2% over
-# the slew limit of 0.32 ns at sign-off (run SG7), and without them it signs off as in release 1.2.
-export ESTIMATE_WITH_RULES ?= 0
+# 1 calibrates the estimates of placement and global routes by the extraction rules (see flow/setup.tcl). With
+# the rules the base came out with 1.6% less cell area and 14.6 ps more setup slack at sign-off than without them
+# (runs PW2 and PW3), and both layouts are built on the same estimate.
+export ESTIMATE_WITH_RULES ?= 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-# 1 gives an input port whose buffer a repair removed a buffer again (see flow/port_buffers.tcl).
-export KEEP_PORT_BUFFERS ?= 0
+# 1 gives an input port whose buffer a repair removed a buffer again (see flow/port_buffers.tcl). Repair kept
+# to failing paths took out the buffers of ld0_req_valid and rp_addr[1] and [3] in the base (runs PW2 and PW3).
+export KEEP_PORT_BUFFERS ?= 1
 export SETUP_SLACK_MARGIN = 10
 export TNS_END_PERCENT    = 100
+
+# REVISION B RESERVE
+# Setup slack that repair keeps beyond its margin where revision B adds a gate level (see flow/eco_reserve.tcl).
+export ECO_RESERVE ?= 100
 
 # CLOCK TREE
 # The macro clock pins arrive MACRO_CLOCK_EARLY before the register leaves at SS, and
@@ -71,6 +76,10 @@ export CTS_MACRO_INSERTION = fakeram_256x128=60 fakeregfile_64x64=45
 # Hold is repaired to 5 ps beyond the 8 ps uncertainty that sign-off adds, which
 # covers the 4 to 6 ps by which flat timing at the top can read hold worse.
 export HOLD_SLACK_MARGIN = 5
+
+# SLEW
+# Percent of the slew limit kept in hand after the global route's hold repair (see flow/groute.tcl).
+export SLEW_MARGIN = 10
 
 # ROUTING AND FILL
 # Repair after routing aims at the same margins as the earlier stages.
@@ -104,16 +113,16 @@ COMMON_SETTINGS    = DESIGN_NAME PLATFORM_DIR NUM_CORES MIN_ROUTING_LAYER MIN_CL
                      ESTIMATE_WITH_RULES
 FLOORPLAN_SETTINGS = CORE_UTILIZATION CORE_ASPECT_RATIO CORE_MARGIN CORE_CELL_AREA CORE_OUTLINE CELL_AREA_GROWTH \
                      MACRO_HALO PIN_CHANNEL_WIDTH PIN_CHANNEL_DENSITY EAST_REGION_WIDTH EAST_REGION_UNITS
-PLACE_SETTINGS     = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT KEEP_PORT_BUFFERS SCAN_SWAP_TCL SCAN_STITCH_TCL \
+PLACE_SETTINGS     = PLACE_DENSITY SETUP_SLACK_MARGIN TNS_END_PERCENT KEEP_PORT_BUFFERS SCAN_SWAP_TCL SCAN_STITCH_TCL ECO_RESERVE \
                      SPARE_TABLE SPARE_TIE_LOADS SPARE_GRID_PITCH
 CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY CTS_MACRO_INSERTION HOLD_SLACK_MARGIN \
-                     KEEP_PORT_BUFFERS LVT_CLOCK_GATES
+                     KEEP_PORT_BUFFERS LVT_CLOCK_GATES TREE_REPAIR_OPTIONS ECO_RESERVE
 GROUTE_SETTINGS    = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_BUS_LAYERS PRE_GLOBAL_ROUTE_TCL \
-                     KEEP_PORT_BUFFERS
-ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL KEEP_PORT_BUFFERS
+                     KEEP_PORT_BUFFERS GROUTE_REPAIR_OPTIONS ECO_RESERVE SLEW_MARGIN
+ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL KEEP_PORT_BUFFERS ECO_RESERVE
 
 stamp = python3 $(FLOW_ROOT)/scripts/stamp.py $(foreach name,$(COMMON_SETTINGS) $(1),--value '$(name)=$($(name))')
-FLOW_SCRIPTS = $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/port_buffers.tcl
+FLOW_SCRIPTS = $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/port_buffers.tcl $(FLOW_ROOT)/flow/eco_reserve.tcl
 
 # STAGES
 # Each stage restarts from the database of the one before. Its stamp holds

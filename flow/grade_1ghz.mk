@@ -50,3 +50,12 @@ override export ESTIMATE_WITH_RULES = 1
 # sign-off in R11, -5.7 ps on the tree of run SG3. It takes the LVT cell, whose enable setup is about 16 ps
 # shorter at SS.
 override export LVT_CLOCK_GATES = u_fill_bus_pipe.u_first_gate.u_icg
+
+# REVISION B RESERVE
+# No revision B is built at 1 GHz, so its paths keep no reserve.
+override export ECO_RESERVE = 0
+
+# GLOBAL ROUTE REPAIR
+# The grade's setup repair at the global route works on the whole netlist. Kept to the failing paths, as in the
+# base, it left the grade +3.7 ps of setup at sign-off against +22.8 ps (runs PW7 and PW6).
+override export GROUTE_REPAIR_OPTIONS =

@@ -15,13 +15,18 @@ global_route -verbose \
 # nearest the mean arrival on them.
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
+reserve_revision_b_paths
 report_tns -digits 1
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
 # REPAIR
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+# Slew is repaired with a margin, because the routed repair may not size the input ports' buffers and the
+# router's extraction read such nets up to 8% faster than sign-off (hold16402/A at 0.3458 ns against 0.32 in
+# run PW5). Hold repair comes last, so that nothing after it takes hold slack back.
+repair_design -slew_margin $::env(SLEW_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
+  {*}$::env(GROUTE_REPAIR_OPTIONS)
 set cells_before_hold [llength [get_cells *]]
 repair_hold $::env(HOLD_SLACK_MARGIN)
 puts "hold repair: [expr {[llength [get_cells *]] - $cells_before_hold}] cells added"

@@ -62,6 +62,7 @@ foreach first [[ord::get_db_block] getInsts] {
 buffer_ports -inputs -outputs
 
 # REPAIR
+reserve_revision_b_paths
 estimate_parasitics -placement
 repair_design
 

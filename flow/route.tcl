@@ -22,6 +22,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results_dir/route_first.spef
 read_spef $results_dir/route_first.spef
 read_sdc $::env(SDC_FILE)
+reserve_revision_b_paths
 unset_case_analysis [get_ports scan_en]
 hold_port_buffers 1
 if {$::env(POST_ROUTE_TCL) ne ""} {

@@ -147,6 +147,9 @@ proc repair_hold {margin} {
 # PORT BUFFERS
 source [file join [file dirname [info script]] port_buffers.tcl]
 
+# REVISION B RESERVE
+source [file join [file dirname [info script]] eco_reserve.tcl]
+
 # STAGE RESULTS
 proc write_stage {name} {
   global results_dir

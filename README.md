@@ -20,6 +20,23 @@ release 1.1's outline, pins and pin order, so that the chip floorplan and the LS
 both grades. Its targets are the base's with a `grade-` prefix (`make grade-views`), and it builds in
 `build/grade_1ghz` from `flow/grade_1ghz.mk` and `constraints/swiftlet_stb_1ghz.*.sdc`.
 
+## State of main
+
+Main's flow has changed since release 1.3. Commit b336481 recovers power and area: setup repair at the clock
+tree and the global route keeps to the cells of failing paths, the base's wire estimates are calibrated by the
+extraction rules, input ports keep their buffers, slew is repaired 10% inside its limit before hold repair at
+the global route, and the base's repair aims 100 ps beyond its margin on the paths where revision B adds a gate
+level. Which figures are from which
+run:
+
+- the targets table and the release 1.3 section below: run R12, `make signoff` on a clean checkout of 1eb63e0;
+- the recovery flow of b336481 on the sign-off command's subsets (slack, electrical, power, placement): run PW16,
+  recorded in `runs/pw1_power_area.rst` with runs PW1 to PW15.
+
+The sign-off record (`runs/signoff.csv`) is still release 1.3's, so a whole sign-off of main (`make signoff`)
+fails its record check until the record is renewed from a build of the current flow. Netlist freeze is lifted for
+the recovery (see Netlist freeze), since its purpose is to change the base's repair cells.
+
 ![Routed block of revision A, runs SP8, R11 and R12](doc/layout.png)
 
 The routed base of run SP8 (the same layout as R11's and R12's), drawn by `make picture` without wires, supply grid or fill
@@ -214,8 +231,8 @@ Every own check passed on all three, and the suite closed with `signoff: 42 pass
 (`runs/r11_release.rst`); the grade's fixes are recorded in `runs/sg4_grade_tree.rst`. The commits after 1eb63e0
 change run records and documents, and add the port buffer check's bad input to CI and the suite (96269ea): on a
 copy of the grade's database with one input port's buffer taken out the route stage's check stops, as it does on
-R11's routed grade (`ld0_req_addr[26]`), while R12's routed grade passes it. The RTL, the constraints and the
-flow are those of 1eb63e0.
+R11's routed grade (`ld0_req_addr[26]`), while R12's routed grade passes it. The RTL and the constraints are
+those of 1eb63e0, and so was the flow until b336481 changed it for the power and area recovery (see State of main).
 
 What changed from release 1.2: both layouts carry spare cells, placed by the flow after global placement with
 their own check; the constraints are read again on the wires before each repair, which gives the grade's fill bus
@@ -293,7 +310,8 @@ The base netlist and layout were frozen at commit 6f99b79 (run R5): revision B's
 that make builds from it. The freeze was lifted from 9a2259b on for the spare cells alone, with the constraints
 read again on the wires that came with them (96055b8, 22d23f2), and is set again at the release 1.3 commit,
 1eb63e0, whose base R12 built byte for byte as R11 did. Later changes to the base need a reason from a report, a
-review or a failing test.
+review or a failing test. It is lifted from b336481 on for the power and area recovery, whose reason is the
+recovery job's 10% power and area targets (runs PW1 to PW16), and is to be set again at the next release.
 
 ## Building
 

@@ -122,12 +122,31 @@ check-supply-points:
 SPARE_CHECK = $(PYTHON) $(FLOW_ROOT)/scripts/check_spares.py --table $(SPARE_TABLE) \
   --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
+# On a base layout each targeted kit is also held to its reach of the edits that revision B's edit list,
+# made on the layout's own netlist, gives its query.
+LAYOUT_NETLIST ?= $(basename $(LAYOUT_DEF)).v
+SPARE_REACH    ?= 40
+SPARE_EDITS     = $(LAYOUT_CHECK_DIR)/spare_edit_list.tsv
+SPARE_KIT_CHECK = --plan $(SPARE_EDITS) --netlist $(LAYOUT_NETLIST) --lib-dir $(PLATFORM_DIR)/lib --reach $(SPARE_REACH)
+spare_edits = mkdir -p $(LAYOUT_CHECK_DIR) && $(PYTHON) $(FLOW_ROOT)/scripts/eco_plan.py --netlist $(LAYOUT_NETLIST) \
+  --lib-dir $(PLATFORM_DIR)/lib --out $(SPARE_EDITS) > $(LAYOUT_CHECK_DIR)/spare_edit_list.log 2>&1 \
+  || (cat $(LAYOUT_CHECK_DIR)/spare_edit_list.log; exit 1)
+
 .PHONY: check-spares check-spares-case
 check-spares:
-	$(SPARE_CHECK) --def $(LAYOUT_DEF) --chains $(SCAN_CHAINS)
+	@$(spare_edits)
+	$(SPARE_CHECK) --def $(LAYOUT_DEF) --chains $(SCAN_CHAINS) $(SPARE_KIT_CHECK)
 
-# The check must reject a layout in which one spare input has left its tie.
+# The check must reject a layout in which one spare input has left its tie, and one whose counter kit
+# stands far from the counter's edits.
 check-spares-case:
+	@$(spare_edits)
+	@sed -E -f $(FLOW_ROOT)/tests/cases/spares_kit_moved.sed $(LAYOUT_DEF) > $(LAYOUT_CHECK_DIR)/spares_kit_moved.def
+	@if cmp -s $(LAYOUT_DEF) $(LAYOUT_CHECK_DIR)/spares_kit_moved.def; then echo "spares_kit_moved: the edit did not apply"; exit 1; fi
+	@if $(SPARE_CHECK) --def $(LAYOUT_CHECK_DIR)/spares_kit_moved.def --chains $(SCAN_CHAINS) $(SPARE_KIT_CHECK) \
+	    > $(LAYOUT_CHECK_DIR)/spares_kit_moved.log 2>&1; then \
+	  echo "spares_kit_moved: not rejected"; exit 1; \
+	else echo "spares_kit_moved: rejected, $$(grep -m 1 '^FAIL' $(LAYOUT_CHECK_DIR)/spares_kit_moved.log | cut -c1-160)"; fi
 	@mkdir -p $(LAYOUT_CHECK_DIR)
 	@sed -E -f $(FLOW_ROOT)/tests/cases/spares_untied.sed $(LAYOUT_DEF) > $(LAYOUT_CHECK_DIR)/spares_untied.def
 	@if cmp -s $(LAYOUT_DEF) $(LAYOUT_CHECK_DIR)/spares_untied.def; then echo "spares_untied: the edit did not apply"; exit 1; fi
@@ -135,6 +154,14 @@ check-spares-case:
 	    > $(LAYOUT_CHECK_DIR)/spares_untied.log 2>&1; then \
 	  echo "spares_untied: not rejected"; exit 1; \
 	else echo "spares_untied: rejected, $$(grep -m 1 '^FAIL' $(LAYOUT_CHECK_DIR)/spares_untied.log | cut -c1-160)"; fi
+
+# RESERVE CASE
+# The reserve at revision B's clock pins is the constraints' setup uncertainty plus ECO_RESERVE: the script
+# follows constraints with another uncertainty and stops on constraints that give two.
+.PHONY: check-reserve-case
+check-reserve-case:
+	@mkdir -p $(LAYOUT_CHECK_DIR)
+	tclsh $(FLOW_ROOT)/tests/reserve_case.tcl $(SDC_FILE) $(LAYOUT_CHECK_DIR)
 
 # PORT BUFFER CASE
 # The route stage's port buffer check passes on a database of the flow and refuses it with one input port's

@@ -95,8 +95,9 @@ export PRE_GLOBAL_ROUTE_TCL ?=
 export FILL_BUS_LAYERS = M5-M7
 
 # SPARE CELLS
-# The kits of the spare table are fixed after global placement: each targeted kit at its point, and a
-# general cluster on a grid of the given pitch (x and y in um) over the west and east regions, with more
+# The kits of the spare table are fixed after global placement: each targeted kit at the cells that its
+# part of revision B's edit list touches, found by the query of its row on the placement's own netlist
+# (scripts/spare_kits.py), and a general cluster on a grid of the given pitch (x and y in um) over the west and east regions, with more
 # in the central and pin channels. Every SPARE_TIE_LOADS spare inputs share a tie cell.
 export SPARE_TABLE      ?= $(FLOW_ROOT)/flow/spares.tsv
 export SPARE_TIE_LOADS   = 24
@@ -132,7 +133,8 @@ FLOORPLAN_INPUTS = $(SYNTH_NETLIST_FILES) $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROO
                    $(FLOW_ROOT)/flow/pins.tcl $(FLOW_ROOT)/flow/pin_order.tsv
 PDN_INPUTS       = $(RESULTS_DIR)/floorplan.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/pdn.tcl
 PLACE_INPUTS     = $(RESULTS_DIR)/pdn.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/place.tcl \
-                   $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(FLOW_ROOT)/flow/spares.tcl $(SPARE_TABLE)
+                   $(SCAN_SWAP_TCL) $(SCAN_STITCH_TCL) $(FLOW_ROOT)/flow/spares.tcl $(SPARE_TABLE) \
+                   $(addprefix $(FLOW_ROOT)/scripts/,eco_plan.py spare_map.py spare_kits.py)
 CTS_INPUTS       = $(RESULTS_DIR)/place.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/clock.tcl
 GROUTE_INPUTS    = $(RESULTS_DIR)/cts.odb $(SDC_FILE) $(FLOW_SCRIPTS) $(FLOW_ROOT)/flow/groute.tcl \
                    $(FLOW_ROOT)/flow/fill_bus.tcl \

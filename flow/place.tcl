@@ -10,21 +10,11 @@ if {$::env(SCAN_SWAP_TCL) ne ""} {
 # runs overflowed, so placement also spreads cells away from crowded routes.
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 
-# SPARE CELLS
-# Fixed before the scan stitch, so that their flops join the chains by location.
-if {$::env(SPARE_TABLE) ne ""} {
-  source [file join [file dirname [info script]] spares.tcl]
-}
-
-# SCAN STITCH
-if {$::env(SCAN_STITCH_TCL) ne ""} {
-  source $::env(SCAN_STITCH_TCL)
-}
-
 # SYNCHRONIZERS
 # Global placement pulls a synchronizer's second stage toward its loads, up to 280 um from the
 # first. Each second stage, and an inverter between the two, is put on the first stage, so that
-# legalization leaves the metastable net a few sites long.
+# legalization leaves the metastable net a few sites long. This comes before the spare cells, whose
+# targeted kits follow the cells of revision B's edits, the reset synchronizer's second stage among them.
 proc stage_loads {inst} {
   set loads {}
   foreach iterm [$inst getITerms] {
@@ -54,6 +44,17 @@ foreach first [[ord::get_db_block] getInsts] {
     error "synchronizer [$first getName] reaches no second stage"
   }
   puts "synchronizer: [$next getName] on [$first getName]"
+}
+
+# SPARE CELLS
+# Fixed before the scan stitch, so that their flops join the chains by location.
+if {$::env(SPARE_TABLE) ne ""} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
+
+# SCAN STITCH
+if {$::env(SCAN_STITCH_TCL) ne ""} {
+  source $::env(SCAN_STITCH_TCL)
 }
 
 # PORT BUFFERS

@@ -186,7 +186,45 @@ namespace eval ::spares {
   set core_ury [expr {[$core yMax] / 1000.0}]
 
   # TARGETED SET
+  # A kit whose row names a query stands at the cells that its part of revision B's edit list touches: the
+  # edit list is made on the placement's own netlist, and scripts/spare_kits.py takes the median of the
+  # points that the spare map will use, from the cells as global placement left them.
+  set queried 0
   foreach {place at kit} $targeted {
+    if {[string match edits:* $at]} { incr queried }
+  }
+  if {$queried} {
+    set work [file join $::env(RESULTS_DIR) spare_kits]
+    file mkdir $work
+    write_verilog [file join $work global_place.v]
+    write_def [file join $work global_place.def]
+    set scripts [file join [file dirname [info script]] .. scripts]
+    set lib_dir [file join $::env(PLATFORM_DIR) lib]
+    if {[catch {exec python3 [file join $scripts eco_plan.py] --netlist [file join $work global_place.v] \
+                  --lib-dir $lib_dir --out [file join $work edit_list.tsv] > [file join $work edit_list.log] 2>@1}]} {
+      error "spares: no edit list on the placement's netlist, see [file join $work edit_list.log]"
+    }
+    if {[catch {exec python3 [file join $scripts spare_kits.py] --table $::env(SPARE_TABLE) \
+                  --plan [file join $work edit_list.tsv] --netlist [file join $work global_place.v] \
+                  --def [file join $work global_place.def] --lib-dir $lib_dir \
+                  --out [file join $work anchors.tsv]} message]} {
+      error "spares: no kit anchors: $message"
+    }
+    puts $message
+    set anchors [dict create]
+    set handle [open [file join $work anchors.tsv]]
+    while {[gets $handle line] >= 0} {
+      if {[string match #* $line] || [string match kit\t* $line]} continue
+      lassign [split $line \t] name x y
+      dict set anchors $name [list $x $y]
+    }
+    close $handle
+  }
+  foreach {place at kit} $targeted {
+    if {[string match edits:* $at]} {
+      if {![dict exists $anchors $place]} { error "spares: kit $place has no anchor" }
+      set at [dict get $anchors $place]
+    }
     cluster $place $kit {*}$at
   }
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import os
 import re
 import sys
 
@@ -10,6 +11,11 @@ GENERAL = re.compile(r"^(west|east|central|channel)\d+$")
 
 class Unreadable(Exception):
     pass
+
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from spare_kits import anchors, read_places  # noqa: E402
+from spare_map import Failure as SpareFailure  # noqa: E402
 
 
 def plain(name):
@@ -87,10 +93,14 @@ def main():
     parser.add_argument("--chains", required=True, help="the scan chain record")
     parser.add_argument("--used", nargs="+", default=[], help="connection lists of a metal ECO: the spares that they name may be used")
     parser.add_argument("--lef", nargs="+", required=True, help="cell LEFs, for the spares' pins and area")
+    parser.add_argument("--plan", help="revision B's edit list on this layout's netlist, for the kits' reach")
+    parser.add_argument("--netlist", help="the layout's netlist, with --plan")
+    parser.add_argument("--lib-dir", help="the platform's Liberty folder, with --plan")
+    parser.add_argument("--reach", type=float, default=40.0, help="largest distance from a kit to its edits, um")
     options = parser.parse_args()
     try:
         failures = check(options)
-    except (Unreadable, OSError, ValueError, KeyError) as error:
+    except (Unreadable, SpareFailure, OSError, ValueError, KeyError) as error:
         print(f"FAIL input: {error}")
         print("check_spares: unreadable input")
         return 2
@@ -232,6 +242,34 @@ def check(options):
         elif chain[1] != "clk" or not 0 <= chain[0] <= 15:
             problems.append(f"{name} is on chain {chain[0]} of {chain[1]}")
     verdict("chains", problems, f"{len(flops)} spare flops on clk chains 0 to 15")
+
+    # KITS AT THEIR EDITS
+    # A targeted kit whose row names a query must stand within its reach of the edits that the query gives on
+    # this layout's own edit list: its cells' median against its edits' median, as the flow placed it.
+    # Revision B's layouts have their edits made, so their spare map records each edit's distance instead.
+    if options.plan:
+        if not options.netlist or not options.lib_dir:
+            raise Unreadable("--plan needs --netlist and --lib-dir")
+        found, unmatched = anchors(options.table, options.plan, options.netlist, options.def_file, options.lib_dir)
+        places = read_places(options.def_file)
+        problems = []
+        figures = []
+        for kit, (x, y, count) in found.items():
+            points = [places[name][1:] for name in places if name.startswith(f"spare_{kit}_") and "_tie_" not in name]
+            if not points:
+                problems.append(f"kit {kit} has no cell in the layout")
+                continue
+            kit_x = sorted(p[0] for p in points)[len(points) // 2]
+            kit_y = sorted(p[1] for p in points)[len(points) // 2]
+            distance = abs(kit_x - x) + abs(kit_y - y)
+            figures.append(f"{kit} {distance:.1f}")
+            if distance > options.reach:
+                problems.append(f"kit {kit} stands {distance:.1f} um from its {count} edits (at {x:.1f} {y:.1f})")
+        verdict("reach", problems, f"{len(found)} kits within {options.reach:.0f} um of their edits (um: {', '.join(figures)})"
+                                   + (f"; {len(unmatched)} edits of no kit" if unmatched else ""))
+    else:
+        print("reach: not judged here (no edit list given); a layout with revision B's edits made has its "
+              "spare map's distances instead")
     return failures
 
 

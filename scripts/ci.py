@@ -24,6 +24,7 @@ SUITES = {
             ("early", "make signoff-early", ["place"], "partial"),
             ("verdict-cases", "make ci-verdict-cases", []),
             ("power-classes-case", "make report-power-classes-case", []),
+            ("reserve-case", "make check-reserve-case", []),
             ("floorplan", "make check-floorplan", ["place"]),
             ("floorplan-cases", "make check-floorplan-cases", ["place"]),
             ("spares", "make check-spares LAYOUT_DEF=build/flow/place.def", ["place"]),

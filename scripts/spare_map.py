@@ -123,30 +123,11 @@ def read_edits(path):
     return edits
 
 
-def main():
-    parser = argparse.ArgumentParser(description="revision B's edit list mapped onto the base's spare cells")
-    parser.add_argument("--plan", required=True, help="the edit list of the directed ECO")
-    parser.add_argument("--netlist", required=True, help="the base layout's netlist")
-    parser.add_argument("--def", dest="def_file", required=True, help="the base layout's DEF")
-    parser.add_argument("--lib-dir", required=True)
-    parser.add_argument("--reach", type=float, default=40.0, help="largest distance from an edit to its spare, um")
-    parser.add_argument("--out", required=True, help="connection list for the metal ECO stage")
-    parser.add_argument("--report", required=True)
-    options = parser.parse_args()
-    try:
-        return run(options)
-    except Failure as failure:
-        print(f"FAIL spare map: {failure}")
-        return 1
-
-
-def run(options):
-    functions = read_functions(options.lib_dir)
-    netlist = Netlist(options.netlist)
-    places = read_places(options.def_file)
-    spares = read_spares(places, netlist)
-    if not spares:
-        raise Failure("the base layout has no spare cells")
+# NEEDS
+# Each added cell of the edit list and each series gate needs a spare of its function near the base
+# cells that it connects to. A cell that joins only other new cells takes their centre. The spare kits'
+# placement (scripts/spare_kits.py) reads the same points.
+def edit_needs(plan_path, netlist, places, functions):
     cells = {plain(name): value for name, value in netlist.cells.items()}
     net_pins = collections.defaultdict(list)
     for name, (master, pins) in cells.items():
@@ -161,12 +142,8 @@ def run(options):
             return None
         return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
-    # NEEDS
-    # Each added cell of the edit list and each series gate needs a spare of its function near the base
-    # cells that it connects to. A cell that joins only other new cells takes their centre.
     needs = []
-    renamed_nets = {}
-    for fields in read_edits(options.plan):
+    for fields in read_edits(plan_path):
         kind = fields[0]
         if kind == "cell":
             name, master, group = fields[1:4]
@@ -211,6 +188,36 @@ def run(options):
     for need in placed:
         if need["at"] is None:
             raise Failure(f"{need['name']} connects to no placed cell")
+
+    return placed, needs, cells
+
+
+def main():
+    parser = argparse.ArgumentParser(description="revision B's edit list mapped onto the base's spare cells")
+    parser.add_argument("--plan", required=True, help="the edit list of the directed ECO")
+    parser.add_argument("--netlist", required=True, help="the base layout's netlist")
+    parser.add_argument("--def", dest="def_file", required=True, help="the base layout's DEF")
+    parser.add_argument("--lib-dir", required=True)
+    parser.add_argument("--reach", type=float, default=40.0, help="largest distance from an edit to its spare, um")
+    parser.add_argument("--out", required=True, help="connection list for the metal ECO stage")
+    parser.add_argument("--report", required=True)
+    options = parser.parse_args()
+    try:
+        return run(options)
+    except Failure as failure:
+        print(f"FAIL spare map: {failure}")
+        return 1
+
+
+def run(options):
+    functions = read_functions(options.lib_dir)
+    netlist = Netlist(options.netlist)
+    places = read_places(options.def_file)
+    spares = read_spares(places, netlist)
+    if not spares:
+        raise Failure("the base layout has no spare cells")
+    placed, needs, cells = edit_needs(options.plan, netlist, places, functions)
+    renamed_nets = {}
 
     # CHOICE
     # Pairs are taken nearest first, so that no edit takes a spare that a closer edit needs more. An edit left

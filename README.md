@@ -26,7 +26,8 @@ Main's flow has changed since release 1.3. Commit b336481 recovers power and are
 tree and the global route keeps to the cells of failing paths, the base's wire estimates are calibrated by the
 extraction rules, input ports keep their buffers, slew is repaired 10% inside its limit before hold repair at
 the global route, and the base's repair aims 100 ps beyond its margin on the paths where revision B adds a gate
-level. Which figures are from which
+level. Later commits place the targeted spare kits at the cells of their part of revision B's edit list, found
+by query after global placement, and take the reserve's base from the constraints. Which figures are from which
 run:
 
 - the targets table and the release 1.3 section below: run R12, `make signoff` on a clean checkout of 1eb63e0;

@@ -71,8 +71,11 @@ export MACRO_CLOCK_EARLY_FF = 25
 # 50 ps for all, its LVT tree clocked six banks 24 to 30 ps ahead of the
 # registers (run N1b); given 60 ps for all, one store-data macro 76 ps ahead
 # (run N4). The store-data macros, whose read address comes from the commit
-# pick, take 45 ps.
-export CTS_MACRO_INSERTION = fakeram_256x128=60 fakeregfile_64x64=45
+# pick, take 45 ps. Since the base builds its tree on the calibrated estimate
+# (ESTIMATE_WITH_RULES), 60 ps clocked bank 3 75.1 ps ahead at SS, outside the
+# 30 to 70 ps window, and the banks take 55 ps, as the 1 GHz grade's already did:
+# 35.7 to 56.3 ps at SS, 16.4 to 32.2 ps at FF (run PW17).
+export CTS_MACRO_INSERTION = fakeram_256x128=55 fakeregfile_64x64=45
 # Hold is repaired to 5 ps beyond the 8 ps uncertainty that sign-off adds, which
 # covers the 4 to 6 ps by which flat timing at the top can read hold worse.
 export HOLD_SLACK_MARGIN = 5

@@ -763,14 +763,15 @@ def bank_edges(netlist, sims, here, reach, grant_cone, bank):
 
     read_valid = [sim.state(r"\u_commit_ctrl.read_valid$_DFF_P_") for sim in sims]
 
-    def implies(values):
-        """0: the commit read and more, or a part of its decode; 1: the inverse of either; else None."""
+    def implies(values, parts=True):
+        """0: the commit read and more, or a part of its decode; 1: the inverse of either; else None.
+        Without parts, only the commit read and more, or its inverse."""
         def holds(first, second):
             return all(f & (m ^ g) == 0 for f, g, m in zip(first, second, masks))
         inverse = [m ^ v for v, m in zip(values, masks)]
-        if holds(values, here) or (holds(here, values) and holds(values, read_valid)):
+        if holds(values, here) or (parts and holds(here, values) and holds(values, read_valid)):
             return 0
-        if holds(inverse, here) or (holds(here, inverse) and holds(inverse, read_valid)):
+        if holds(inverse, here) or (parts and holds(here, inverse) and holds(inverse, read_valid)):
             return 1
         return None
 
@@ -808,7 +809,12 @@ def bank_edges(netlist, sims, here, reach, grant_cone, bank):
         visited.add((net, name, pin))
         out = netlist.output(name)
         tags_out = reach(out)
-        if not (tags_out & tags):
+        # A load pipe may read the bank's commit read through logic of its own, which reaches neither the
+        # bank's address select nor its load register (repair can split such a gate off, run PW17): that
+        # input is the load grant too, where it carries this bank's whole commit read. A part of the decode
+        # that other banks share (a way, a word) is passed by there, as is another bank's read.
+        bank_specific = bool(tags_out & tags)
+        if not bank_specific and "L" not in tags_out:
             continue
         if out in grant_cone:
             for load_name, load_pin, _ in netlist.loads.get(out, []):
@@ -818,8 +824,10 @@ def bank_edges(netlist, sims, here, reach, grant_cone, bank):
                 queue.append((out, load_name, load_pin))
             continue
         values = [sim.values[net] for sim in sims]
-        polarity = implies(values)
+        polarity = implies(values, parts=bank_specific)
         if polarity is None:
+            if not bank_specific:
+                continue
             # A part of the decode without the read valid (the way or the word alone): another input of
             # the same gate must carry the rest, and be replaced.
             unplaced.append((net, name, pin))

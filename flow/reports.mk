@@ -158,6 +158,17 @@ report-power-classes:
 	  --names "sign-off workload" "$(POWER_TEST)" --out $(REPORTS_DIR)/power_classes.txt \
 	  --title "$(power_title): standard-cell power at TT by class of cell"
 
+# The registers' share of the sign-off workload's table, by unit and by whether a clock gate feeds their clock,
+# with the count of registers whose output seldom switches (scripts/register_power.py).
+POWER_NETLIST ?= $(basename $(POWER_DB)).v
+.PHONY: report-register-power
+report-register-power:
+	@$(call need_file,$(POWER_SIGNOFF_TABLE))
+	@$(call need_file,$(POWER_NETLIST))
+	@mkdir -p $(REPORTS_DIR)
+	$(PYTHON) $(FLOW_ROOT)/scripts/register_power.py --table $(POWER_SIGNOFF_TABLE) --netlist $(POWER_NETLIST) \
+	  --out $(REPORTS_DIR)/register_power.txt --title "$(power_title): registers' power at TT on the sign-off workload"
+
 # A table cut off inside its last line must be refused, and the same table without that line read.
 report-power-classes-case:
 	@mkdir -p $(REPORTS_DIR)/cases

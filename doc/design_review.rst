@@ -502,3 +502,109 @@ the layouts were closed. Runs SP1 onward are those of the run table, R11 was the
        from the central channel.
      - own spare check (item plan: 24 of the 65 general clusters in the pin channels); spare table in the
        specification
+
+Power and area recovery
+=======================
+
+The recovery of power and area after release 1.3 (runs PW1 to PW16, ``runs/pw1_power_area.rst``) changes the
+repair of both layouts that go to masks, so its plan was reviewed against the requirements and the frozen items
+before the recovery flow was built. Rows PR1 to PR5 are the findings of that review, and rows PR6 to PR10 the
+findings on the flow of b336481 (898137a), with what was done about each. Runs PW17 to PW22 are the build of the
+final flow (``runs/pw17_release_build.rst``) and R13 the release run of the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 7 35 26
+
+   * - #
+     - Finding
+     - Severity
+     - Disposition
+     - Covered by
+   * - PR1
+     - The grade's register skew was 39.2 ps against the 40 ps bound in release 1.3, and any change to the grade's
+       netlist or repair can move its tree. Taking repair cells out of the grade must not reopen that bound, and a
+       tree setting changed for power would put the bound at stake for a saving of a few percent.
+     - high
+     - The grade's tree, its clock buffer list and its skew target are left as they are; only the repair scope
+       and the slew margins change. Run PW12 (the base without the largest clock buffer) reached 35.9 ps of skew
+       and was dropped, so no clock buffer change went into either layout.
+     - own clock check of the grade (register skew at SS and FF) on the release build; run PW6's 36.5 ps
+   * - PR2
+     - Revision B adds a gate level on the picked-flag, load-block and bank address paths, and in metal it cannot
+       size their drivers. Repair kept to failing paths would take exactly the margin out of the base that
+       revision B spends, so a base could sign off while every revision B built on it misses setup.
+     - high
+     - The base's repair aims 100 ps beyond its margin at the 214 clock pins where those paths end
+       (``flow/eco_reserve.tcl``, ``ECO_RESERVE``); sign-off and the routed reports time the base without the
+       reserve. Revision B is built and timed on every base candidate (PW14 to PW17, PW22), and its cell
+       count is read by the sign-off's ECO goal and the own count.
+     - revision B's sign-off slack and ECO goal on each candidate (runs PW14 to PW17, PW22) and in the release run
+   * - PR3
+     - The sign-off workload stores to ways 0 and 1 and loads from ways 2 and 3, so half of each bank's paths
+       barely switch on it. A saving measured on it alone could come from logic that the workload leaves still,
+       and be lost in use.
+     - medium
+     - Power is measured on two activities: the sign-off workload and the released bench's random run
+       (``make report-power-random``), whose memory outputs switch at random. Both are given for release 1.3 and
+       for the release build.
+     - ``runs/pw1_power_classes.txt`` (release 1.3) and the release build's tables; the README's power rows
+   * - PR4
+     - The base built its tree on the wire estimate without the extraction rules, while the grade used the
+       calibrated estimate. The calibrated base of run SG7 had met skew but left two pins 2% over the slew
+       limit, so the change to the base had to bring its slew repair with it.
+     - medium
+     - The base takes the calibrated estimate (``ESTIMATE_WITH_RULES=1``), input ports keep their buffers
+       through every repair, and slew is repaired 10% inside its limit at the global route before hold repair.
+       Runs PW3 and PW4 show the two slew misses gone and the electrical group passing.
+     - sign-off ``electrical`` of the base (PW4, PW15, PW16, PW17, release run)
+   * - PR5
+     - Leakage is 0.03 mW of the base's 16.84 mW of standard-cell power at TT, so swapping cells to higher
+       threshold voltages recovers almost nothing, while it costs setup slack that revision B needs.
+     - low
+     - Threshold swaps are dropped as a lever. The recovery works on the repair cells' number and the wires
+       they drive.
+     - PW1's table of power by class (leakage row)
+   * - PR6
+     - The targeted spare kits stood at fixed coordinates in the spare table. On PW16 they reached every edit
+       within 40 um only because the recovered placement moved little.
+     - high
+     - Each targeted kit's row names its part of revision B's edit list by a query (the edits' group and the
+       name of the cell that they add). After global placement the flow makes the edit list on the placement's
+       own netlist and places each kit at the median of its edits' points (``scripts/spare_kits.py``); the
+       general pool keeps its grid. The synchronizers now go onto their first stages before the kits, since the
+       reset synchronizer's second stage is one of the counter's cells. The own spare check holds each kit to
+       40 um of its edits on the layout's own edit list (item reach), and refuses a layout whose counter kit was
+       moved away (``make check-spares-case``, in CI).
+     - own spare check (item reach) on the placed and routed base and grade; revision B's spare map on the
+       release build (PW19 and PW22: 167 edits, none beyond 40 um, bank edits 4.3 um from their spares on
+       average, 9.6 um on PW16); the cost of the query in area and power, run PW20
+   * - PR7
+     - ``flow/eco_reserve.tcl`` wrote the constraints' setup uncertainty as the number 30, so a change of the
+       constraints would silently change what the reserve means.
+     - medium
+     - The script reads the setup uncertainty for all clocks from the constraints that read_sdc took and adds
+       the reserve to it; constraints that give none, or several that differ, stop the flow. The flow log
+       names both figures.
+     - the placement log line ``revision B reserve: 100 ps over the constraints' 30 ps at 214 clock pins``;
+       ``make check-reserve-case`` (in CI): a copy with 41 ps is followed, a copy with two values stops
+   * - PR8
+     - Revision B's hold on PW16 was +5.2 ps, at the edge of the +5 ps aim, and the kits' move changes its
+       neighbourhood.
+     - medium
+     - Judged on the release build: where revision B drops below +5 ps, the fix goes to its local repair (its
+       hold margin or the taken spares' sizes), not to the aim.
+     - revision B's hold in PW22 and the release run
+   * - PR9
+     - The random run's power was measured on PW4 only (16.39 mW, -7.8%), not on the flow that ships.
+     - medium
+     - Measured on the release build of the base and the grade with ``make report-power-random``.
+     - the README's power rows on both activities
+   * - PR10
+     - The register class (8,805 flops, about 5 mW, most of it at the clock pin) is named as what limits the
+       power target, but was not split.
+     - medium
+     - The release build's per-instance table is split by unit and by whether a clock gate feeds each
+       register's clock, with flop counts and the registers whose output seldom switches
+       (``make report-register-power``). This is a measurement for a later change; the RTL is not changed here.
+     - the table in the specification's section Power and area

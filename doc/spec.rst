@@ -878,19 +878,29 @@ revision B touches for all 16 banks in the central channel, at x = 137 to 147 um
 load ports' bank compares and the banks' load blocks meet at the mouth of way 1's pin channel. The pin-channel kits
 lay 100 um and more from them (mean 102 um, largest 207 um). So the bank kits sit in the central channel on either
 side of that point, and the counter, the yield and the load ports' compares get kits beside the cells that they
-connect to. The points are those of the edit list on the base's global placement, which both layouts share up to
-the spares.
+connect to.
+
+Until release 1.3 those points were fixed coordinates in the spare table. Since release 1.4 each targeted row
+names its part of the edit list by a query instead: the edits' group (``bank00`` to ``bank15``, ``counter``,
+``yield``) and the name of the cell that they add (``keep``, ``eq``, ``way``, ``word`` and so on), each edit
+going to the first row that matches it, and the two bank kits splitting the bank edits at their median x. After
+global placement, and after the synchronizers are put onto their first stages, the flow makes the edit list on
+the placement's own netlist, takes each edit's point as the spare map does (the centre of the base cells that its
+nets reach) and places each kit at the median of its edits' points (``scripts/spare_kits.py``). The own spare
+check makes the edit list again on the layout's final netlist and holds each kit within 40 um of its edits. The
+points below are the base's and the grade's on the release build (run PW17's flow); the grade's differ because
+its placement does.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 12 8 68
 
    * - Kit
-     - Point (um)
+     - Query, and point in the base / grade (um)
      - Cells
      - Functions and counts, and what they serve
    * - ``bankwest``, ``bankeast``
-     - (139, 106), (150, 106)
+     - ``bank\d+/.*``, split west and east; (150, 104) and (154, 105) / (134, 94) and (153, 96)
      - 108 each
      - The banks' load blocks and address selects. In each half: ``AND2`` 22 and ``OR2`` 11 (the terms, and the
        series gates of the gates that took one more input), ``OAI21`` 10, ``OA21`` 8, ``INV`` 10, ``AO21`` 7,
@@ -898,29 +908,29 @@ the spares.
        ``OAI31``, ``AOI31``, ``OA31``, ``NOR3``, ``OR3``, ``OR4``, ``AO221``, ``AOI211``, ``AOI221``, ``OA22`` and
        ``AO31`` or ``AOI32``, and for repair ``BUFx4`` 6 and ``HB1`` 3.
    * - ``decode``
-     - (45, 65)
+     - ``bank\d+/word``; (46, 75) / (32, 89)
      - 18
      - The load ports' word decode beside the load pipes: ``AND4`` 5, ``INV`` 8, ``AND2`` 2, ``BUFx4`` 3.
    * - ``compare``
-     - (50, 93)
+     - ``yield/eq|same``; (54, 94) / (45, 98)
      - 20
      - The load ports' bank compares for the yield: ``XNOR2`` 8, ``AND4`` 4 (drive 2), ``AND2`` 2, ``INV`` 2,
        ``BUFx4`` 4.
    * - ``ways``
-     - (62, 120)
+     - ``yield/way``; (58, 122) / (56, 107)
      - 9
      - The yield's way terms: ``AND2`` 4, ``INV`` 3, ``BUFx4`` 2.
    * - ``keep``
-     - (90, 104)
+     - ``counter/keep``; (96, 100) / (104, 96)
      - 14
      - The counter's keep gates and the cancel: ``AOI21`` 4, ``AND2`` 3, ``OR2`` 2, ``INV`` 2, ``BUFx4`` 3.
    * - ``counter``
-     - (128, 106)
+     - ``counter/.*`` (after keep); (137, 103) / (134, 98)
      - 37
      - The eight counter flops (``SDFHx1``) and their next-state logic: ``AO32`` 8, ``INV`` 9, ``AND3`` 4,
        ``AOI21`` 2, ``BUFx4`` 4, ``HB1`` 2.
    * - ``yield``
-     - (135, 104)
+     - ``yield/.*`` (after the compare and the ways); (146, 104) / (135, 99)
      - 23
      - The yield and the grant mask: ``AND2`` 6, ``AO22`` 3, ``INV`` 4, ``AND3`` 2, ``NAND3`` 2, ``OR2`` 2,
        ``BUFx4`` 3, ``HB1`` 1.
@@ -1029,6 +1039,123 @@ RTL's registers, and the own proof (``make eco-equiv``) takes their registers' n
 adds 229 buffers and resizes 19 spares (248 cells by the own count, 238 by the sign-off's, within 250), and keeps
 ports, pins, their order, the outline and the clock tree unchanged (run SP8).
 
+
+Power and area
+==============
+
+Release 1.4 takes repair cells out of both layouts that go to masks, the base at 900 MHz and the 1 GHz grade,
+without giving back a signed-off margin (runs PW1 to PW22, ``runs/pw1_power_area.rst`` and
+``runs/pw17_release_build.rst``). The block sits in each of 96 cores, so every milliwatt of it is about 0.1 W of
+the chip.
+
+Standard-cell power is the sign-off command's ``power_mw`` less its ``macro_power_mw``, at TT on its own
+extraction. It is given on two activities: the sign-off workload, which stores to ways 0 and 1 and loads from
+ways 2 and 3, and the released bench's random run (``+test=random +seed=1``), played through the routed netlist
+by ``make report-power-random`` with the memories' outputs switching at random. The tables by class come from
+``make report-power-classes`` (``scripts/power_classes.py``), release 1.3's from run R12's build and release
+1.4's from the release build.
+
+Standard-cell power of the base by class (mW, TT):
+
+==================================  ============  ============  ============  ============
+Class                               1.3 workload  1.4 workload  1.3 random    1.4 random
+==================================  ============  ============  ============  ============
+Registers                           4.99          5.05          5.15          5.23
+Setup repair buffers and splits     4.92          4.03          4.82          3.77
+Synthesized logic                   3.19          3.02          3.69          3.57
+Clock tree                          2.71          2.67          2.86          2.83
+Port buffers                        0.53          0.65          0.64          0.78
+Hold cells                          0.15          0.18          0.19          0.21
+Remapped gates                      0.13          0.06          0.21          0.09
+Design repair, spares, clock gates  0.21          0.22          0.20          0.23
+All standard cells                  16.84         15.87         17.78         16.70
+==================================  ============  ============  ============  ============
+
+Standard-cell power of the 1 GHz grade by class (mW, TT):
+
+==================================  ============  ============  ============  ============
+Class                               1.3 workload  1.4 workload  1.3 random    1.4 random
+==================================  ============  ============  ============  ============
+Registers                           5.61          5.60          5.98          5.96
+Setup repair buffers and splits     4.63          3.95          5.03          4.33
+Synthesized logic                   3.40          3.27          4.45          4.31
+Clock tree                          3.05          3.26          3.23          3.44
+Port buffers                        0.67          0.71          0.86          0.91
+Hold cells                          0.19          0.15          0.22          0.18
+Remapped gates                      0.19          0.08          0.33          0.15
+Design repair, spares, clock gates  0.28          0.32          0.27          0.33
+All standard cells                  18.03         17.35         20.36         19.60
+==================================  ============  ============  ============  ============
+
+The base's setup repair buffers fell from 14,655 to 7,446 and its cell area from 9,631 to 8,744 um2 (-9.2%);
+the grade's from 9,356 to 8,703 um2 (-7.0%). The power targets of the recovery, 10% below release 1.3 on both
+activities, are missed: the base is 5.7% lower on the workload and 6.1% on the random run, the grade 3.8% and
+3.7%. What is left is the registers' clock power and the wire switching of broadcast nets (the bank read data to
+both load pipes, the commit control's and queue's fan-outs, the store and fill ports), which no repair setting
+reaches.
+
+Registers
+---------
+
+The registers draw about 5 mW of the base's 15.9 mW, nearly all of it inside the cells at the clock pin
+(``make report-register-power``, ``scripts/register_power.py``, on the release build's sign-off workload). A
+register counts as gated where a clock gate feeds its clock pin through the tree, and as quiet where its
+output's switching power is under 2% of its internal power, which is read from the power table and is not a
+toggle count. The base:
+
+=====================  ======  =====  ===========  ========  ===================================================
+Unit                   Clock   Flops  Internal mW  Quiet     Reading
+=====================  ======  =====  ===========  ========  ===================================================
+``u_store_queue``      free    930    1.03         88%       entry state clocked every cycle, seldom changed
+``u_load_pipe_*``      free    718    0.93         17%       the pipes' stages, which change with every load
+``u_snoop_ctrl``       free    582    0.65         95%       snoop slots, idle on the workload
+``u_reg_port``         free    315    0.31         95%       register port, idle on the workload
+``u_fill_evict``       free    241    0.26         96%       fill and eviction state, idle on the workload
+``u_acquire_table``    free    220    0.26         75%       acquire table entries
+``u_commit_ctrl``      free    214    0.29         13%       the commit pipeline
+other units, spares    free    138    0.15         --        synchronizers, bank slices, load order, spare flops
+``u_store_queue``      gated   3648   0.46         72%       queue data and addresses behind their entries' gates
+``u_fill_bus_pipe``    gated   576    0.40         0%        the fill bus stages
+``u_acquire_table``    gated   736    0.08         91%       acquire table lines
+``u_fill_evict``       gated   560    0.02         5%        fill data
+all                            8878   4.84         64%
+=====================  ======  =====  ===========  ========  ===================================================
+
+The 3,358 registers whose clock runs every cycle draw 3.87 mW of the registers' 4.84 mW of internal power, and
+70% of them are quiet on the workload: the store queue's entry state, the snoop slots, the register port, the
+fill and eviction state and the acquire table load every cycle while their data does not change. A clock gate per
+entry or per unit there is the lever for the power target; it is an RTL change, which RTL freeze leaves to a
+later release with a reason from this report. The grade's split is the same by flop count, at 4.29 mW of
+internal power for the free-running registers.
+
+What each step cost in slack
+----------------------------
+
+Setup at functional SS and hold at FF from the sign-off command, on the base and on the grade. A figure moves by
+a few picoseconds from placement alone, so only steps of 5 ps or more are read as caused.
+
+=====  ===============================================================  ===============  ===============
+Run    Step                                                             Base setup/hold  Grade setup/hold
+=====  ===============================================================  ===============  ===============
+R12    release 1.3                                                      +32.8 / +6.9     +10.7 / +7.6
+PW2    setup repair at the tree kept to failing paths                   +28.6 / +7.2     --
+PW6    the same in the grade                                            --               +22.8 / +6.9
+PW3    the calibrated estimate in the base                              +43.2 / +8.0     --
+PW4    port buffers kept, slew margins, global-route repair kept to     +28.1 / +7.7     --
+       failing paths
+PW14   the 100 ps reserve on revision B's paths, slew repair after hold +34.8 / +2.9     --
+PW15   slew repair before hold (b336481)                                +30.9 / +6.7     --
+PW16   clean build of b336481                                           +30.9 / +6.7     +25.4 / +6.1
+PW17   kits by query                                                    +20.8 / +7.7     +30.9 / +6.2
+PW19   the banks' lead 55 ps (release build)                            +25.1 / +9.2     +30.9 / +6.2
+=====  ===============================================================  ===============  ===============
+
+Keeping the tree stage's repair to failing paths cost the base 4 ps and gave the grade 12 ps, since the whole-
+netlist pass had sized the grade for paths that met. The calibrated estimate gave the base 15 ps, which the
+global route's narrower repair took back. The kits by query cost the base 10 ps and 0.4 mW (run PW20 measures
+3.5 ps and 0.42 mW of it against the fixed points on the same flow), since 290 spare cells now stand on the
+logic at the mouth of way 1's pin channel. Revision B keeps its reserve: on the release build it signs off at
++36.3 ps setup.
 
 Verification
 ============

@@ -74,3 +74,25 @@ SG5,same as SG4 with the router's own tree repair after routing (scratch folders
 SG6,same as SG4 without the tree's non-default rule (scratch folders),1 GHz grade to GDS at 40 and 32 ps,,,,,not checked,,,register skew 51.4 and 50.8 ps; at 40 ps one bank's lead 28.4 ps outside its window; the rule was not the cause
 SG7,ac97d7d (scratch folders and release build),1 GHz grade at 40 and 32 ps and base to GDS with the estimates calibrated by the extraction rules; sign-off slack and electrical,10.7 (grade at 40 ps) / 7.2 (grade at 32 ps) / 38.0 (base; sign-off; functional SS),0,7.6 / 2.8 / 8.6 (sign-off; FF),,not checked,,,grade register skew 39.2 / 28.4 ps at 40 ps (taken) and 38.3 / 32.7 ps at 32 ps; electrical 13 of 13 on the grade; base 26.7 ps but electrical failed (2 pins over the 0.32 ns slew limit) so the base keeps its estimate and builds as in R11
 R12,1eb63e0 (clean checkout),whole sign-off run of both revisions and the grade (make signoff),32.8 (revision A) / 18.8 (revision B) / 10.7 (grade; sign-off; functional SS),0 / 0 / 0,6.9 / 6.8 / 7.6 (sign-off; FF),,0 beyond stock classes in all three (60571 / 61135 / 71618 stock markers); 0 router markers,56.9% / 56.9% / 56.4%,72729 / 72958 / 67610,all three SIGNOFF PASS with records; suite 42 passed 0 failed; grade register skew 39.2 / 28.4 ps; release 1.3 declared
+PW1,898137a (reads R12's build),measure: power by class on two activities and repair cells by stage,,,,,,,,"no build; base 16.84 / 17.78 mW standard cells (workload / random), grade 18.03 / 20.36; runs/pw1_power_area.rst"
+PW2,scratch on b4cabec,base to GDS; tree-stage setup repair kept to failing paths; sign-off subsets,28.6,,7.2,,,8778 um2 cells,,15.72 mW standard cells; 2 slew misses and a port buffer lost
+PW3,scratch on b4cabec,base: PW2 with the calibrated estimate,43.2,,8.0,,,8635 um2 cells,,15.61 mW; port buffers rp_addr[1] and [3] lost
+PW4,scratch on b4cabec,"base: PW3 with port buffers kept, slew margins, global-route repair kept to failing paths",28.1,,7.7,,,8590 um2 cells,,15.51 mW; electrical pass; random run 16.39 mW
+PW5,scratch on b4cabec,base: PW4 with repair priced by the random run's activity,,,,,,,,15.48 mW; 2 slew misses; dropped
+PW6,scratch on b4cabec,grade: tree-stage setup repair kept to failing paths,22.8,,6.9,,,8766 um2 cells,,17.16 mW; electrical pass; skew 36.5 ps
+PW7,scratch on b4cabec,grade: PW6 with global-route repair kept to failing paths,3.7,,,,,8655 um2 cells,,17.14 mW; setup below +10 ps; dropped
+PW8,scratch on b4cabec,base: power recovery and slack spending at the global route,,,,,,,,recovery taken back; dropped
+PW9,scratch on b4cabec,base: PW3 without global placement's virtual rebuffering,,,,,,,,more hold cells; dropped
+PW10,scratch on b4cabec,base: placement repair kept to failing paths,-25.5 (global route),,,,,,,dropped
+PW11,scratch on b4cabec,base: PW4 with the routed repair's recovery,,,,,,,,no effect; dropped
+PW12,scratch on b4cabec,base: PW4 without the largest clock buffer,,,,,,,,15.47 mW; skew 35.9 ps; dropped
+PW13,scratch on b4cabec,base: PW4 with power recovery at the global route,,,,,,,,-14 um2; negligible; dropped
+PW14,scratch on b4cabec,base: PW4 with the revision B reserve and slew repair after hold,34.8,,2.9,,,8564 um2 cells,,15.58 mW; hold below +5 ps
+PW15,scratch on b4cabec,base: PW14 with slew repair before hold (the flow of b336481),30.9,,6.7,,,8564 um2 cells,,15.58 mW; electrical pass
+PW16,b336481 (clean checkout),all three to GDS; sign-off subsets,30.9 (A) / 21.7 (B) / 25.4 (grade); sign-off; functional SS,,6.7 / 5.2 / 6.1 (sign-off; FF),,,8563.9 / -- / 8770.8 um2 cells,,"82.164 mW (A) and 91.052 mW (grade); revision B 176 edits on spares, none beyond 40 um"
+PW17,e00b89e (build folder),all three to GDS with the kits by query; base and grade whole sign-off with --record; revision B slack and electrical,20.8 (A) / 20.6 (B) / 30.9 (grade; sign-off; functional SS),,7.7 / 7.7 / 6.2 (sign-off; FF),,,8717.9 / -- / 8703.2 um2 cells,,base SIGNOFF PASS but own clock check fails (bank 3 75.1 ps ahead at SS); grade SIGNOFF PASS; 82.587 / 91.233 mW
+PW18,e00b89e with the banks' lead 52 ps (scratch),base to GDS; placement slack electrical power,31.7,,9.0,,,8748.3 um2 cells,,clock check passes (leads 34.2 to 67.2 ps); 2 slew items fail at SS; dropped
+PW19,cbae7d7 (build folder),base with the banks' lead 55 ps; whole sign-off with --record,25.1,0,9.2,,0 beyond stock classes,8744.0 um2 cells,,SIGNOFF PASS (28); 82.554 mW (15.87 mW standard cells); leads 35.7 to 56.3 ps; skew 36.0 / 26.5 ps; taken
+PW20,PW18 with the kits at PW16's fixed points (scratch),base to GDS; placement slack electrical power,35.2,,7.0,,,8552.1 um2 cells,,"measurement: the kits by query cost 196 um2, 0.42 mW and 3.5 ps"
+PW21,PW19 with the kits in free sites between placed cells (scratch),base and revision B to GDS; placement slack electrical power,25.9,,6.5,,,8670.3 um2 cells,,2 slew items fail at SS; an edit 40.0 um from its spare; dropped
+PW22,953fb7c (build folder),revision B on PW19's base; whole sign-off with --record,36.3 (sign-off; functional SS),0,7.3 (sign-off; FF),,0 beyond stock classes,8754.0 um2 cells,,"first build before the edit list was mended: equiv and rtl failed on load pipe 1 (55 / 51 registers); mended: SIGNOFF PASS (29), eco_cells 111, own count 144"

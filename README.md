@@ -27,15 +27,19 @@ tree and the global route keeps to the cells of failing paths, the base's wire e
 extraction rules, input ports keep their buffers, slew is repaired 10% inside its limit before hold repair at
 the global route, and the base's repair aims 100 ps beyond its margin on the paths where revision B adds a gate
 level. Later commits place the targeted spare kits at the cells of their part of revision B's edit list, found
-by query after global placement, and take the reserve's base from the constraints. Which figures are from which
+by query after global placement, take the reserve's base from the constraints, clock the base's banks 55 ps ahead
+of the registers as the grade's are, and mend revision B's edit list for a load-grant gate that repair split off. Which figures are from which
 run:
 
 - the targets table and the release 1.3 section below: run R12, `make signoff` on a clean checkout of 1eb63e0;
 - the recovery flow of b336481 on the sign-off command's subsets (slack, electrical, power, placement): run PW16,
-  recorded in `runs/pw1_power_area.rst` with runs PW1 to PW15.
+  recorded in `runs/pw1_power_area.rst` with runs PW1 to PW15;
+- the current flow: runs PW17 to PW22 in `runs/pw17_release_build.rst` (base 8,744 um2 and 15.87 mW of standard
+  cells, revision B +36.3 ps, grade 8,703 um2 and 17.35 mW).
 
-The sign-off record (`runs/signoff.csv`) is still release 1.3's, so a whole sign-off of main (`make signoff`)
-fails its record check until the record is renewed from a build of the current flow. Netlist freeze is lifted for
+The sign-off record (`runs/signoff.csv`) was renewed from the build of the current flow with `--record` (runs
+PW19 and PW22 for the base and revision B, PW17 for the grade, `runs/pw17_release_build.rst`), where all three
+ended SIGNOFF PASS; the clean-checkout release run of that commit has not been run yet. Netlist freeze is lifted for
 the recovery (see Netlist freeze), since its purpose is to change the base's repair cells.
 
 ![Routed block of revision A, runs SP8, R11 and R12](doc/layout.png)

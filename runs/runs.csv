@@ -96,3 +96,4 @@ PW19,cbae7d7 (build folder),base with the banks' lead 55 ps; whole sign-off with
 PW20,PW18 with the kits at PW16's fixed points (scratch),base to GDS; placement slack electrical power,35.2,,7.0,,,8552.1 um2 cells,,"measurement: the kits by query cost 196 um2, 0.42 mW and 3.5 ps"
 PW21,PW19 with the kits in free sites between placed cells (scratch),base and revision B to GDS; placement slack electrical power,25.9,,6.5,,,8670.3 um2 cells,,2 slew items fail at SS; an edit 40.0 um from its spare; dropped
 PW22,953fb7c (build folder),revision B on PW19's base; whole sign-off with --record,36.3 (sign-off; functional SS),0,7.3 (sign-off; FF),,0 beyond stock classes,8754.0 um2 cells,,"first build before the edit list was mended: equiv and rtl failed on load pipe 1 (55 / 51 registers); mended: SIGNOFF PASS (29), eco_cells 111, own count 144"
+R13,b44c0d8 (clean checkout),whole sign-off run of both revisions and the grade (make signoff),25.1 (revision A) / 36.3 (revision B) / 30.9 (grade; sign-off; functional SS),0 / 0 / 0,9.2 / 7.3 / 6.2 (sign-off; FF),,0 beyond stock classes in all three (71002 / 71401 / 64355 stock markers); 0 router markers,55.3% / 55.3% / 55.3%,63955 / 64065 / 62936,"all three SIGNOFF PASS with records; suite 43 passed 0 failed; 55 minutes; standard cells 15.87 / 15.94 / 17.35 mW, cell area 8744 / 8754 / 8703 um2; release 1.4 declared"

@@ -13,84 +13,75 @@ Two revisions are delivered. In revision A (the base) a store commit beats a loa
 lets the load win unless the commits to that way's banks have lost twice running, which a two-bit counter per way
 tracks. Revision B is built as an ECO on the base layout, from patches in `eco/` that make applies to a copy of the
 RTL and testbench. Both layouts that go to masks carry 987 spare cells with 101 tie cells (124.6 um2), which the
-flow places after global placement, and revision B takes 176 of them for its logic and its counter flops.
+flow places after global placement, and revision B takes 169 of them for its logic and its counter flops.
 
 The 1 GHz grade is the base built again from the same RTL and testbench at a core period of 1.000 ns, with
 release 1.1's outline, pins and pin order, so that the chip floorplan and the LSU and L2 owners' pin order hold for
 both grades. Its targets are the base's with a `grade-` prefix (`make grade-views`), and it builds in
 `build/grade_1ghz` from `flow/grade_1ghz.mk` and `constraints/swiftlet_stb_1ghz.*.sdc`.
 
-## State of main
+Release 1.4 (section Release 1.4) takes power and area out of both layouts that go to masks: setup repair keeps
+to failing paths, the base takes the calibrated wire estimate, and the spare kits follow revision B's edits. The
+base's standard cells take 9.2% less area and 5.7% less power than in release 1.3, the grade's 7.0% and 3.8%; the
+10% power targets are missed and listed below.
 
-Main's flow has changed since release 1.3. Commit b336481 recovers power and area: setup repair at the clock
-tree and the global route keeps to the cells of failing paths, the base's wire estimates are calibrated by the
-extraction rules, input ports keep their buffers, slew is repaired 10% inside its limit before hold repair at
-the global route, and the base's repair aims 100 ps beyond its margin on the paths where revision B adds a gate
-level. Later commits place the targeted spare kits at the cells of their part of revision B's edit list, found
-by query after global placement, take the reserve's base from the constraints, clock the base's banks 55 ps ahead
-of the registers as the grade's are, and mend revision B's edit list for a load-grant gate that repair split off. Which figures are from which
-run:
+![Routed block of revision A, run R13](doc/layout.png)
 
-- the targets table and the release 1.3 section below: run R12, `make signoff` on a clean checkout of 1eb63e0;
-- the recovery flow of b336481 on the sign-off command's subsets (slack, electrical, power, placement): run PW16,
-  recorded in `runs/pw1_power_area.rst` with runs PW1 to PW15;
-- the current flow: runs PW17 to PW22 in `runs/pw17_release_build.rst` (base 8,744 um2 and 15.87 mW of standard
-  cells, revision B +36.3 ps, grade 8,703 um2 and 17.35 mW).
-
-The sign-off record (`runs/signoff.csv`) was renewed from the build of the current flow with `--record` (runs
-PW19 and PW22 for the base and revision B, PW17 for the grade, `runs/pw17_release_build.rst`), where all three
-ended SIGNOFF PASS; the clean-checkout release run of that commit has not been run yet. Netlist freeze is lifted for
-the recovery (see Netlist freeze), since its purpose is to change the base's repair cells.
-
-![Routed block of revision A, runs SP8, R11 and R12](doc/layout.png)
-
-The routed base of run SP8 (the same layout as R11's and R12's), drawn by `make picture` without wires, supply grid or fill
+The routed base of run R13 (release 1.4), drawn by `make picture` without wires, supply grid or fill
 and scaled to 900 pixels: the banks in two rows with their pin channels between the pairs, the store-data macros
 at the west edge, the logic in the west region and the central channel, and the east region along the east edge.
 The spare clusters show as small blocks in the pin channels, the central channel and on the grid of the west and
-east regions, and the bank kits on either side of way 1's pin channel mouth.
+east regions, and the bank, counter and yield kits at way 1's pin channel mouth, where revision B's edits are.
 
-![Routed block of the 1 GHz grade, runs SG7 and R12](doc/layout_1ghz.png)
+![Routed block of the 1 GHz grade, run R13](doc/layout_1ghz.png)
 
-The routed 1 GHz grade of run SG7 (the same layout as R12's), drawn by `make grade-picture` in the same way. Floorplan, regions and
+The routed 1 GHz grade of run R13, drawn by `make grade-picture` in the same way. Floorplan, regions and
 grid are the base's, and the cells differ by synthesis and repair at the shorter period.
 
 ## Targets and results
 
-All figures are from run R12, `make signoff` on a clean checkout of commit 1eb63e0 (release 1.3), unless a row
-names another source. The base's and revision B's final DEFs are byte for byte those of run R11 (whose layouts
-equal SP8's), and the grade's that of run SG7, since every stage runs at a fixed thread count. Figures on paths through the macros rest on the kit's
-typical-only macro views, derated by 10%, and are estimates.
+All figures are from run R13, `make signoff` on a clean checkout of commit b44c0d8 (release 1.4), unless a row
+names another source. Every stage runs at a fixed thread count, so R13's layouts are those of runs PW19 (base),
+PW22 (revision B) and PW17 (grade), from which the record was renewed. Figures on paths through the macros rest
+on the kit's typical-only macro views, derated by 10%, and are estimates. Release 1.3's figures are in its
+section and in `runs/r12_release.rst`.
 
 | Target | Limit | Revision A (base) | Revision B (ECO on the spares) | 1 GHz grade (base) | State |
 |---|---|---|---|---|---|
-| Core clock at SS | 1.111 ns (A, B) and 1.000 ns (grade), setup uncertainty 30 ps, 5% OCV | setup WNS +32.8 ps (functional SS), +214.2 ps in shift | setup WNS +18.8 ps (functional SS, the queue's picked flags), +214.3 ps in shift | setup WNS +10.7 ps at 1.000 ns (functional SS, a fill bus input), +140.5 ps in shift (the register port's read) | met |
-| Hold at every corner | uncertainty 8 ps | WNS +6.9 ps at FF, both modes | WNS +6.8 ps at FF, both modes | WNS +7.6 ps at FF, both modes | met |
-| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks 16 of 16; port skew 12.8 ps | as A; port skew 12.8 ps | sdc 21 of 21 against the grade's budgets, constrained, clocks 16 of 16; port skew 23.5 ps; electrical 13 of 13 | met |
+| Core clock at SS | 1.111 ns (A, B) and 1.000 ns (grade), setup uncertainty 30 ps, 5% OCV | setup WNS +25.1 ps (functional SS, a store address input into the snoop unit), +105.2 ps in shift | setup WNS +36.3 ps (functional SS, the same input), +105.0 ps in shift | setup WNS +30.9 ps at 1.000 ns (functional SS, the fill bus valid into its gate), +134.1 ps in shift | met |
+| Hold at every corner | uncertainty 8 ps | WNS +9.2 ps at FF, both modes | WNS +7.3 ps at FF, both modes | WNS +6.2 ps at FF, both modes | met |
+| Port budgets and clocks | the specification's input and output delays, port registers near the mean arrival | sdc 21 of 21, constrained, clocks 16 of 16; port skew 19.6 ps | as A; port skew 19.7 ps | sdc 21 of 21 against the grade's budgets, constrained, clocks 16 of 16; port skew 16.1 ps; electrical 13 of 13 | met |
 | Stores per kcycle | at least 990 | 1000 | 1000 | 1000 | met |
 | Loads per kcycle | at least 1980 | 2000 | 2000 | 2000 | met |
 | Load data and snoop latency | within 4 cycles | 4 | 4 | 4 | met |
-| Cells | about 48,000 | 48,533 synthesized; 72,729 placed with scan, spares, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proofs and the sign-off's netlist); 72,958 placed | 48,063 synthesized; 67,610 placed | met |
-| Spare cells | about 1% of the placed cells, the plan's kits | 987 spares and 101 ties, 124.6 um2 (+0.22% of the core); own spare check 5 of 5 | 176 spares taken, 811 left tied; own spare check 5 of 5 | 987 spares and 101 ties, 124.6 um2; own spare check 5 of 5 | met |
-| ECO size | at most 250 cells added or moved |  | 238 by the sign-off's count (229 added, 9 moved); 248 by the own count (229 added, 19 resized spares of which 9 also moved; none removed) |  | met |
-| Revision B in metal | no cell added, moved or resized; nothing below the first metal changes |  | the metal-only build (`make eco-metal`, run SP8): 0 cells changed, frozen 7 of 7 with placement and base layers, masks V1 and M2 to M7 only; setup -59.6 ps at the router's extraction |  | open (timing) |
+| Cells | about 48,000 | 48,533 synthesized; 63,955 placed with scan, spares, clock tree, hold and repair buffers | 49,123 synthesized (patched RTL, for the proofs and the sign-off's netlist); 64,065 placed | 48,063 synthesized; 62,936 placed | met |
+| Standard-cell area (recovery) | lower than release 1.3 (9,631 um2 base, 9,356 um2 grade) | 8,744 um2 (-9.2%) |  8,754 um2 | 8,703 um2 (-7.0%) | met |
+| Standard-cell power (recovery) | 10% below release 1.3 on the sign-off workload and on the random run: at most 15.16 and 16.00 mW (base), 16.23 and 18.32 mW (grade) | 15.87 mW on the workload (-5.7%), 16.70 mW on the random run (-6.1%) | 15.94 mW on the workload | 17.35 mW on the workload at 1 GHz (-3.8%), 19.60 mW on the random run (-3.7%) | open (missed, see below) |
+| Spare cells | about 1% of the placed cells, the plan's kits | 987 spares and 101 ties, 124.6 um2 (+0.22% of the core), targeted kits placed by query at their edits; own spare check 6 of 6 | 169 spares taken, the rest tied; own spare check 5 of 5 and the spare map (167 edits, none beyond 40 um) | 987 spares and 101 ties, 124.6 um2; own spare check 6 of 6 | met |
+| ECO size | at most 250 cells added or moved |  | 111 by the sign-off's count; 120 by the own count (110 added, 10 resized spares; none moved or removed) |  | met |
+| Revision B in metal | no cell added, moved or resized; nothing below the first metal changes |  | the metal-only build (`make eco-metal`, run R13): 0 cells changed, masks V1 and M2 to M7 only; setup +16.6 ps and hold +8.7 ps at the router's extraction after its rounds of spare buffers; the sign-off command's slack and electrical on R13's build: setup +25.2 ps and hold +9.2 ps pass, electrical fails on 4 spare AND3 inputs at 0.3231 ns against the 0.32 ns slew limit |  | open (slew, by 1%) |
 | Outline | die at most 59,879 um2, 1.5:1, 52% at RTL freeze | die 298.08 x 200.88 um (59,878 um2), core 293.76 x 196.56 um | same outline (frozen) | release 1.1's die and core as fixed figures (own floorplan check) | met |
-| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 56.9% (own check) | 56.9% (sign-off placement) | 56.4% (own check) | met |
+| Routed utilization | at most 57.2% (52% and the 10% growth allowance) | 55.3% (own check) | 55.3% (own check) | 55.3% (own check) | met |
 | Macro area | at least 22,939 um2 | 22,939.8 um2 | same macros (frozen) | 22,939.8 um2 | met |
 | Pin sides, pin order, macro orientation | the pin order table; macros facing their channels | 1,613 of 1,613 pins in order, all 18 macros as planned | pins frozen (pin_order) | 1,613 of 1,613 pins in order, all 18 macros as planned | met |
 | Routing | no marker, open or short; signals on M1 to M7 | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | 5 of 5 items, 0 router markers | met |
-| DRC | no rule class beyond a stock block's | none beyond the stock classes (60,571 stock markers) | none beyond the stock classes (61,135 stock markers) | none beyond the stock classes (71,618 stock markers) | met |
+| DRC | no rule class beyond a stock block's | none beyond the stock classes (71,002 stock markers) | none beyond the stock classes (71,401 stock markers) | none beyond the stock classes (64,355 stock markers) | met |
 | LVS | every pin and port on its net | 7 of 7 items | 7 of 7 items | 7 of 7 items | met |
 | Static IR drop | 3% per rail, fed at the chip grid's M8 crossings every 21.6 um | 2.46% VDD, 2.27% VSS | 2.46% VDD, 2.27% VSS | 2.73% VDD, 2.52% VSS | met (estimate: macro power) |
-| Power | reported | 83.4 mW on the workload at 900 MHz | 83.5 mW | 91.9 mW on the workload at 1 GHz | estimate |
-| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 26.7 / 17.5 ps, insertion 332.7 ps at SS, macro leads 46.9 to 64.0 ps (SS) and 19.8 to 34.9 ps (FF) | skew 26.8 / 17.6 ps, insertion 332.9 ps at SS, leads 46.9 to 64.1 ps and 19.8 to 34.9 ps | skew 39.2 / 28.4 ps, macro leads 36.4 to 60.5 ps (SS) and 11.1 to 32.6 ps (FF) | met |
-| Vt mix (own check) | SLVT at most 35% | SLVT 0.2%, LVT 15.9% | SLVT 0.2%, LVT 15.9% | SLVT 0.8%, LVT 18.2% | met |
+| Power | reported | 82.6 mW on the workload at 900 MHz | 82.6 mW | 91.2 mW on the workload at 1 GHz | estimate |
+| Clock tree (own check) | register skew 40 ps at SS and FF; macros 50 +/- 20 ps early at SS, 25 +/- 20 at FF | skew 36.0 / 26.5 ps, insertion 313.5 ps at SS, macro leads 35.7 to 56.3 ps (SS) and 16.4 to 32.2 ps (FF) | skew 35.8 / 26.5 ps, insertion 313.8 ps at SS, leads 35.6 to 56.3 ps and 16.4 to 32.3 ps | skew 29.8 / 24.3 ps, macro leads 40.3 to 63.8 ps (SS) and 16.6 to 36.0 ps (FF) | met |
+| Vt mix (own check) | SLVT at most 35% | SLVT 0.6%, LVT 27.5% | SLVT 0.6%, LVT 27.4% | SLVT 1.1%, LVT 32.9% | met |
 | Scan (own check) | 17 chains, none mixing clocks, shift through every chain | 16 chains of 552 or 553 flops on clk with the 73 spare flops, one of 34 on reg_clk; shift passes, a cut chain fails | the chains of the base, with the counter on 8 of their spare flops; shift passes, a cut chain fails | 17 chains as A's; shift passes, a cut chain fails | met |
-| Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 | equiv 6 of 6 with the counter on renamed spare flops; routed netlist proven equal to the patched RTL (`make eco-equiv`, spare flops named after their registers) | equiv and rtl 6 of 6; routed netlist proven equal to the RTL (`make grade-equiv`) | met |
+| Equivalence | final netlist equal to the RTL | equiv and rtl 6 of 6 | equiv and rtl 6 of 6 with the counter on renamed spare flops; routed netlist proven equal to the patched RTL (`make eco-equiv`) | equiv and rtl 6 of 6; routed netlist proven equal to the RTL (`make grade-equiv`) | met |
 | Frozen base | ports, pins, pin order, outline, clock tree |  | frozen 5 of 5 items, no exception |  | met |
 | Crossings | every crossing listed and built as listed | 10 of 10 items | 10 of 10 items | 10 of 10 items | met |
 | Testbench, coverage, mutants | every run passes; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 95% of mutants; gate simulation 24 of 24 | 16 of 16 bench items with the new cases; 99.7% lines, 99.3% branches; 100% and 100% of mutants; gate simulation of the ECO netlist 24 of 24 | 16 of 16 bench items; 99.7% lines, 99.3% branches; 100% and 90% of mutants (two control survivors); gate simulation 24 of 24 | met |
 | Reset state (own check) | no control output unknown after reset | passes on the RTL and the final netlist | passes on the patched RTL and the ECO netlist | passes on the routed netlist | met |
+
+Standard-cell power is the sign-off command's `power_mw` less its `macro_power_mw` on the workload, and the
+routed netlist's power at TT on the released bench's random run (`make report-power-random`, with the memories'
+outputs switching at random). The tables by class are in the specification's section Power and area, from
+`make report-power-classes` on R13's build (`runs/r13_power_classes.txt`).
 
 ## What is closed and what is open
 
@@ -145,14 +136,15 @@ its kit (a layout with one spare input cut from its tie is refused). The constra
 estimated or extracted wires after the tree, at the global route and before the routed repair: the ports' delays
 are referred to the register nearest the mean clock arrival, which the flow had chosen before the wires were
 known, and hold repair padded every input by about 12 ps at FF. That padding had set the 1 GHz grade's thin margin
-on the fill bus inputs. With the spares the base uses 56.9% of the core as before, and the grade 55.6% (56.4% with the calibrated estimate below).
+on the fill bus inputs. With the spares the base used 56.9% of the core in release 1.3, and the grade 55.6% (56.4% with the calibrated estimate below); release 1.4's recovery takes both to 55.3%.
 
 Revision B is built from the same edit list on the spares (`ECO_STYLE=spares`): each added cell takes the nearest
 free spare of its function within 40 um, a gate that took one more input keeps its cell behind a spare AND or OR,
 and the counter is built on eight spare flops that keep their `spare_*` names. Local repair then sizes the taken
 spares and adds buffers beside them. The sign-off command's equivalence pairs the renamed counter flops with the
-patched RTL's registers (equiv 6 of 6). Revision B adds 229 buffers and resizes 19 spares, 238 cells by the
-sign-off's count and 248 by the own count.
+patched RTL's registers (equiv 6 of 6). In release 1.3 revision B added 229 buffers and resized 19 spares, 238
+cells by the sign-off's count and 248 by the own count; on release 1.4's base, with the reserve and the kits at
+its edits, it adds 110 cells and resizes 10 spares, 111 by the sign-off's count and 120 by the own count.
 
 The grade's two misses of run R11 are closed (runs SG4 to SG7, `runs/sg4_grade_tree.rst`). The port buffer of
 `ld0_req_addr[26]` had been taken out by the global route's repair, after the placement had given it back; every
@@ -164,32 +156,47 @@ before the first estimate the placed tree reads within -5 to +8 ps of the routed
 is 39.2 ps at SS. The spare flop that run SP8 named as the cause was no outlier. The fill bus valid's gate, which
 missed by 5.7 ps on another tree (SG3), takes the LVT cell, and the grade signs off at +10.7 ps and +7.6 ps.
 
+The power and area recovery of release 1.4 (runs PW1 to PW22, `runs/pw1_power_area.rst` and
+`runs/pw17_release_build.rst`) measured where the standard cells' power goes on two activities and which stage
+adds the repair cells, then took them out at their causes: setup repair at the clock tree and the global route
+keeps to the cells of failing paths (the tree stage had sized and buffered the whole netlist for 16 failing
+endpoints), the base takes the calibrated wire estimate with its slew repaired 10% inside the limit before hold
+repair and its input ports' buffers kept, and the base's repair aims 100 ps beyond its margin on the paths where
+revision B adds a gate level, taking the base from the loaded constraints. The targeted spare kits are placed by
+query at revision B's edits after global placement, the base's banks are clocked 55 ps ahead as the grade's are,
+and revision B's edit list takes a load-grant gate that repair had split off. The review of the change is in
+doc/design_review.rst (rows PR1 to PR10), and the power and area by class in the specification.
+
 `signoff/pending` is empty: nothing of the sign-off command's was found wrong. Still open, with their figures:
 
+- The standard-cell power targets of the recovery are missed after the attempts of runs PW2 to PW15 (repair kept
+  to failing paths at the tree and the global route, the calibrated estimate, routed recovery, repair priced by
+  activity, clock buffer sizes, power recovery): the base draws 15.87 mW on the workload and 16.70 mW on the random
+  run against at most 15.16 and 16.00 mW, the grade 17.35 and 19.60 mW against 16.23 and 18.32 mW. What is left
+  is the registers' clock power and the wire switching of broadcast nets (the bank read data to both load pipes,
+  the commit control's and queue's fan-outs, the store and fill ports). Of the base's 4.84 mW of register internal
+  power, 3.87 mW is in the 3,358 registers whose clock runs every cycle, and 70% of those seldom change on the
+  workload (the store queue's entry state, the snoop slots, the register port, the fill and eviction state, the
+  acquire table; `runs/r13_register_power.txt`): gating their clocks is an RTL change, left to a later release.
+- The kits by query cost the base 196 um2, 0.42 mW and 3.5 ps of setup against the fixed points of release 1.3 on
+  the same flow (run PW20), because 290 spare cells now stand on the logic at way 1's pin channel mouth. Kits in
+  the free sites between the placed cells (PW21) took back 74 um2 and 0.26 mW but left two slew items failing, and
+  were not taken.
 - Revision B as a change of the metal masks alone. `make eco-metal` builds it in `build/eco_metal` on the same
-  spares, with no cell added, moved or resized and no change below the first metal (the mask comparison lists
-  V1 and M2 to M7; the sign-off command's frozen check keeps placement and base layers, 7 of 7, with 1,585 nets
-  rerouted, and its equiv and rtl pass 6 of 6 with the counter on renamed spare flops), but its setup misses by 59.6 ps at the router's extraction after two rounds of spare
-  buffers. Each gate that took one more input in the directed ECO is a gate in series in metal, one level more on
-  the load-block and address-select paths, and the base gates and flops that now drive the spares' nets cannot be
-  sized. Three attempts (SP3, SP5, SP6) did not close it, so revision B ships with repair buffers, as the
-  fallback allows.
-- The base builds its tree on the wire estimate without the extraction rules. Calibrated, its tree met the same
-  skew (26.7 ps) but its repair left two pins 2% over the 0.32 ns slew limit at sign-off (run SG7), which was not
-  taken further; without the rules it signs off as in release 1.2, 13.3 ps inside its skew bound.
-- The grade's register skew is 39.2 ps at SS against the 40 ps bound. The build repeats exactly at its thread
-  count, so R12 reproduced SG7's figure, but a change to the grade's netlist or flow can take it over: the routed
-  tree still spreads 4.6 ps more than the tree stage estimated. The router's own repair of a routed tree did not
-  serve (its skew counts the clock gates' and macros' pins), and a tighter tree target moved the result either
-  way (runs SG3 to SG7).
-- With the calibrated estimate the grade's repair took 4.9% more cell area (9,356 um2, 56.4% of the core, within
-  57.2%), buffering and remapping more and swapping fewer cells to LVT (18.2% against 32.5%); why it chose so was
-  not looked into.
-
-- The first routes of global routing still overflow by 30,084 tracks in the base (41% of run R4's) and by 37,000 to
-  57,000 in the grade, though the congestion rounds remove it. In the grade the nets of the 200 worst paths are
-  routed 5.3% over the half-perimeter of their pins, against 6.9% over all nets, so the overflow's detours cost the
-  paths little and its cause was not taken further.
+  spares, with no cell added, moved or resized and no change below the first metal (masks V1 and M2 to M7). On the
+  recovered base, with the reserve on revision B's paths, its setup is +16.6 ps and its hold +8.7 ps at the
+  router's extraction (release 1.3: -59.6 ps). The sign-off command's slack and electrical groups on R13's
+  metal-only build (run by hand after R13, `--only slack,electrical`) pass setup (+25.2 ps, the base's own worst
+  path) and hold (+9.2 ps), but four inputs of two spare AND3 cells in the bankeast kit reach 0.3231 ns against
+  the 0.32 ns slew limit, and no further sign-off group was run on it. Revision B therefore still ships with
+  repair buffers, as the fallback allows; a spare buffer on the nets that drive those inputs is the next step.
+- Revision B's edit list (`scripts/eco_plan.py`) finds nets by their values in 4,096 random states. On release
+  1.4's base it missed, for bank 12, a gate that carries the commit read into load pipe 1 alone, which only the
+  sign-off command's equivalence found (run PW22); the search now takes such gates. The flow has no wider
+  simulation of the edit list against the patched RTL of its own: the own proof (`make eco-equiv`) and the
+  sign-off command's equiv and rtl are what judge it.
+- The first routes of global routing overflowed by 30,084 tracks in release 1.3's base and by 37,000 to 57,000 in
+  the grade, though the congestion rounds remove it; not measured again on release 1.4.
 - In the grade's mutant draw a second control mutant survives the twelve released runs: `compare_slot[2]` stuck
   at 1 where it clears slot 2's wait count, so a snoop held in slot 2 is never NACKed at the timeout. The testbench
   is locked as released, so since 559c52e (after release 1.2) fourteen more seeds of its random run are run as
@@ -200,6 +207,11 @@ missed by 5.7 ps on another tree (SG3), takes the LVT cell, and the grade signs 
   than at 900 MHz, and no MTBF figure is derived (the requirements set none). Revision B is not built at 1 GHz.
 - The shift mode's crossings are not searched by the sign-off command (it notes that shift only shifts the
   chains), so its reset entry judges nothing.
+
+Closed in release 1.4 from release 1.3's open list: the base now builds its tree on the calibrated estimate and
+passes the electrical group (its two slew misses were taken to their cause, runs PW3 and PW4); the grade's
+register skew is 29.8 ps at SS (release 1.3: 39.2 ps); and the grade's 4.9% of extra area under the calibrated
+estimate was read (the tree stage's whole-netlist repair, run PW1) and is gone with that repair's scope.
 
 ## RTL freeze
 
@@ -217,6 +229,37 @@ scan flops that replace plain ones after synthesis:
 Without the scan allowance the same rule gives 29,729 / 0.52 = 57,171 um2, or 292.8 x 195.2 um. The frozen
 netlist fills 51.5% of the chosen core. The proposed outline for the limits is the die of 298.08 x 200.88 um
 above.
+
+## Release 1.4
+
+Release 1.4 is declared at commit b44c0d8. Run R13, `make signoff` on a clean checkout of that commit with an
+empty build folder (55 minutes on 15 cores), ended with:
+
+- revision A: **SIGNOFF PASS** (29 checks passed, the record among them): setup +25.1 ps and hold +9.2 ps,
+  82.6 mW (15.87 mW of standard cells), cell area 8,744 um2, static drop 2.46% / 2.27%.
+- revision B: **SIGNOFF PASS** (30 checks passed, the record, the frozen check and the ECO goal of 111 of
+  250 among them): setup +36.3 ps and hold +7.3 ps, on the base's spares with local repair.
+- the 1 GHz grade: **SIGNOFF PASS** (29 checks passed, the record among them): setup +30.9 ps and hold
+  +6.2 ps at 1.000 ns, 91.2 mW (17.35 mW of standard cells), cell area 8,703 um2, static drop 2.73% / 2.52%.
+
+Every own check passed on all three, and the suite closed with `signoff: 43 passed, 0 open (pending), 0 failed` (`runs/r13_release.rst`).
+The record had been renewed from builds of the same flow before that commit (runs PW17, PW19 and PW22), and R13
+reproduced its figures; its three final DEFs are byte for byte those builds'. The commits after b44c0d8 change
+documents and run records, and add the layout pictures and report tables drawn from R13's build.
+
+What changed from release 1.3: setup repair at the clock tree and the global route keeps to the cells of
+failing paths; the base takes the calibrated wire estimate, keeps its input ports' buffers through every repair,
+repairs slew 10% inside its limit before hold repair at the global route, and clocks its banks 55 ps ahead of
+the registers, as the grade does; the base's repair aims 100 ps beyond its margin at the clock pins where
+revision B adds a gate level, over the setup uncertainty that the loaded constraints give; the targeted spare
+kits are placed at the median of their part of revision B's edit list, made on the placement's own netlist after
+global placement, with the synchronizers put onto their first stages before them, and the spare check holds each
+kit within 40 um of its edits; revision B's edit list takes a gate that carries a bank's commit read into the
+load pipes alone. The power and repair reports (`make report-repair-cells`, `report-power-vcd`,
+`report-power-random`, `report-power-classes`, `report-register-power`) are new. The RTL, the testbench, the
+constraints, the outline, the pins and their order, the macros, the grid, the tree's structure and the locked
+limits are those of release 1.3. Release 1.3 stays buildable from its own commit, 1eb63e0, whose record is in its
+own tree.
 
 ## Release 1.3
 
@@ -315,8 +358,9 @@ The base netlist and layout were frozen at commit 6f99b79 (run R5): revision B's
 that make builds from it. The freeze was lifted from 9a2259b on for the spare cells alone, with the constraints
 read again on the wires that came with them (96055b8, 22d23f2), and is set again at the release 1.3 commit,
 1eb63e0, whose base R12 built byte for byte as R11 did. Later changes to the base need a reason from a report, a
-review or a failing test. It is lifted from b336481 on for the power and area recovery, whose reason is the
-recovery job's 10% power and area targets (runs PW1 to PW16), and is to be set again at the next release.
+review or a failing test. It was lifted from b336481 on for the power and area recovery, whose reason was the
+recovery's power and area targets (runs PW1 to PW22), and is set again at the release 1.4 commit, b44c0d8, whose
+base R13 built as run PW19 did. Later changes to the base need a reason from a report, a review or a failing test.
 
 ## Building
 
@@ -324,20 +368,20 @@ Everything is rebuilt from the checkout by make. `build/` holds every result and
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and spare checks and their bad inputs; the grade's port buffer check and its bad input; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; fourteen more seeds of the random run and a mutant that they must catch; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
+| `make ci` | the landing checks: lock, design, bench, coverage and mutants; synthesis and the flow through placement; the flow check on the placed database; equivalence of the placed netlist with the RTL; the early sign-off on the placed DEF; the floorplan and spare checks and their bad inputs; the revision B reserve's constraints case; the grade's port buffer check and its bad input; the four-state reset check on the RTL and the placed netlist, and its bad inputs; the pin order table against its generator; revision B's patched sources, bench, four-state check and their bad inputs; fourteen more seeds of the random run and a mutant that they must catch; the 1 GHz grade's synthesis and placement, with its flow, floorplan and equivalence checks and its early sign-off |
 | `make signoff` | both revisions and the 1 GHz grade from a clean checkout: the routed base and its views, the scan shift simulation, the four-state reset check, the layout, clock-tree, supply-point and spare checks with their bad inputs and the whole sign-off run in both modes; then revision B by ECO on that base's spares, its views, cell count, spare check, equivalence, scan shift, reset and clock checks and its own whole sign-off run, and the metal-only build with its count, spare check and mask comparison and their bad inputs; and the grade's views, floorplan, scan shift, reset, equivalence, layout, clock, supply, spare and port buffer checks and its whole sign-off run, which starts once the base's has ended |
 | `make views` | synthesis and the whole flow of the base to GDS, with the hand-off views in `build/flow/final` |
 | `make grade-views`, `make grade-TARGET` | the 1 GHz grade to GDS with its views in `build/grade_1ghz/flow/final`, or any target of the base on the grade (`grade-place`, `grade-signoff-run`, `grade-check-layout`) |
 | `make eco-views` | revision B by ECO on the base's spares, with its hand-off views in `build/eco/flow/final` (`ECO_STYLE=directed` builds it as in release 1.1, without spares) |
 | `make eco-metal`, `make eco-metal-masks` | revision B as a metal-only change in `build/eco_metal` (timing not closed), and the comparison of its GDS with the base's layer by layer |
-| `make check-spares`, `make eco-check-spares` | the spare cells of the base (or the grade with `grade-`) and of revision B against the spare table |
+| `make check-spares`, `make eco-check-spares` | the spare cells of the base (or the grade with `grade-`) and of revision B against the spare table, and on a base each targeted kit within 40 um of its edits |
 | `make bench`, `make bench-b` | the twelve testbench runs on the base RTL, and on revision B's patched RTL |
 | `make bench-seeds`, `make bench-seeds-case` | fourteen more seeds of the random run, and the snoop timeout mutant that they must catch |
 | `make model` | the protocol models, the pipeline model in both revisions (needs Debian's `rumur`; outside CI) |
 | `make synth`, `make place`, `make cts`, `make route` | the flow up to a stage; each stage restarts from the saved database of the one before when its inputs change |
 | `make report-growth`, `make report-congestion` | cell growth by class, and global-route congestion by area, layer and bus, of a finished build |
 | `make report-paths`, `make report-detours` | the worst setup path of each endpoint by path class with its macro, cell and wire delay (`PATHS_DB` names the database), and the routed length of the worst paths' nets against the half-perimeter of their pins |
-| `make report-power-vcd`, `make report-power-random`, `make report-power-classes` | the random run's port dump, the routed block's standard-cell power at TT on it by class of cell (`POWER_DB`, `POWER_SDC` and `POWER_VCD` name the inputs), and the same beside the sign-off workload's table (`POWER_SIGNOFF_TABLE`) |
+| `make report-power-vcd`, `make report-power-random`, `make report-power-classes`, `make report-register-power` | the random run's port dump, the routed block's standard-cell power at TT on it by class of cell (`POWER_DB`, `POWER_SDC` and `POWER_VCD` name the inputs), and the same beside the sign-off workload's table (`POWER_SIGNOFF_TABLE`), and the registers' share of that table by unit and clock |
 | `make picture` | pictures of the placed and the routed block |
 
 The project needs the `signoff` command for sign-off, Verilator, OpenROAD, KLayout's Python module, ImageMagick's

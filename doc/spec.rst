@@ -1053,7 +1053,7 @@ extraction. It is given on two activities: the sign-off workload, which stores t
 ways 2 and 3, and the released bench's random run (``+test=random +seed=1``), played through the routed netlist
 by ``make report-power-random`` with the memories' outputs switching at random. The tables by class come from
 ``make report-power-classes`` (``scripts/power_classes.py``), release 1.3's from run R12's build and release
-1.4's from the release build.
+1.4's from run R13's build (``runs/r13_power_classes.txt``).
 
 Standard-cell power of the base by class (mW, TT):
 
@@ -1098,7 +1098,8 @@ Registers
 ---------
 
 The registers draw about 5 mW of the base's 15.9 mW, nearly all of it inside the cells at the clock pin
-(``make report-register-power``, ``scripts/register_power.py``, on the release build's sign-off workload). A
+(``make report-register-power``, ``scripts/register_power.py``, on run R13's sign-off workload;
+``runs/r13_register_power.txt``). A
 register counts as gated where a clock gate feeds its clock pin through the tree, and as quiet where its
 output's switching power is under 2% of its internal power, which is read from the power table and is not a
 toggle count. The base:
@@ -1147,15 +1148,15 @@ PW14   the 100 ps reserve on revision B's paths, slew repair after hold +34.8 / 
 PW15   slew repair before hold (b336481)                                +30.9 / +6.7     --
 PW16   clean build of b336481                                           +30.9 / +6.7     +25.4 / +6.1
 PW17   kits by query                                                    +20.8 / +7.7     +30.9 / +6.2
-PW19   the banks' lead 55 ps (release build)                            +25.1 / +9.2     +30.9 / +6.2
+PW19   the banks' lead 55 ps (release build, as R13)                            +25.1 / +9.2     +30.9 / +6.2
 =====  ===============================================================  ===============  ===============
 
 Keeping the tree stage's repair to failing paths cost the base 4 ps and gave the grade 12 ps, since the whole-
 netlist pass had sized the grade for paths that met. The calibrated estimate gave the base 15 ps, which the
 global route's narrower repair took back. The kits by query cost the base 10 ps and 0.4 mW (run PW20 measures
 3.5 ps and 0.42 mW of it against the fixed points on the same flow), since 290 spare cells now stand on the
-logic at the mouth of way 1's pin channel. Revision B keeps its reserve: on the release build it signs off at
-+36.3 ps setup.
+logic at the mouth of way 1's pin channel. Revision B keeps its reserve: in run R13 it signs off at +36.3 ps
+setup.
 
 Verification
 ============

@@ -1104,9 +1104,9 @@ register counts as gated where a clock gate feeds its clock pin through the tree
 output's switching power is under 2% of its internal power, which is read from the power table and is not a
 toggle count. The base:
 
-=====================  ======  =====  ===========  ========  ===================================================
+=====================  ======  =====  ===========  ========  ====================================================
 Unit                   Clock   Flops  Internal mW  Quiet     Reading
-=====================  ======  =====  ===========  ========  ===================================================
+=====================  ======  =====  ===========  ========  ====================================================
 ``u_store_queue``      free    930    1.03         88%       entry state clocked every cycle, seldom changed
 ``u_load_pipe_*``      free    718    0.93         17%       the pipes' stages, which change with every load
 ``u_snoop_ctrl``       free    582    0.65         95%       snoop slots, idle on the workload
@@ -1120,7 +1120,7 @@ other units, spares    free    138    0.15         --        synchronizers, bank
 ``u_acquire_table``    gated   736    0.08         91%       acquire table lines
 ``u_fill_evict``       gated   560    0.02         5%        fill data
 all                            8878   4.84         64%
-=====================  ======  =====  ===========  ========  ===================================================
+=====================  ======  =====  ===========  ========  ====================================================
 
 The 3,358 registers whose clock runs every cycle draw 3.87 mW of the registers' 4.84 mW of internal power, and
 70% of them are quiet on the workload: the store queue's entry state, the snoop slots, the register port, the
@@ -1135,21 +1135,21 @@ What each step cost in slack
 Setup at functional SS and hold at FF from the sign-off command, on the base and on the grade. A figure moves by
 a few picoseconds from placement alone, so only steps of 5 ps or more are read as caused.
 
-=====  ===============================================================  ===============  ===============
-Run    Step                                                             Base setup/hold  Grade setup/hold
-=====  ===============================================================  ===============  ===============
-R12    release 1.3                                                      +32.8 / +6.9     +10.7 / +7.6
-PW2    setup repair at the tree kept to failing paths                   +28.6 / +7.2     --
-PW6    the same in the grade                                            --               +22.8 / +6.9
-PW3    the calibrated estimate in the base                              +43.2 / +8.0     --
-PW4    port buffers kept, slew margins, global-route repair kept to     +28.1 / +7.7     --
+=====  =============================================================================  ===============  ================
+Run    Step                                                                           Base setup/hold  Grade setup/hold
+=====  =============================================================================  ===============  ================
+R12    release 1.3                                                                    +32.8 / +6.9     +10.7 / +7.6
+PW2    setup repair at the tree kept to failing paths                                 +28.6 / +7.2     --
+PW6    the same in the grade                                                          --               +22.8 / +6.9
+PW3    the calibrated estimate in the base                                            +43.2 / +8.0     --
+PW4    port buffers kept, slew margins, global-route repair kept to                   +28.1 / +7.7     --
        failing paths
-PW14   the 100 ps reserve on revision B's paths, slew repair after hold +34.8 / +2.9     --
-PW15   slew repair before hold (b336481)                                +30.9 / +6.7     --
-PW16   clean build of b336481                                           +30.9 / +6.7     +25.4 / +6.1
-PW17   kits by query                                                    +20.8 / +7.7     +30.9 / +6.2
-PW19   the banks' lead 55 ps (release build, as R13)                            +25.1 / +9.2     +30.9 / +6.2
-=====  ===============================================================  ===============  ===============
+PW14   the 100 ps reserve on revision B's paths, slew repair after hold +34.8 / +2.9                   --
+PW15   slew repair before hold (b336481)                                              +30.9 / +6.7     --
+PW16   clean build of b336481                                                         +30.9 / +6.7     +25.4 / +6.1
+PW17   kits by query                                                                  +20.8 / +7.7     +30.9 / +6.2
+PW19   the banks' lead 55 ps (release build, as R13)                                  +25.1 / +9.2     +30.9 / +6.2
+=====  =============================================================================  ===============  ================
 
 Keeping the tree stage's repair to failing paths cost the base 4 ps and gave the grade 12 ps, since the whole-
 netlist pass had sized the grade for paths that met. The calibrated estimate gave the base 15 ps, which the

@@ -9,26 +9,26 @@ command's groups named in each row. Standard-cell power in the table is sign-off
 66.58 mW (base) or 73.88 mW (grade), as in PW1 to PW16. The release build's own ``macro_power_mw`` is 66.68 mW
 (the banks' pins switch 0.10 mW more), so its standard cells draw 15.87 mW by that figure.
 
-=====  ==========================================================  =========  ========  ======  =====  ===============================
-Run    Change (on PW16's flow unless said)                          Cell area  Std. mW   Setup   Hold   Verdict
-=====  ==========================================================  =========  ========  ======  =====  ===============================
+=====  ==========================================================  =========  ========  ======  =====  ================================
+Run    Change (on PW16's flow unless said)                         Cell area  Std. mW   Setup   Hold   Verdict
+=====  ==========================================================  =========  ========  ======  =====  ================================
 PW17   kits by query, synchronizers before the kits (e00b89e)      8,717.9    16.01     +20.8   +7.7   whole sign-off PASS; own clock
-                                                                                                          check fails: bank 3's clock
-                                                                                                          75.1 ps ahead at SS (30 to 70)
+                                                                                                       check fails: bank 3's clock
+                                                                                                       75.1 ps ahead at SS (30 to 70)
 PW18   PW17 with the banks' lead given as 52 ps instead of 60      8,748.3    15.99     +31.7   +9.0   clock check passes (34.2 to
-                                                                                                          67.2 ps); 2 slew items fail
-                                                                                                          at SS; dropped
+                                                                                                       67.2 ps); 2 slew items fail
+                                                                                                       at SS; dropped
 PW19   PW17 with the banks' lead given as 55 ps, as in the grade   8,744.0    15.97     +25.1   +9.2   taken: all groups pass; leads
-                                                                                                          35.7 to 56.3 ps (SS), 16.4 to
-                                                                                                          32.2 ps (FF), skew 36.0 / 26.5
+                                                                                                       35.7 to 56.3 ps (SS), 16.4 to
+                                                                                                       32.2 ps (FF), skew 36.0 / 26.5
 PW20   PW18 with the kits at PW16's fixed points (a measurement)   8,552.1    15.57     +35.2   +7.0   the cost of the query: see below
 PW21   PW19 with the kits in the free sites between global         8,670.3    15.71     +25.9   +6.5   2 slew items fail at SS; a bank
-       placement's cells                                                                                  edit 40.0 um from its spare;
-                                                                                                          dropped
+       placement's cells                                                                               edit 40.0 um from its spare;
+                                                                                                       dropped
 PW22   revision B on PW19's base                                   8,754.0    --        +37.8   +8.9   equiv and rtl fail on 55 and 51
-                                                                                                          registers of load pipe 1; the
-                                                                                                          edit list is mended (below)
-=====  ==========================================================  =========  ========  ======  =====  ===============================
+                                                                                                       registers of load pipe 1; the
+                                                                                                       edit list is mended (below)
+=====  ==========================================================  =========  ========  ======  =====  ================================
 
 Setup is functional SS and hold FF from the sign-off command's ``slack`` group. PW17's base and PW19's base and
 grade ran the whole sign-off command with ``--record``; PW18, PW20 and PW21 ran ``placement``, ``slack``,

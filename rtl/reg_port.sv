@@ -130,8 +130,10 @@ module reg_port #(
     end
   end
 
+  // The word is loaded at the access and kept until the next access, also through a core reset, which
+  // clears the acknowledge while the request is still high but performs no access.
   always_ff @(posedge clk) begin
-    if (access) begin
+    if (access && rst_n) begin
       read_data_core <= rp_write ? 32'd0 : read_value;
     end
   end

@@ -216,8 +216,10 @@ module snoop_ctrl #(
           hits_now[slot][index] = slot_hits[slot][index];
         end
       end
+      // Loads hold only a snoop that removes the line. A READ leaves the line in place, so a load of it
+      // returns the line's data whenever it reads.
       for (int port = 0; port < 2; port++) begin
-        loads_now[slot][port] = in_compare ? compare_loads[port] : slot_loads[slot][port];
+        loads_now[slot][port] = in_compare ? (compare_removing ? compare_loads[port] : 3'd0) : slot_loads[slot][port];
       end
       held_now[slot] = (|(hits_now[slot] & queue_blocking))
                        || (loads_now[slot][0] != 3'd0)

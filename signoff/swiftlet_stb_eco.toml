@@ -113,7 +113,7 @@ reason = "held by the requester while rp_req is high, and loaded on clk only in 
 scheme = "qualified"
 from = ["u_reg_port.read_data_core"]
 to = ["u_reg_port.rdata_q"]
-reason = "written with the acknowledge's rise and unchanged until the acknowledge falls, and loaded on reg_clk only at the first edge that sees the synchronized acknowledge"
+reason = "loaded on clk only by an access, which a core reset never performs, so the word stands from the acknowledge's rise until the next request has crossed, and loaded on reg_clk only at the first edge that sees the synchronized acknowledge"
 
 # PORTS THAT THE LIMITS DO NOT NAME
 # The reset inputs enter two-flop synchronizers and are bounded by set_max_delay in the SDC.

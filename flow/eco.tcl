@@ -352,7 +352,7 @@ close $record
 
 # LOCAL REPAIR
 # Every cell of the base is held while repair runs, so that it sizes and buffers the new nets alone:
-# the new cells sit in the reserves and drive long wires. Hold is repaired without margin, so that
+# the new cells sit in the reserves and drive long wires. Hold is repaired to a margin of -1 ps, so that
 # only endpoints that miss get buffers. New and resized cells are legalised with the rest locked.
 step repair
 global_connect

@@ -104,15 +104,15 @@ read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
 
 # The platform's clock estimate is an M1-like 51 ohm/um, while the tree is
-# routed on M5 and above, so the clock takes the M5 values.
+# routed on M4 to M7, so the clock takes the M5 values.
 set_wire_rc -clock -layer M5
 
 # With ESTIMATE_WITH_RULES, the estimates from placement and global routes are calibrated by the extraction
 # rules, which are then read before the first estimate. Without them the clock stage's estimate put the long
 # branches of the 1 GHz grade's tree up to 32 ps later than the extracted routed tree and short ones 0 to 5 ps
 # later (run SG4): the builder balanced the tree to that, and 28.5 ps of register skew at SS became 43.2 ps
-# when routed. With them the same placed tree reads within -5 to +8 ps of the routed one. The base keeps the
-# estimate without the rules (see flow/flow.mk).
+# when routed. With them the same placed tree reads within -5 to +8 ps of the routed one. The base and the
+# 1 GHz grade both set it (see flow/flow.mk).
 if {![info exists ::env(ESTIMATE_WITH_RULES)] || ![string is boolean -strict $::env(ESTIMATE_WITH_RULES)]} {
   error "setting ESTIMATE_WITH_RULES is missing or not 0 or 1"
 }

@@ -193,18 +193,39 @@ eco-check-spares: $(ECO_RESULTS)/final.odb
 	$(SPARE_CHECK) --def $(ECO_FINAL_DIR)/$(DESIGN_NAME).def --chains $(ECO_RESULTS)/scan_chains.tsv \
 	  $(if $(filter metal spares,$(ECO_STYLE)),--used $(ECO_CONNECTIONS) $(ECO_RESULTS)/spare_buffers.tsv)
 
+# SUPPLY GRID AFTER THE ECO
+# The supply grid of revision B must be the base's wire for wire, and its feed points the generated ones.
+# A copy of revision B's DEF with one M7 strap cut from the grid must be refused.
+ECO_DEF = $(ECO_FINAL_DIR)/$(DESIGN_NAME).def
+.PHONY: eco-check-grid
+eco-check-grid: $(ECO_RESULTS)/final.odb
+	$(PYTHON) $(FLOW_ROOT)/scripts/check_grid.py --base $(ECO_BASE_DEF) --layout $(ECO_DEF)
+	$(PYTHON) $(FLOW_ROOT)/scripts/supply_points.py --def $(ECO_DEF) --out $(SUPPLY_POINTS) --check
+	@mkdir -p $(ECO_RESULTS)/cases
+	@awk '/^SPECIALNETS/ {grid = 1} grid && !cut && /NEW M7 / {cut = 1; next} {print}' $(ECO_DEF) \
+	  > $(ECO_RESULTS)/cases/grid_strap_cut.def
+	@if cmp -s $(ECO_DEF) $(ECO_RESULTS)/cases/grid_strap_cut.def; then echo "grid: the cut did not apply"; exit 1; fi
+	@if $(PYTHON) $(FLOW_ROOT)/scripts/check_grid.py --base $(ECO_BASE_DEF) \
+	      --layout $(ECO_RESULTS)/cases/grid_strap_cut.def > $(ECO_RESULTS)/cases/grid_strap_cut.log 2>&1; then \
+	  echo "grid: a cut strap was not refused"; exit 1; \
+	else \
+	  echo "grid: a cut strap is refused as it must be, $$(grep -m 1 'FAIL' $(ECO_RESULTS)/cases/grid_strap_cut.log)"; \
+	fi
+
 # METAL-ONLY BUILD
 # Revision B on the spares alone, with its count, spare check and mask comparison. Its timing is not closed.
 ECO_METAL_DIR ?= $(FLOW_ROOT)/build/eco_metal
 eco_metal = $(MAKE) --no-print-directory ECO_STYLE=metal ECO_REPAIR=0 ECO_BUFFER_ROUNDS=2 ECO_DIR=$(ECO_METAL_DIR)
 
-.PHONY: eco-metal eco-metal-count eco-metal-check-spares eco-metal-masks eco-metal-masks-case eco-metal-signoff-logic
+.PHONY: eco-metal eco-metal-count eco-metal-check-spares eco-metal-check-grid eco-metal-masks eco-metal-masks-case eco-metal-signoff-logic
 eco-metal:
 	$(eco_metal) eco
 eco-metal-count:
 	$(eco_metal) eco-count eco-count-cases
 eco-metal-check-spares:
 	$(eco_metal) eco-check-spares
+eco-metal-check-grid:
+	$(eco_metal) eco-check-grid
 eco-metal-masks:
 	$(eco_metal) eco-masks
 eco-metal-masks-case:

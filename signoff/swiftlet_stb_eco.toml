@@ -8,13 +8,15 @@ def = "build/eco/flow/final/swiftlet_stb.def"
 gds = "build/eco/flow/final/swiftlet_stb.gds"
 
 # FROZEN BASE
-# The base with its spare cells, as make builds it. Ports, pins and their order, the outline and the clock tree's
-# cells, places and sinks stay as they are: the counter's flops are spare flops that already sit on leaves of the
-# tree. Revision B takes the spares and adds the repair buffers of its nets, so placement and base layers change;
-# signoff/swiftlet_stb_eco_metal.toml holds those too for the metal-only build, which is not closed.
+# The base with its spare cells, as make builds it. Ports, pins and their order, the outline, the clock tree's
+# cells, places and sinks, and every cell of the base, the macros among them, stay where they are: the counter's
+# flops are spare flops that already sit on leaves of the tree, and the taken spares are sized in place. Revision B
+# adds the repair buffers of its nets, so the base layers change; signoff/swiftlet_stb_eco_metal.toml holds those
+# too for the metal-only build, which is not closed. The supply grid is compared with the base's by make
+# eco-check-grid.
 [frozen]
 start = "build/flow/final/swiftlet_stb.def"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 reason = "revision B is an ECO on the spare cells of the routed base, with repair buffers beside them"
 
 # REVISION B TARGETS

@@ -24,6 +24,8 @@ port uses ``clk``. Edges are numbered in their own clock.
   ``addr[5:4]``. Bank (w, k) holds word k of every set of way w. The block takes the way from the LSU and the L2
   and compares lines by line address alone.
 * A response or notice is one cycle high per event. Data and id fields are defined only while their valid is high.
+* An event given at the earliest at an edge happens at that edge unless an earlier event of its kind takes the
+  output or the bank, and events queued for one output go one per cycle without gaps.
 
 
 Ports
@@ -512,7 +514,7 @@ Store retire
 
 ``st_ready`` comes from a flop. It is high in the cycle after edge n exactly when, after edge n, the queue has at
 least one free entry and holds stores of fewer than 8 distinct epochs. A store's data goes to the store-data macros
-at its accepting edge. There are ``SQ_DEPTH`` entries (48 in this build, see the ID register).
+at its accepting edge. There are ``SQ_DEPTH`` entries (64 in this build, see the ID register).
 
 Each store carries a 3-bit epoch number. A store with ``st_fence`` high starts a new epoch, every other store joins
 the epoch of the store before it. The epoch limit of 8 keeps two epochs in the queue from sharing a number.
@@ -525,11 +527,12 @@ One commit starts per cycle. At edge p the commit unit picks the oldest entry th
 * it is uncommitted and not already picked,
 * no commit picked at edge p-1 uses its bank,
 * no older store to the same word is uncommitted,
-* its epoch is the oldest in the queue, or ``CTRL.EARLY_COMMIT`` is 1 and the entry is not marked no-early.
+* its epoch is that of the oldest uncommitted entry, or ``CTRL.EARLY_COMMIT`` is 1 and the entry is not marked
+  no-early.
 
-The picked commit reads its bank at edge p+1 if it wins the bank (see Bank arbitration), writes the merged word at
-edge p+2 and is committed after edge p+3. A commit whose read loses is cancelled, and its entry can be picked again
-at edge p+2. A write follows only a read that won.
+A store accepted at edge n can be picked at edge n+1. The picked commit reads its bank at edge p+1 if it wins the
+bank (see Bank arbitration), writes the merged word at edge p+2 and is committed after edge p+3. A commit whose
+read loses is cancelled, and its entry can be picked again at edge p+2. A write follows only a read that won.
 
 A committed store is *unordered* while a store of an older epoch is still uncommitted. The head entry is released
 at an edge when it was committed after the previous edge, one release per cycle. Stores of one word reach the array
@@ -540,13 +543,13 @@ Loads
 =====
 
 Each port holds its loads in a request register and a two-entry skid, in the order they were accepted. A load is
-*waiting* from its accepting edge until the edge at which it wins its bank, and again from the edge at which its
-read is discarded. ``ldP_req_ready`` comes from a flop
-and is high in the cycle after edge n exactly when, after edge n, at most one load of that port is waiting (the
-skid is empty). A port never holds more than three waiting loads.
+*waiting* from its accepting edge until the edge at which it wins its bank with a read that is kept.
+``ldP_req_ready`` comes from a flop and is high in the cycle after edge n exactly when, after edge n, at most one
+load of that port is waiting (the skid is empty). A port never holds more than two waiting loads.
 
-Only the oldest waiting load of a port arbitrates. A load that wins its bank at edge m is read at edge m. Its
-response is launched at edge m+1 unless the read is discarded, and the LSU samples it at edge m+2.
+Only the oldest waiting load of a port arbitrates, which keeps the responses of one port in the order the loads
+were accepted. A load that wins its bank at edge m is read at edge m. Its response is launched at edge m+1 unless
+the read is discarded, and the LSU samples it at edge m+2.
 
 .. list-table:: Load timing
    :header-rows: 1
@@ -563,16 +566,15 @@ response is launched at edge m+1 unless the read is discarded, and the LSU sampl
    * - n+3
      - LSU samples ``ldP_rsp_valid``, ``ldP_rsp_id``, ``ldP_rsp_acq`` and ``ldP_rsp_data``.
 
-The read at edge m is discarded at edge m+1, and no response is launched, in two cases:
+The read at edge m is discarded, and no response is launched, when an older store to the same word is uncommitted
+after edge m. Older means accepted at or before the load's accepting edge. The load stays waiting and does not
+arbitrate until every store it found has committed, and the port's younger loads wait behind it. A discarded load
+wins its bank again at the earliest at the edge after the last store it found is committed.
 
-* An older store to the same word is uncommitted after edge m. Older means accepted at or before the load's
-  accepting edge. The load waits again and does not arbitrate until every store it found has committed.
-* An older load of the same port is waiting after edge m. The load waits again behind it.
-
-The second case keeps the responses of one port in the order the loads were accepted. A load returns the contents
-of the word at its read. These contain every store to the word accepted at or before the load's accepting edge and
-every fill beat to the word accepted at or before that edge. Whether stores accepted later are included is free,
-but because one word commits in order, the data is always one of the word's successive values.
+A load returns the contents of the word at its read. These contain every store to the word accepted at or before
+the load's accepting edge and every fill beat to the word accepted at or before that edge. Whether stores accepted
+later are included is free, but because one word commits in order, the data is always one of the word's successive
+values.
 
 Two loads that want one bank in one cycle are served one after the other. The one accepted earlier goes first,
 port 0 on a tie.
@@ -585,7 +587,8 @@ bank only while at least two entries are free, counting reserved entries as used
 entry. If the read is discarded, the reservation returns.
 
 At the edge that launches the response (the *service edge*), if the queue holds at least one store after that edge,
-the reserved entry becomes used. It records the line and the youngest store in the queue after that edge as its
+the reserved entry becomes used. A load-acquire takes the lowest free entry, and port 0 the lower one when both
+ports are served at one edge. The entry records the line and the youngest store in the queue after that edge as its
 release point, and ``ldP_rsp_acq`` is high. If the queue is empty, the reservation returns and ``ldP_rsp_acq`` is
 low. The LSU retires a load-acquire after its response if ``ldP_rsp_acq`` is low, and otherwise after its free
 notice.
@@ -667,23 +670,24 @@ T is the ``TIMEOUT`` register:
 
 An unheld snoop is therefore answered at edge s+3 (k0 = s). If the hold ends in the cycle that the timeout is
 reached (k0 - s = T) the answer is ACK. T is read in each cycle of the wait, so a write to ``TIMEOUT`` acts on
-snoops already held from the cycle after the write takes effect in the core.
+snoops already held from the cycle after the write takes effect in the core. If the wait has already passed a newly
+written T, the NACK is launched at the edge after the write takes effect.
 
-One response goes out per cycle. When two are due at one edge, the lower id goes first and the other follows one
-edge later, with its answer unchanged.
+One response goes out per edge, that of the lowest id among those due, and a response that waits keeps its answer.
 
-A NACK marks every queue entry on the snoop's line at its launch edge as no-early. Such an entry commits only when
-its epoch is the oldest. The mark leaves with the entry.
+A NACK marks every queue entry on the snoop's line at its launch edge, a store accepted at that edge included, as
+no-early. Such an entry commits only when its epoch is the oldest. The mark leaves with the entry.
 
 Data beats and slot release
 ---------------------------
 
 After an ACK to a READ or EVICT launched at edge e, the block reads the four words of the line from bank (way, 0)
 to bank (way, 3) at the set ``l2_snp_addr[13:6]``, one read per cycle, for the data beats. Each read takes one
-eviction-data credit when it wins its bank, and waits while the block holds none. The first read can win at edge
-e+1. A read at edge r gives a beat launched at edge r+1 (sampled at r+2) with ``l2_evd_id`` set to the slot and
-``l2_evd_word`` to the word. Reads of different snoops go in the order of their ACKs. Without contention the beats
-are sampled at edges e+3 to e+6. The beats contain every store to the line accepted by the block.
+eviction-data credit when it wins its bank, and waits while the block holds none. The first read wins its bank at
+edge e+1 at the earliest. A read at edge r gives a beat launched at edge r+1 (sampled at r+2) with ``l2_evd_id``
+set to the slot and ``l2_evd_word`` to the word. Reads of different snoops go in the order of their ACKs. Without
+contention the beats are sampled at edges e+3 to e+6. The beats contain every store to the line accepted by the
+block.
 
 A slot frees at the edge that launches its response (INV, or any NACK) or its fourth data beat (ACKed READ and
 EVICT). A freed slot returns one credit on ``l2_snp_credit``. Credits are launched one per cycle, the first at the
@@ -754,8 +758,9 @@ revisions. Commits delayed by loads stay in the queue longer, so ``st_ready`` ca
 to the banks being committed, and a snoop held by such stores is answered later, within the same timeout. A commit
 picked at edge p with loads to its bank at every edge is committed after edge p+7 at the latest, provided it stays
 the oldest entry that may be picked, its bank sees no eviction read or fill beat, and no other commit read of its
-way wins meanwhile. The order in which stores of one word reach the array, the data that a load returns, the
-responses, notices and credits, and every other port are the same in both revisions.
+way wins meanwhile. Both revisions follow the same rules for the order in which stores of one word reach the array,
+the data that a load returns, the responses, notices and credits, and every other port. Only their cycles differ
+where a load meets a commit read.
 
 
 Fetch fill bus
@@ -788,9 +793,10 @@ Register map
 
 All registers are 32 bits and live in the core domain. Writes to read-only registers and to unused bits are ignored
 and still acknowledged. Unused bits and addresses 11 to 63 read as zero. Counters count up by one per event, wrap at
-2\ :sup:`32` and return to zero only on a core reset. ``STORES`` and ``PROTOCOL_ERRORS`` count
-an event one ``clk`` edge after it, so a read performed at the edge right after such an event does not include it
-yet. This keeps the retire and L2 inputs off the 32-bit incrementers.
+2\ :sup:`32` and return to zero only on a core reset. ``STORES``, ``LOADS`` and ``REPLAYS`` count an event one
+``clk`` edge after it, and ``PROTOCOL_ERRORS`` counts a snoop error two edges and a fill beat at a full buffer one
+edge after it, so a read performed at the edge right after such an event does not include it yet. Counting
+registered events keeps the retire and L2 inputs off the 32-bit incrementers.
 
 .. list-table::
    :header-rows: 1
@@ -900,8 +906,8 @@ Let R' be the first ``reg_clk`` edge that samples ``reg_rst_n`` low and Q' the f
 * ``rp_ack`` and ``rp_rdata`` are sampled low at ``reg_clk`` edges R'+2 to Q'+1.
 * An access started at or before edge R'+1 reaches the core and is performed there. Its acknowledge is lost if it
   would have been sampled after R'+1.
-* The front end forgets its request and is idle at edge Q'+2. A request sampled high then starts a new access once
-  the acknowledge of any earlier access has fallen inside the crossing.
+* The front end forgets its request and is idle at edge Q'+2. A request sampled high then starts a new access at
+  edge Q'+2 at the earliest, and at the nominal clocks at edge Q'+2 or R'+5, whichever is later, at the latest.
 * The core domain is not affected.
 
 Core reset seen at the register port
@@ -966,8 +972,8 @@ Requests meeting on one address or resource
      - The commit write first. The eviction read follows one edge later.
    * - Hold ending in the cycle the timeout is reached
      - ACK.
-   * - Two responses due at one edge
-     - Lower slot id first, the other one edge later.
+   * - Responses due at one edge
+     - One per edge, the lowest slot id among those due first, each with its answer.
    * - Store accept and head release at one edge
      - Both happen. ``st_ready`` counts the free entry.
    * - ``TIMEOUT`` written during a hold

@@ -133,10 +133,9 @@ waits never drops the transfer already under way. Only a port's oldest waiting l
 responses of a port in order without a reorder buffer.
 
 Each bank arbiter takes both load ports. The same-word compare against older uncommitted stores runs beside the
-bank read, and a hit discards the read, because the request-to-macro cycle has the least slack of the block once
-the macros are clocked early. A discarded load keeps the entries it hit and retries only when they have committed,
-so it never loops on the bank. A younger load of the same port that read in the meantime is discarded one edge
-later from registered state.
+bank arbitration, not in front of it, and decides at the winning edge whether the read is kept, because the
+request-to-macro cycle has the least slack of the block once the macros are clocked early. A discarded load keeps
+the entries it hit and retries only when they have committed, so it never loops on the bank.
 
 Commit
 ------
@@ -162,9 +161,9 @@ cycle later.
 Ordering rules
 ==============
 
-* Each store carries an epoch, and ``st_fence`` starts a new one. A store of the oldest epoch in the queue commits
-  whenever its bank is free. A store of a younger epoch commits early unless its line is marked no-early or early
-  commit is off, and then waits until its epoch is the oldest.
+* Each store carries an epoch, and ``st_fence`` starts a new one. A store of the oldest epoch, that of the oldest
+  uncommitted entry, commits whenever its bank is free. A store of a younger epoch commits early unless its line is
+  marked no-early or early commit is off, and then waits until its epoch is the oldest.
 * Commits within any epoch may go out of order, except that stores to one word commit in program order. Entries
   are released in order once committed.
 * A committed store is unordered while a store of an older epoch is still uncommitted.
@@ -614,12 +613,13 @@ The macros' clock pins are balanced to arrive about 50 ps before the register le
 cycle 50 ps and covers the 50 ps hold at the macro inputs. The tree is built from the floorplan with the macros on
 the register tree, not on a separate one. The early macro clock shrinks to 25 or 30 ps at FF, so the macro inputs
 may still need hold buffers. The tree builder is given the lead as insertion delay on each macro clock pin, in
-run-time copies of the macro views, and balances those pins with the registers. It is given 60 ps for the banks
-and 45 ps for the store-data macros. With 50 ps for all it clocked six banks of the east ways only 24 to 30 ps
-ahead (run N1b), and with 60 ps for all one store-data macro 76 ps ahead (run N4). The smaller lead of the
-store-data macros also leaves more time for their read address, which comes from the commit pick: the worst slack
-after the tree improved from -85 to -35 ps before repair (probe T45). Every macro pin must lead the register mean
-by 30 to 70 ps at SS and by 5 to 45 ps at FF.
+run-time copies of the macro views, and balances those pins with the registers. It is given 55 ps for the banks and
+45 ps for the store-data macros. With 50 ps for all it clocked six banks of the east ways only 24 to 30 ps ahead
+(run N1b), and with 60 ps for all one store-data macro 76 ps ahead (run N4). On the calibrated wire estimate, 60 ps
+for the banks clocked bank 3 75.1 ps ahead at SS (run PW17), and 55 ps puts them 35.7 to 56.3 ps ahead at SS and
+16.4 to 32.2 ps at FF (run PW19). The smaller lead of the store-data macros also leaves more time for their read
+address, which comes from the commit pick: the worst slack after the tree improved from -85 to -35 ps before repair
+(probe T45). Every macro pin must lead the register mean by 30 to 70 ps at SS and by 5 to 45 ps at FF.
 
 The register skew limit is 40 ps at both corners after routing, and the tree builder is bounded at 40 ps
 so that it does not spend skew on timing. The tree is built of LVT buffers. Insertion delay that two registers do
@@ -662,10 +662,17 @@ the data path by 1.05.
      - 1,111 - 610 - 30 = 471 ps
      - about 100 um either side of the central channel
    * - Register port
-     - 10,000 x 0.6 - 30 = 5,970 ps
-     - one flop from the pins
+     - 10,000 - 4,000 - 30 = 5,970 ps for ``rp_req``, 5,111 - 4,000 = 1,111 ps for ``rp_write``,
+       ``rp_addr`` and ``rp_wdata``
+     - ``rp_req`` one flop from its pin, the others through the register read mux or the ``CTRL`` and
+       ``TIMEOUT`` write enables
 
 The figures that include the macro output or setup are estimates, since they rest on typical-only views.
+
+Only ``rp_req`` enters a ``reg_clk`` flop. ``rp_write``, ``rp_addr`` and ``rp_wdata`` are held by the requester
+and go straight into ``clk``-domain logic (the register read mux and the ``CTRL`` and ``TIMEOUT`` writes). The
+constraints bound every path from ``reg_clk`` to ``clk`` at 5,111 ps (the 4,000 ps outside the block and one core
+period inside), with neither clock latency nor uncertainty.
 
 
 1 GHz grade
@@ -753,7 +760,8 @@ The bank access of 240 ps takes the macros' 10% derate (264 ps), and every row i
      - (1,000 - 610 - 30 - 35) / 1.05 = 310 ps, (1,000 - 610 - 30) / 1.05 = 343 ps
      - -5.0 ps into the first stage's clock gate
    * - Register port
-     - 10,000 x 0.6 - 30 = 5,970 ps
+     - (10,000 - 4,000 - 30 - 35) / 1.05 = 5,652 ps for ``rp_req``, (5,000 - 4,000 - 35) / 1.05 = 919 ps for
+       ``rp_write``, ``rp_addr`` and ``rp_wdata``
      - +103 ps under the crossing's 5,000 ps bound
 
 The read cycle's worst path in G1 has the bank's output at 605 ps: the bank's clock arrives about 270 ps after the

@@ -652,12 +652,16 @@ The snoop is *held* in the cycle after edge k while any of these holders exists 
 
 * a queue entry that is uncommitted, or committed and unordered,
 * the store presented at the retire port in that cycle, whether it is accepted at edge k+1 or not,
-* a load of the snoop's load set whose response has not been launched by edge k. The load set is every load of
-  either port accepted at or before edge s with its response not launched by edge s, and the load presented at
-  each port in the cycle after edge s.
+* for an INV or EVICT, a load of the snoop's load set whose response has not been launched by edge k. The load
+  set is every load of either port accepted at or before edge s with its response not launched by edge s, and the
+  load presented at each port in the cycle after edge s.
 
 Loads first presented after the compare cycle never hold the snoop. Queue entries accepted after edge s join the
 first kind as they arrive.
+
+A READ is held only by queue entries and the presented store. The load holders keep a waiting load from returning
+the data of the next line filled into its way. A READ leaves the line in place, so a load of it returns the line's
+data whenever it reads.
 
 Response
 --------
@@ -949,9 +953,11 @@ Requests meeting on one address or resource
    * - Snoop and store newly presented at s+1
      - Accepted if ready, and holds the snoop as above.
    * - Snoop and load in flight to one line
-     - Held until the load's response is launched. The load returns the line's data.
+     - An INV or EVICT is held until the load's response is launched. A READ is not held by the load. The load
+       returns the line's data in both cases.
    * - Snoop and load presented at the compare cycle (accepted or not)
-     - Part of the load set, held until its response is launched.
+     - For an INV or EVICT, part of the load set and held until its response is launched. A READ is not held by
+       the load.
    * - Snoop and load-acquire
      - See the table below.
    * - Snoop and acquire entry on one line, NACK

@@ -150,12 +150,12 @@ Snoop
 -----
 
 The snoop address fans out from the east register along the macro rows to the queue's comparators in the west
-region. In the compare cycle each slot gets a hit vector over the queue entries, a load-set mask over the loads held
-by the two ports and the loads presented there, and the acquire table marks its matching entries for replay. Entries
-accepted later that match a busy slot's line are added to its vector at the retire port, which has four line
-comparators (one per slot) that also watch the presented store. The hold flag of a slot is the OR of its holders,
-computed from flops in one cycle and registered, and the answer is decided from that flag and the wait counter one
-cycle later.
+region. In the compare cycle each slot gets a hit vector over the queue entries, for an INV or EVICT a load-set mask
+over the loads held by the two ports and the loads presented there, and the acquire table marks its matching entries
+for replay. Entries accepted later that match a busy slot's line are added to its vector at the retire port, which
+has four line comparators (one per slot) that also watch the presented store. The hold flag of a slot is the OR of
+its holders, computed from flops in one cycle and registered, and the answer is decided from that flag and the wait
+counter one cycle later.
 
 
 Ordering rules
@@ -169,9 +169,10 @@ Ordering rules
 * A committed store is unordered while a store of an older epoch is still uncommitted.
 * The LSU retires a store only for a line that it holds with write permission. While a store to a line is queued,
   the line cannot leave the core without passing the snoop hold.
-* A snoop of every type is held while its line has a holder: a queue entry uncommitted or committed and unordered,
-  the store presented at the retire port, or a load of its load set not yet answered. The load holders keep a
-  waiting load from returning the data of the next line filled into its way.
+* A snoop is held while its line has a holder: a queue entry uncommitted or committed and unordered, the store
+  presented at the retire port, or, for an INV or EVICT, a load of its load set not yet answered. The load holders
+  keep a waiting load from returning the data of the next line filled into its way. A READ leaves the line in
+  place, so a load of it returns the line's data whenever it reads, and loads do not hold a READ.
 * In the compare cycle the LSU is told of the snoop (``st_inv_*``) and retires no new store to that line from the
   next cycle on.
 * A held snoop whose wait reaches the timeout is NACKed and its line is marked no-early, so that the retried snoop

@@ -921,8 +921,8 @@ Core reset seen at the register port
 and Q'' the first that samples it high again. ``rp_ack`` and ``rp_rdata`` are sampled low at ``reg_clk`` edges
 R''+2 to Q''+1, the front end forgets its request, and no access starts. An access in progress when ``rst_n`` falls
 is either performed before the core reset, which then sets the register back, or not performed at all. It is never
-acknowledged unless ``rp_ack`` was sampled high at or before R''+1. A request still high after Q''+1 starts a new
-access.
+acknowledged unless ``rp_ack`` was sampled high at or before R''+1. A read acknowledged at or before R''+1 returns
+the register's value at the ``clk`` edge of its access. A request still high after Q''+1 starts a new access.
 
 
 Requests meeting on one address or resource

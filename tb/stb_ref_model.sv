@@ -8,6 +8,12 @@ package stb_ref_pkg;
   localparam logic [1:0] SNOOP_EVICT    = 2'd2;
   localparam logic [1:0] SNOOP_RESERVED = 2'd3;
 
+  // Loads hold only a snoop that removes the line. A READ leaves the line in place, so a load of it
+  // returns the line's data whenever it reads.
+  function automatic bit loads_hold(logic [1:0] kind);
+    return kind == SNOOP_INV || kind == SNOOP_EVICT;
+  endfunction
+
   // REGISTER MAP
   localparam logic [5:0] REG_ID        = 6'd0;
   localparam logic [5:0] REG_CTRL      = 6'd1;
@@ -110,7 +116,7 @@ package stb_ref_pkg;
     logic [127:0] line_data [4];
     bit           line_known [4];
     int unsigned  min_ack_edge;    // earliest ACK the holders allow
-    int unsigned  holding_loads [$];
+    int unsigned  holding_loads [$];   // load set, INV and EVICT only
     bit           load_set_taken;
     bit           may_hold;        // a holder may exist
     bit           exact;           // no holder and no other response due

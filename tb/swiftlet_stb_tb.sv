@@ -1079,7 +1079,7 @@ module swiftlet_stb_tb;
     end else begin
       if (now < snoop.sent_edge + SNOOP_LATENCY)
         fail($sformatf("snoop on slot %0d answered at %0d, sent at %0d", snoop.id, now, snoop.sent_edge));
-      if (snoop.holding_loads.size() > 0)
+      if (loads_hold(snoop.request.kind) && snoop.holding_loads.size() > 0)
         fail($sformatf("snoop on slot %0d ACKed while a load of its load set is still open", snoop.id));
       if (now < snoop.min_ack_edge)
         fail($sformatf("snoop on slot %0d ACKed at %0d, but its line %h cannot be clear before %0d", snoop.id, now,
@@ -1429,7 +1429,8 @@ module swiftlet_stb_tb;
     load_shown[p] = 0;
   endfunction
 
-  // The load set of a snoop accepted at s: loads open after edge s and loads presented at s+1.
+  // The load set of an INV or EVICT accepted at s: loads open after edge s and loads presented at s+1.
+  // A READ takes none.
   function automatic void take_load_sets();
     for (int i = 0; i < 4; i++) begin
       snoop_record snoop;
@@ -1439,7 +1440,7 @@ module swiftlet_stb_tb;
       snoop.load_set_taken = 1;
       if (snoop.request.kind == SNOOP_RESERVED)
         continue;
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < 2 && loads_hold(snoop.request.kind); p++) begin
         for (int j = 0; j < load_open[p].size(); j++)
           if (load_open[p][j].request.addr[39:6] == snoop.request.addr && load_open[p][j].accept_edge <= now) begin
             snoop.holding_loads.push_back(load_open[p][j].serial);

@@ -66,7 +66,8 @@
       "+test=reg_reset",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=reg_core_reset"
     ],
     "timescale": "1ns/1ps"
   },

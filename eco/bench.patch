@@ -1,6 +1,6 @@
 --- a/tb/stb_ref_model.sv
 +++ b/tb/stb_ref_model.sv
-@@ -38,6 +38,7 @@
+@@ -44,6 +44,7 @@
    localparam int EPOCH_LIMIT      = 8;
    localparam int COMMIT_TO_CLEAR  = 4;   // accept edge to the edge after which a lone store is committed
    localparam int SAME_WORD_STEP   = 4;   // pick spacing of stores to one word
@@ -8,7 +8,7 @@
  
    // LINE STATES
    typedef enum int {
-@@ -298,4 +299,27 @@
+@@ -304,4 +305,27 @@
      endfunction
    endclass
  
@@ -54,7 +54,7 @@
          load_log.push_back(event_entry);
        end
        for (int i = 0; i < 4; i++)
-@@ -3396,6 +3398,666 @@
+@@ -3530,6 +3532,666 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -721,7 +721,7 @@
    // MAIN
    // ------------------------------------------------------------------
  
-@@ -3418,13 +4080,41 @@
+@@ -3552,14 +4214,42 @@
        "latency":       test_latency();
        "snoop_hold":    test_snoop_hold();
        "acquire":       test_acquire();
@@ -753,6 +753,7 @@
 +        test_commit_reg_reset();
 +      end
        "regs":          test_regs();
+       "reg_core_reset": test_reg_core_reset();
        "random":        test_random();
 +      "commit_stream": test_commit_stream();
 +      "commit_ways":   test_commit_ways();

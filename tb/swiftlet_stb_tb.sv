@@ -1667,10 +1667,13 @@ module swiftlet_stb_tb;
         end
       end
       REG_DROP: begin
-        if (rp_ack !== 1'b1)
-          fail("rp_ack fell before rp_req was dropped");
-        else if (rp_rdata !== reg_captured)
-          fail("rp_rdata changed while rp_ack is high");
+        // A core reset seen at R'' drops rp_ack from R''+2, also after an acknowledge sampled at R''+1.
+        if (!reg_in_window(reg_now)) begin
+          if (rp_ack !== 1'b1)
+            fail("rp_ack fell before rp_req was dropped");
+          else if (rp_rdata !== reg_captured)
+            fail("rp_rdata changed while rp_ack is high");
+        end
         rp_req = 1'b0;
         reg_drop_edge = reg_now;
         reg_state = REG_WAIT_FALL;
@@ -3259,6 +3262,136 @@ module swiftlet_stb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // REGISTER READ IN A CORE RESET
+  // ------------------------------------------------------------------
+
+  // Drops rst_n at a time between clock edges, with the bookkeeping of apply_core_reset.
+  task automatic drop_core_reset_at(realtime at);
+    #(at - $realtime);
+    rst_n = 1'b0;
+    core_reset_driven = 1;
+    reset_r = clk ? now + 1 : now;
+    reset_q = 0;
+    core_resets++;
+  endtask
+
+  // One read of a register with rst_n falling at an offset from the reg_clk edge that starts the access.
+  // value is the register's value until the reset, reset_value its value after it.
+  task automatic read_in_core_reset(logic [5:0] addr, logic [31:0] value, logic [31:0] reset_value, realtime offset,
+                                    inout int unsigned at_r1, inout int unsigned acked_before,
+                                    inout int unsigned restarted, inout int unsigned wrong);
+    int unsigned done;
+    int unsigned start_edge;
+    int unsigned old_core_r;
+    realtime start_time;
+
+    while (reg_state != REG_IDLE || reg_plan.size() > 0)
+      @(posedge reg_clk);
+    old_core_r = reg_core_r;
+
+    // The request goes out at the next falling reg_clk edge and is sampled 5 ns later.
+    @(negedge reg_clk);
+    #(1ps);
+    start_edge = reg_sampled + 2;
+    start_time = $realtime - 1ps + 15ns;
+    done = reg_done_count + 1;
+    reg_plan.push_back('{1'b0, addr, 32'd0});
+    drop_core_reset_at(start_time + offset);
+    while (now < reset_r + 42)
+      @(posedge clk);
+    reset_release_request = 1;
+    while (reg_done_count < done || !link_up || reg_core_r == old_core_r || reg_core_q < reg_core_r)
+      @(posedge reg_clk);
+
+    if (reg_start_edge != start_edge)
+      fail($sformatf("read of register %0d started at reg edge %0d, planned for %0d", addr, reg_start_edge,
+                     start_edge));
+    if (reg_ack_edge <= reg_core_r + 1) begin
+      if (reg_ack_edge < reg_core_r)
+        acked_before++;
+      if (reg_ack_edge == reg_core_r + 1)
+        at_r1++;
+      if (reg_captured !== value)
+        wrong++;
+      if (reg_captured !== value && wrong <= 3)
+        fail($sformatf("read of register %0d acknowledged at R''%s%0d (rst_n falling %.4f ns from reg edge %0d) returned %h, expected %h",
+                       addr, reg_ack_edge < reg_core_r ? "-" : "+",
+                       reg_ack_edge < reg_core_r ? reg_core_r - reg_ack_edge : reg_ack_edge - reg_core_r,
+                       offset, start_edge, reg_captured, value));
+    end else if (reg_ack_edge <= reg_core_q + 1)
+      fail($sformatf("read of register %0d acknowledged at reg edge %0d, inside R''+2 = %0d to Q''+1 = %0d", addr,
+                     reg_ack_edge, reg_core_r + 2, reg_core_q + 1));
+    else begin
+      restarted++;
+      if (reg_captured !== reset_value)
+        wrong++;
+      if (reg_captured !== reset_value && wrong <= 3)
+        fail($sformatf("read of register %0d restarted after Q''+1 returned %h, expected the reset value %h", addr,
+                       reg_captured, reset_value));
+    end
+  endtask
+
+  task automatic test_reg_core_reset();
+    int unsigned at_r1;
+    int unsigned acked_before;
+    int unsigned restarted;
+    int unsigned wrong;
+    int unsigned phases;
+    realtime offset;
+    logic [31:0] value;
+
+    fill_sets(0, 2, 4'b0001);
+    at_r1 = 0;
+    acked_before = 0;
+    restarted = 0;
+    wrong = 0;
+    phases = 0;
+
+    // The offsets run from half a reg_clk period before the access to past its acknowledge, in steps of
+    // 251 ps through the phases of clk. Every clock edge lies on a whole or half picosecond, so the extra
+    // 0.3 ps keeps rst_n off all of them.
+    for (int step = 0; step < 199; step++) begin
+      offset = (-4900.0 + 251.0 * step + 0.3) * 1ps;
+      reg_write(REG_TIMEOUT, 32'h0000_1062);
+      read_in_core_reset(REG_TIMEOUT, 32'h0000_1062, TIMEOUT_RESET, offset, at_r1, acked_before, restarted, wrong);
+      reg_expect(REG_TIMEOUT, TIMEOUT_RESET);
+      phases++;
+    end
+    note($sformatf("TIMEOUT: %0d phases, acknowledged at R''+1 in %0d, earlier in %0d, restarted after the reset in %0d, wrong word in %0d",
+                   phases, at_r1, acked_before, restarted, wrong));
+    if (wrong > 3)
+      fail($sformatf("TIMEOUT read returned a wrong word in %0d of %0d phases", wrong, phases));
+    if (at_r1 == 0)
+      fail("no phase of rst_n gave an acknowledge at R''+1 for TIMEOUT");
+
+    // STORES after a few stores, in steps of 757 ps
+    at_r1 = 0;
+    acked_before = 0;
+    restarted = 0;
+    wrong = 0;
+    phases = 0;
+    for (int step = 0; step < 66; step++) begin
+      offset = (-4900.0 + 757.0 * step + 0.3) * 1ps;
+      for (int i = 0; i < 3 + phases % 4; i++)
+        store_at(i % 2, 0, i % 4);
+      wait_idle();
+      cycles(4);
+      value = count_stores;
+      read_in_core_reset(REG_STORES, value, 0, offset, at_r1, acked_before, restarted, wrong);
+      phases++;
+    end
+    note($sformatf("STORES: %0d phases, acknowledged at R''+1 in %0d, earlier in %0d, restarted after the reset in %0d, wrong word in %0d",
+                   phases, at_r1, acked_before, restarted, wrong));
+    if (wrong > 3)
+      fail($sformatf("STORES read returned a wrong word in %0d of %0d phases", wrong, phases));
+    if (at_r1 == 0)
+      fail("no phase of rst_n gave an acknowledge at R''+1 for STORES");
+
+    drain();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
   // RANDOM
   // ------------------------------------------------------------------
 
@@ -3425,6 +3558,7 @@ module swiftlet_stb_tb;
       "core_reset":    test_core_reset();
       "reg_reset":     test_reg_reset();
       "regs":          test_regs();
+      "reg_core_reset": test_reg_core_reset();
       "random":        test_random();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase

@@ -67,7 +67,8 @@
       "+test=regs",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=reg_core_reset"
+      "+test=reg_core_reset",
+      "+test=read_retry"
     ],
     "timescale": "1ns/1ps"
   },

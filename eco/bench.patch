@@ -54,7 +54,7 @@
          load_log.push_back(event_entry);
        end
        for (int i = 0; i < 4; i++)
-@@ -3530,6 +3532,666 @@
+@@ -3626,6 +3628,666 @@
    endtask
  
    // ------------------------------------------------------------------
@@ -721,7 +721,7 @@
    // MAIN
    // ------------------------------------------------------------------
  
-@@ -3552,14 +4214,42 @@
+@@ -3648,15 +4310,43 @@
        "latency":       test_latency();
        "snoop_hold":    test_snoop_hold();
        "acquire":       test_acquire();
@@ -754,6 +754,7 @@
 +      end
        "regs":          test_regs();
        "reg_core_reset": test_reg_core_reset();
+       "read_retry":    test_read_retry();
        "random":        test_random();
 +      "commit_stream": test_commit_stream();
 +      "commit_ways":   test_commit_ways();

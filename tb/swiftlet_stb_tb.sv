@@ -3392,6 +3392,102 @@ module swiftlet_stb_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // READ RETRY UNDER A LOAD STREAM
+  // ------------------------------------------------------------------
+
+  // A READ of an owned line with both ports loading the line at every edge and no store of it queued or
+  // presented. Nothing holds the READ, so its first try must be ACKed at s+3 whatever the timeout, and a
+  // NACK at any try fails. The L2 sends a NACKed READ again in the next cycle.
+  task automatic read_under_loads(int unsigned timeout, bit one_word);
+    localparam int unsigned STREAM = 120;
+    logic [7:0]  set;
+    logic [1:0]  way;
+    logic [1:0]  words [2];
+    logic [39:6] line;
+    int unsigned s;
+    int unsigned logged;
+    int unsigned loads_before;
+    int unsigned beats_before;
+    int unsigned nacks;
+    int unsigned tries;
+    int unsigned ack_edge;
+    int unsigned answered_loads;
+    int unsigned gaps;
+    string       layout;
+
+    set = 5;
+    way = 1;
+    words[0] = 2;
+    words[1] = one_word ? 2'd2 : 2'd3;
+    line = line_address(set, way);
+    layout = one_word ? "both ports on one word" : "ports on two words";
+    for (int w = 0; w < 4; w++)
+      if (!model.is_known(word_address(set, way, w[1:0]), way))
+        fail($sformatf("word %0d of the READ's line is not known to the bench", w));
+
+    reg_write(REG_TIMEOUT, timeout);
+    cycles(4);
+    s = now + 12;
+    snoop_at(set, way, SNOOP_READ, s, s + SNOOP_LATENCY, 1, 0, s + 5);
+    logged = snoop_log.size();
+    beats_before = total_beats;
+    loads_before = 0;
+    gaps = 0;
+    while (now < s + STREAM) begin
+      for (int p = 0; p < 2; p++)
+        while (load_plan[p].size() < 2)
+          load_at(p, set, way, words[p]);
+      if (now == s)
+        loads_before = total_loads;
+      if (now > s && ld_req_valid !== 2'b11)
+        gaps++;
+      @(posedge clk);
+    end
+    answered_loads = total_loads - loads_before;
+    wait_idle();
+
+    nacks = 0;
+    tries = 0;
+    ack_edge = 0;
+    for (int i = logged; i < snoop_log.size(); i++)
+      if (snoop_log[i].line == line && snoop_log[i].kind == SNOOP_READ) begin
+        tries++;
+        if (snoop_log[i].nack)
+          nacks++;
+        else if (ack_edge == 0)
+          ack_edge = snoop_log[i].answer_edge;
+      end
+    note($sformatf("TIMEOUT %0d, %s: %0d tries, %0d NACKs, ACK at %0d (first try sent at %0d), %0d loads answered in %0d cycles",
+                   timeout, layout, tries, nacks, ack_edge, s, answered_loads, STREAM));
+    if (nacks != 0)
+      fail($sformatf("TIMEOUT %0d, %s: the READ was NACKed %0d times in %0d cycles of loads, %s", timeout, layout,
+                     nacks, STREAM, ack_edge != 0 && ack_edge < s + STREAM ? "then ACKed" : "and never ACKed under them"));
+    if (ack_edge != s + SNOOP_LATENCY)
+      fail($sformatf("TIMEOUT %0d, %s: the READ sent at %0d was ACKed at %0d, the unheld answer is at %0d", timeout,
+                     layout, s, ack_edge, s + SNOOP_LATENCY));
+    if (total_beats - beats_before != 4)
+      fail($sformatf("TIMEOUT %0d, %s: %0d data beats for the READ", timeout, layout, total_beats - beats_before));
+    if (gaps != 0)
+      fail($sformatf("TIMEOUT %0d, %s: the ports presented no load at %0d edges of the stream", timeout, layout, gaps));
+    // One bank gives one edge to the READ's eviction read and serves a load at every other edge.
+    if (answered_loads < (one_word ? STREAM - 1 : 2 * STREAM - 2))
+      fail($sformatf("TIMEOUT %0d, %s: %0d loads answered in %0d cycles", timeout, layout, answered_loads, STREAM));
+  endtask
+
+  task automatic test_read_retry();
+    fill_sets(0, 8, 4'b1111);
+    snoop_retry_delay = 1;
+    for (int timeout = 4; timeout >= 1; timeout--) begin
+      read_under_loads(timeout, 1);
+      read_under_loads(timeout, 0);
+    end
+    snoop_retry_delay = 12;
+    reg_write(REG_TIMEOUT, TIMEOUT_RESET);
+    drain();
+    check_counters();
+  endtask
+
+  // ------------------------------------------------------------------
   // RANDOM
   // ------------------------------------------------------------------
 
@@ -3559,6 +3655,7 @@ module swiftlet_stb_tb;
       "reg_reset":     test_reg_reset();
       "regs":          test_regs();
       "reg_core_reset": test_reg_core_reset();
+      "read_retry":    test_read_retry();
       "random":        test_random();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase

@@ -66,9 +66,7 @@
       "+test=reg_reset",
       "+test=regs",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=reg_core_reset",
-      "+test=read_retry"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

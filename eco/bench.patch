@@ -721,9 +721,9 @@
    // MAIN
    // ------------------------------------------------------------------
  
-@@ -3648,15 +4310,43 @@
-       "latency":       test_latency();
-       "snoop_hold":    test_snoop_hold();
+@@ -3651,18 +4313,44 @@
+         test_read_retry();
+       end
        "acquire":       test_acquire();
 -      "fill_evict":    test_fill_evict();
 -      "bank_conflict": test_bank_conflict();
@@ -741,17 +741,17 @@
 +        test_load_share();
 +      end
        "full_queue":    test_full_queue();
--      "core_reset":    test_core_reset();
--      "reg_reset":     test_reg_reset();
-+      "core_reset": begin
-+        test_core_reset();
+       "core_reset": begin
+         test_core_reset();
+         test_reg_core_reset();
 +        test_commit_reset();
 +        test_commit_reset_first();
 +      end
 +      "reg_reset": begin
 +        test_reg_reset();
 +        test_commit_reg_reset();
-+      end
+       end
+-      "reg_reset":     test_reg_reset();
        "regs":          test_regs();
        "reg_core_reset": test_reg_core_reset();
        "read_retry":    test_read_retry();

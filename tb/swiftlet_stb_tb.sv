@@ -3646,12 +3646,18 @@ module swiftlet_stb_tb;
     case (test_name)
       "workload":      test_workload();
       "latency":       test_latency();
-      "snoop_hold":    test_snoop_hold();
+      "snoop_hold": begin
+        test_snoop_hold();
+        test_read_retry();
+      end
       "acquire":       test_acquire();
       "fill_evict":    test_fill_evict();
       "bank_conflict": test_bank_conflict();
       "full_queue":    test_full_queue();
-      "core_reset":    test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_reg_core_reset();
+      end
       "reg_reset":     test_reg_reset();
       "regs":          test_regs();
       "reg_core_reset": test_reg_core_reset();

@@ -250,7 +250,8 @@ def check(options):
     if options.plan:
         if not options.netlist or not options.lib_dir:
             raise Unreadable("--plan needs --netlist and --lib-dir")
-        found, unmatched = anchors(options.table, options.plan, options.netlist, options.def_file, options.lib_dir)
+        idle = []
+        found, unmatched = anchors(options.table, options.plan, options.netlist, options.def_file, options.lib_dir, idle)
         places = read_places(options.def_file)
         problems = []
         figures = []
@@ -266,7 +267,8 @@ def check(options):
             if distance > options.reach:
                 problems.append(f"kit {kit} stands {distance:.1f} um from its {count} edits (at {x:.1f} {y:.1f})")
         verdict("reach", problems, f"{len(found)} kits within {options.reach:.0f} um of their edits (um: {', '.join(figures)})"
-                                   + (f"; {len(unmatched)} edits of no kit" if unmatched else ""))
+                                   + (f"; {len(unmatched)} edits of no kit" if unmatched else "")
+                                   + (f"; not judged, with no edit on this layout's list: {', '.join(idle)}" if idle else ""))
     else:
         print("reach: not judged here (no edit list given); a layout with revision B's edits made has its "
               "spare map's distances instead")

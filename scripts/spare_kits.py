@@ -59,8 +59,12 @@ def hint_of(need):
     return re.sub(r"\d+$", "", match.group(1))
 
 
-def kit_points(queries, placed):
-    """Each kit's edit points, by the first query that matches, with a west/east pair split at its median x."""
+def kit_points(queries, placed, idle=None):
+    """Each kit's edit points, by the first query that matches, with a west/east pair split at its median x.
+
+    A kit that no edit matches stops the placement, where it means a wrong query. On a finished layout's own
+    list a kit can be left without edits, when the base's nets there already carry what its edits made, and
+    is named in idle if that list is given."""
     points = collections.defaultdict(list)
     unmatched = []
     for need in placed:
@@ -79,13 +83,16 @@ def kit_points(queries, placed):
         if side:
             middle = len(found) // 2
             found = found[:middle] if side == "west" else found[middle:]
+        if not found and idle is not None:
+            idle.append(kit)
+            continue
         if not found:
             raise Failure(f"spare kit {kit}: no edit of the edit list matches its query")
         kits[kit] = found
     return kits, unmatched
 
 
-def anchors(table, plan, netlist_path, def_path, lib_dir):
+def anchors(table, plan, netlist_path, def_path, lib_dir, idle=None):
     queries = read_queries(table)
     if not queries:
         return {}, []
@@ -93,7 +100,7 @@ def anchors(table, plan, netlist_path, def_path, lib_dir):
     netlist = Netlist(netlist_path)
     places = read_places(def_path)
     placed, _, _ = edit_needs(plan, netlist, places, functions)
-    kits, unmatched = kit_points(queries, placed)
+    kits, unmatched = kit_points(queries, placed, idle)
     result = {}
     for kit, found in kits.items():
         result[kit] = (statistics.median(p[0] for p in found), statistics.median(p[1] for p in found), len(found))

@@ -12,7 +12,8 @@ repair_routed_timing \
 # The router's extraction reads the fill bus's nets lighter than sign-off does, up to 12% (on the mended base,
 # the 232 fill-bus nets above 8 fF read 1.07 times as heavy at sign-off at the 95th percentile, and net11503
 # 1.12 times, against 1.02 for the other nets), and their port buffers are held from repair. A second pass
-# repairs their slew alone to 15% inside the limit, with every other net held.
+# repairs their slew alone under FILL_BUS_MAX_SLEW, with every other net held. The lower limit stays for the
+# rest of the stage, which only writes its results.
 set other_nets {}
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
@@ -21,10 +22,10 @@ foreach net [[ord::get_db_block] getNets] {
   lappend other_nets [$net getName]
 }
 set_dont_touch [get_nets $other_nets]
+set_max_transition $::env(FILL_BUS_MAX_SLEW) [current_design]
 repair_routed_timing -skip_hold \
   -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -design_args {-slew_margin 15} \
   -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules]
 unset_dont_touch [get_nets $other_nets]
 

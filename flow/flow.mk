@@ -84,6 +84,10 @@ export HOLD_SLACK_MARGIN = 5
 # Percent of the slew limit kept in hand after the global route's hold repair (see flow/groute.tcl).
 export SLEW_MARGIN = 10
 
+# The fill bus's nets are repaired after routing to 15% inside the kit's slew limit of 320 ps, because the
+# router's extraction reads them up to 12% lighter than sign-off (see tools/README.rst).
+export FILL_BUS_MAX_SLEW = 272
+
 # ROUTING AND FILL
 # Repair after routing aims at the same margins as the earlier stages.
 export FILL_CELLS = $(foreach vt,R L SL,$(foreach size,10 6 4 2 1,DECAPx$(size)_ASAP7_75t_$(vt)) \
@@ -123,7 +127,8 @@ CTS_SETTINGS       = CTS_ROOT_BUFFER CTS_BUFFERS CTS_MAX_SKEW MACRO_CLOCK_EARLY 
                      KEEP_PORT_BUFFERS LVT_CLOCK_GATES TREE_REPAIR_OPTIONS ECO_RESERVE
 GROUTE_SETTINGS    = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN TNS_END_PERCENT FILL_BUS_LAYERS PRE_GLOBAL_ROUTE_TCL \
                      KEEP_PORT_BUFFERS GROUTE_REPAIR_OPTIONS ECO_RESERVE SLEW_MARGIN
-ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL KEEP_PORT_BUFFERS ECO_RESERVE
+ROUTE_SETTINGS     = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN POST_ROUTE_TCL KEEP_PORT_BUFFERS ECO_RESERVE \
+                     FILL_BUS_MAX_SLEW
 
 stamp = python3 $(FLOW_ROOT)/scripts/stamp.py $(foreach name,$(COMMON_SETTINGS) $(1),--value '$(name)=$($(name))')
 FLOW_SCRIPTS = $(FLOW_ROOT)/flow/setup.tcl $(FLOW_ROOT)/flow/port_buffers.tcl $(FLOW_ROOT)/flow/eco_reserve.tcl

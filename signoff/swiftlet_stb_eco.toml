@@ -17,7 +17,8 @@ gds = "build/eco/flow/final/swiftlet_stb.gds"
 [frozen]
 start = "build/flow/final/swiftlet_stb.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "revision B is an ECO on the spare cells of the routed base, with repair buffers beside them"
+except = ["spare_central01_ao22_6", "spare_central01_inv_0", "spare_ways_inv_6"]
+reason = "revision B is an ECO on the spare cells of the routed base, with repair buffers beside them; the three spares excepted are taken by revision B and sized up by its local repair, and legalization beside their locked neighbours shifts them by less than 0.5 um (the own ECO count lists them as resized cells that also moved)"
 
 # REVISION B TARGETS
 # At most 250 cells are added or moved, and revision B keeps the base's throughput.

@@ -97,3 +97,8 @@ PW20,PW18 with the kits at PW16's fixed points (scratch),base to GDS; placement 
 PW21,PW19 with the kits in free sites between placed cells (scratch),base and revision B to GDS; placement slack electrical power,25.9,,6.5,,,8670.3 um2 cells,,2 slew items fail at SS; an edit 40.0 um from its spare; dropped
 PW22,953fb7c (build folder),revision B on PW19's base; whole sign-off with --record,36.3 (sign-off; functional SS),0,7.3 (sign-off; FF),,0 beyond stock classes,8754.0 um2 cells,,"first build before the edit list was mended: equiv and rtl failed on load pipe 1 (55 / 51 registers); mended: SIGNOFF PASS (29), eco_cells 111, own count 144"
 R13,b44c0d8 (clean checkout),whole sign-off run of both revisions and the grade (make signoff),25.1 (revision A) / 36.3 (revision B) / 30.9 (grade; sign-off; functional SS),0 / 0 / 0,9.2 / 7.3 / 6.2 (sign-off; FF),,0 beyond stock classes in all three (71002 / 71401 / 64355 stock markers); 0 router markers,55.3% / 55.3% / 55.3%,63955 / 64065 / 62936,"all three SIGNOFF PASS with records; suite 43 passed 0 failed; 55 minutes; standard cells 15.87 / 15.94 / 17.35 mW, cell area 8744 / 8754 / 8703 um2; release 1.4 declared"
+M1,c854fad and b06aceb (build folder),base and revision B to GDS; grade to GDS; sign-off slack and electrical on the base,36.2 (base),,6.5,,not run,8576.1 um2 cells,48775,"base electrical fails on the fb_in_data[275] port net (0.3254 / 0.3241 ns against 0.32); revision B stops in the spare map, 5 edits beyond 40 um"
+M2,M1 with the broadcast rule by cell name and six AND4 in each bank kit (build folder),base and revision B,,,,,,,,"revision B stops in the spare map: 2 keep gates 46.9 and 48.7 um from their spares"
+M3,2c88ea5 (build folder),all three to GDS; sign-off logic layout and timing groups,36.2 / 37.0 / 10.1 (base / revision B / grade),,6.5 / 6.5 / 6.9,,not run,8576.1 / 8582.3 / 8674.9 um2 cells,,"base electrical fails as in M1; revision B frozen placement fails on 3 resized spares; grade passes; own spare check stops on the decode kit"
+M4,M3 with a second routed pass on the fill bus at a 15% slew margin (build folder),base to GDS,,,,,,,,"the pass changes nothing"
+M5,M4 with the pass's slew limit lowered to 272 ps and revision B's frozen exception (build folder),whole sign-off with --record on all three,36.2 / 36.9 / 18.9 (base / revision B / grade),0 / 0 / 0,6.5 / 6.5 / 7.5,,0 beyond stock classes (62748 / 63040 / 68105 stock markers),55.0% / 55.0% / 55.2%,63031 / 63112 / 63522,"all three SIGNOFF PASS; standard cells 15.61 / 15.65 / 16.94 mW; eco_cells 84, own count 93; record renewed"

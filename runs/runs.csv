@@ -102,3 +102,4 @@ M2,M1 with the broadcast rule by cell name and six AND4 in each bank kit (build 
 M3,2c88ea5 (build folder),all three to GDS; sign-off logic layout and timing groups,36.2 / 37.0 / 10.1 (base / revision B / grade),,6.5 / 6.5 / 6.9,,not run,8576.1 / 8582.3 / 8674.9 um2 cells,,"base electrical fails as in M1; revision B frozen placement fails on 3 resized spares; grade passes; own spare check stops on the decode kit"
 M4,M3 with a second routed pass on the fill bus at a 15% slew margin (build folder),base to GDS,,,,,,,,"the pass changes nothing"
 M5,M4 with the pass's slew limit lowered to 272 ps and revision B's frozen exception (build folder),whole sign-off with --record on all three,36.2 / 36.9 / 18.9 (base / revision B / grade),0 / 0 / 0,6.5 / 6.5 / 7.5,,0 beyond stock classes (62748 / 63040 / 68105 stock markers),55.0% / 55.0% / 55.2%,63031 / 63112 / 63522,"all three SIGNOFF PASS; standard cells 15.61 / 15.65 / 16.94 mW; eco_cells 84, own count 93; record renewed"
+R14,ff85bf1 (clean checkout),whole sign-off run of both revisions and the grade (make signoff),36.2 (revision A) / 36.9 (revision B) / 18.9 (grade; sign-off; functional SS),0 / 0 / 0,6.5 / 6.5 / 7.5 (sign-off; FF),,0 beyond stock classes in all three (62748 / 63040 / 68105 stock markers); 0 router markers,55.0% / 55.0% / 55.2%,63031 / 63112 / 63522,"all three SIGNOFF PASS with records; suite 45 passed 0 failed; 55 minutes; standard cells 15.61 / 15.65 / 16.94 mW; release 1.5 declared"
